@@ -8,7 +8,11 @@ estimate_parasitics -placement
 
 # Repair slew, load and long wires, then setup
 # Setup is repaired with 80 ps of margin, which a trial global route took back on the longest band wires.
+# Both modes hold scan_en constant, so repair would pass over its net and leave the port driving every SE
+# pin of the top and the partitions' scan_en pins. The constant is lifted while repair builds its tree.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 300
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 80 -repair_tns 100 -max_utilization 60
 
 # Legalize
