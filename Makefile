@@ -13,7 +13,7 @@ export THREADS
 
 .PHONY: synth floorplan place cts route final ci-flow check-floorplan FORCE
 .PHONY: ccm_group-synth ccm_group-floorplan ccm_group-gplace ccm_group-place ccm_group-check ccm_group-clean
-.PHONY: ccm_group-cts ccm_group-groute ccm_group-route ccm_group-final
+.PHONY: ccm_group-cts ccm_group-groute ccm_group-route ccm_group-eco ccm_group-final
 
 synth: $(LEVEL)-synth
 floorplan: $(LEVEL)-floorplan
@@ -98,6 +98,7 @@ endef
 ccm_group-cts: $(GROUP_BUILD)/4_cts.odb
 ccm_group-groute: $(GROUP_BUILD)/5_1_groute.odb
 ccm_group-route: $(GROUP_BUILD)/5_route.odb
+ccm_group-eco: $(GROUP_BUILD)/5_2_eco.odb
 ccm_group-final: $(GROUP_BUILD)/6_final.odb $(GROUP_BUILD)/6_final.gds
 
 $(GROUP_BUILD)/cts.stamp: $(GROUP_BUILD)/3_place.odb FORCE
@@ -136,8 +137,22 @@ $(GROUP_BUILD)/5_route.odb: $(GROUP_BUILD)/route.stamp
 	  { grep -E "^(5_route|supply):|DRT-0199|ERROR" || true; },5_route)
 	@test -s $@
 
-$(GROUP_BUILD)/final.stamp: $(GROUP_BUILD)/5_route.odb FORCE
-	$(call stamp,$(GROUP_BUILD)/5_route.odb $(GROUP_SDC) $(COMMON_TCL) flow/ccm_group/final.tcl)
+# Mend setup and hold on the routed block by threshold swaps, decided on its extracted wires
+$(GROUP_BUILD)/eco.stamp: $(GROUP_BUILD)/5_route.odb FORCE
+	$(call stamp,$(GROUP_BUILD)/5_route.odb $(GROUP_SDC) $(COMMON_TCL) flow/ccm_group/eco.tcl flow/common/apply_swaps.tcl)
+
+$(GROUP_BUILD)/5_2_eco.odb: $(GROUP_BUILD)/eco.stamp
+	@rm -f $@ $(GROUP_BUILD)/5_2_eco_swaps.txt
+	@$(call timed,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/ccm_group/eco.tcl 2>&1 | tee $(GROUP_BUILD)/logs/5_2_eco.log | \
+	  { grep -E "^(5_2_eco[a-z_]*|supply|constraints):|ERROR" || true; },5_2_eco)
+	@test -f $(GROUP_BUILD)/5_2_eco_swaps.txt
+	ECO_SOURCE=$(GROUP_BUILD)/5_route.odb ECO_SWAPS=$(GROUP_BUILD)/5_2_eco_swaps.txt ECO_TARGET=$@ \
+	  openroad -exit -no_init flow/common/apply_swaps.tcl 2>&1 | tee $(GROUP_BUILD)/logs/5_2_eco_swaps.log | \
+	  { grep -E "^swaps:|ERROR" || true; }
+	@test -s $@
+
+$(GROUP_BUILD)/final.stamp: $(GROUP_BUILD)/5_2_eco.odb FORCE
+	$(call stamp,$(GROUP_BUILD)/5_2_eco.odb $(GROUP_SDC) $(COMMON_TCL) flow/ccm_group/final.tcl)
 
 $(GROUP_BUILD)/6_final.odb: $(GROUP_BUILD)/final.stamp
 	@rm -f $@ $(GROUP_BUILD)/6_final.def

@@ -1,6 +1,9 @@
 include = "signoff/ccm.limits.toml"
 design = "design.json"
 
+# The top is read flat with its eight partitions, about 255,000 cells, so every tool gets four times its time
+patience = 4
+
 [vars]
 views = "build/ccm_group/views"
 

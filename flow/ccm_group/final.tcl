@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common/openroad.tcl
 set build $::env(BUILD_DIR)
-open_stage $build/5_route.odb $::env(SDC_FILE)
+open_stage $build/5_2_eco.odb $::env(SDC_FILE)
 connect_supplies
 check_placement -verbose
 
