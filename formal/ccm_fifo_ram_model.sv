@@ -49,6 +49,7 @@ module ccm_fifo_ram (
   // Entry kept exactly. Every address is kept with FORMAL_FIFO_STORE, else only
   // one address chosen freely at the start, and the others read free flags.
   logic [5:0] tracked_address;
+  flags_t     tracked_flags;
   flags_t     stored;
   flags_t     read_flags;
 
@@ -78,8 +79,9 @@ module ccm_fifo_ram (
     end
   end
 
-  assign stored = entries[read_address[$clog2(ENTRIES)-1:0]];
-  assign read_flags = stored;
+  assign stored        = entries[read_address[$clog2(ENTRIES)-1:0]];
+  assign read_flags    = stored;
+  assign tracked_flags = entries[tracked_address[$clog2(ENTRIES)-1:0]];
 `else
   flags_t tracked_q;
 
@@ -89,8 +91,9 @@ module ccm_fifo_ram (
     end
   end
 
-  assign stored = tracked_q;
-  assign read_flags = read_address == tracked_address ? stored : free_flags;
+  assign stored        = tracked_q;
+  assign read_flags    = read_address == tracked_address ? stored : free_flags;
+  assign tracked_flags = tracked_q;
 `endif
 
   // Read port, registered on the read clock like the macro

@@ -146,6 +146,10 @@ module ccm_group_formal #(
 
   assign core_edges_since_mac = core_edges_q + 3'(core_tick) - mac_snapshot_q;
 
+  logic [2:0] core_edges_after_mac;
+
+  assign core_edges_after_mac = core_edges_q - mac_snapshot_q;
+
   always_comb begin
     env_clock_fast: assume (core_edges_since_mac <= 3'd3);
     if (mac_tick) begin
@@ -157,6 +161,13 @@ module ccm_group_formal #(
   // A step without a core edge changes nothing there, so no behaviour is lost.
   always_comb begin
     env_core_every_step: assume (core_tick);
+  end
+
+  // Tick at least one clock in every step. A step without an edge changes no
+  // register and checks nothing, so no behaviour is lost, and an induction
+  // cannot stall on such steps from an unreachable state.
+  always_comb begin
+    env_edge_every_step: assume (core_tick || mac_tick);
   end
 
   // Resets: low from the start for at least four edges of their own clock
@@ -338,6 +349,15 @@ module ccm_group_formal #(
     endcase
   endfunction
 
+  function automatic logic [5:0] storage_address(input logic [1:0] mode, input logic [1:0] channel,
+                                                  input logic [6:0] pointer);
+    case (mode)
+      2'd1:    return {channel[0], pointer[4:0]};
+      2'd2:    return {channel, pointer[3:0]};
+      default: return pointer[5:0];
+    endcase
+  endfunction
+
   function automatic logic [6:0] gray_to_binary(input logic [6:0] gray);
     logic [6:0] binary;
     binary[6] = gray[6];
@@ -400,6 +420,11 @@ module ccm_group_formal #(
       tracked_open_q    <= write_open;
     end
   end
+
+  // Upset that the storage model chose for the tracked entry
+  logic tracked_upset;
+
+  assign tracked_upset = u_dut.u_fifo_ram.tracked_flags.bad;
 
   // Mac-side history
   logic mac_in_flush_q = 1'b1;
@@ -475,6 +500,202 @@ module ccm_group_formal #(
     flush_clears_mode: assert (!steady || mac_mode == core_mode);
   end
 
+  // Flush state while both sides run: no request, acknowledge or chained
+  // flush in flight in either domain
+  always_comb begin
+    if (steady) begin
+      lemma_steady_quiet: assert (!u_dut.u_flush_ctrl.request_q && !u_dut.u_flush_ctrl.drop_q
+        && !u_dut.u_flush_ctrl.pending_q && u_dut.u_flush_ctrl.settle_q == 3'd7
+        && !u_dut.u_write_side.ack_q && !u_dut.u_write_side.mac_request_q
+        && !u_dut.u_flush_request_sync.meta_q && !u_dut.u_flush_request_sync.sync_q
+        && !u_dut.u_flush_ack_sync.meta_q && !u_dut.u_flush_ack_sync.sync_q
+        && !u_dut.u_mac_request_sync.meta_q && !u_dut.u_mac_request_sync.sync_q);
+    end
+  end
+
+  // Handshake when the resets are taken only at the start. The request and the
+  // acknowledge travel round the ring of synchronizers as one run of ones or
+  // zeros, and the mac side's own request is gone once it has acknowledged.
+  logic       core_request;
+  logic       core_drop;
+  logic       core_idle;
+  logic       mac_ack;
+  logic       mac_request;
+  logic [5:0] handshake_ring;
+  logic       ring_ok;
+
+  assign core_request   = u_dut.u_flush_ctrl.request_q;
+  assign core_drop      = u_dut.u_flush_ctrl.drop_q;
+  assign core_idle      = !core_request && !core_drop && u_dut.core_rst_sync_n;
+  assign mac_ack        = u_dut.u_write_side.ack_q;
+  assign mac_request    = u_dut.u_write_side.mac_request_q;
+  assign handshake_ring = {core_request, u_dut.u_flush_request_sync.meta_q, u_dut.u_flush_request_sync.sync_q,
+                           mac_ack, u_dut.u_flush_ack_sync.meta_q, u_dut.u_flush_ack_sync.sync_q};
+
+  always_comb begin
+    if (core_request) begin
+      ring_ok = handshake_ring inside {6'b100000, 6'b110000, 6'b111000, 6'b111100, 6'b111110, 6'b111111};
+    end else begin
+      ring_ok = handshake_ring inside {6'b000000, 6'b000001, 6'b000011, 6'b000111, 6'b001111, 6'b011111}
+             && (core_drop || handshake_ring == 6'b000000);
+    end
+  end
+
+  always_comb begin
+    lemma_handshake_ring: assert (ring_ok);
+    lemma_handshake_phase: assert (!(core_request && core_drop)
+      && (!u_dut.u_flush_ctrl.pending_q || core_request || core_drop)
+      && (!(u_dut.core_rst_sync_n && u_dut.u_flush_ctrl.settle_q != 3'd7) || core_request)
+      && (u_dut.core_rst_sync_n || (u_dut.u_flush_ctrl.settle_q == 3'd0 && !core_drop && !u_dut.u_flush_ctrl.pending_q))
+      && (u_dut.mac_rst_sync_n || !mac_ack));
+    lemma_handshake_mac: assert (!(mac_request && mac_ack)
+      && !(u_dut.u_mac_request_sync.meta_q && u_dut.u_flush_ack_sync.meta_q)
+      && !(u_dut.u_mac_request_sync.sync_q && u_dut.u_flush_ack_sync.sync_q)
+      && (!(mac_ack || u_dut.u_flush_ack_sync.meta_q || u_dut.u_flush_ack_sync.sync_q || core_drop || core_idle)
+          || (!mac_request && u_dut.mac_rst_sync_n))
+      && (!(u_dut.u_flush_ack_sync.meta_q || u_dut.u_flush_ack_sync.sync_q || core_drop || core_idle)
+          || !u_dut.u_mac_request_sync.meta_q)
+      && (!(u_dut.u_flush_ack_sync.sync_q || core_drop || core_idle) || !u_dut.u_mac_request_sync.sync_q));
+    lemma_handshake_mode: assert (((core_drop && mac_ack) || mac_mode == core_mode)
+      && (u_dut.mac_rst_sync_n || (mac_mode == 2'd0 && core_mode == 2'd0))
+      && (u_dut.core_rst_sync_n || (mac_mode == 2'd0 && core_mode == 2'd0 && u_dut.u_regs.mode_shadow_q == 2'd0))
+      && core_mode != 2'd3 && u_dut.u_regs.mode_shadow_q != 2'd3);
+    lemma_handshake_resets: assert ((!u_dut.mac_rst_sync_n || (u_dut.u_mac_reset_sync.meta_q && mac_ready_q))
+      && (!u_dut.u_mac_reset_sync.meta_q || mac_ready_q)
+      && (!u_dut.core_rst_sync_n || (u_dut.u_core_reset_sync.meta_q && core_ready_q))
+      && (!u_dut.u_core_reset_sync.meta_q || core_ready_q));
+  end
+
+  // A write pointer change passes the synchronizer one channel at a time, and
+  // two changes stay at least two core edges apart on their way
+  logic [3:0] change_write;
+  logic [3:0] change_meta;
+  logic [3:0] change_sync;
+  logic [3:0] change_seen;
+
+  for (genvar c = 0; c < 4; c++) begin : g_change
+    assign change_write[c] = write_pointer[c] != gray_to_binary(write_gray[c]);
+    assign change_meta[c]  = write_gray[c] != u_dut.u_write_gray_sync.meta_q[7*c+:7];
+    assign change_sync[c]  = u_dut.u_write_gray_sync.meta_q[7*c+:7] != u_dut.u_write_gray_sync.sync_q[7*c+:7];
+    assign change_seen[c]  = gray_to_binary(u_dut.u_write_gray_sync.sync_q[7*c+:7]) != write_pointer_seen[c];
+  end
+
+  always_comb begin
+    if (steady) begin
+      lemma_pointer_single: assert ($countones(change_write) <= 1
+        && $countones(change_meta) <= 1 && $countones(change_sync) <= 1
+        && $countones(change_seen) <= 1 && !(|change_meta && |change_sync)
+        && !(|change_sync && |change_seen) && !(|change_seen && |seen_changed)
+        && (!(|change_meta) || core_edges_after_mac == 3'd0)
+        && (!(|change_sync) || core_edges_after_mac == 3'd1)
+        && (!(|change_seen) || core_edges_after_mac == 3'd0 || core_edges_after_mac == 3'd2));
+    end
+  end
+
+  // Prefetch bookkeeping. The allocated entries of a channel form one run on
+  // the ring from the head, its valid entries lead that run, and the entries
+  // still being read are the last one or two, in the order of the read
+  // pipeline. The fetch pointer leads the read pointer by the allocated count.
+  for (genvar c = 0; c < 4; c++) begin : g_prefetch
+    logic [3:0] allocated;
+    logic [3:0] valid;
+    logic [1:0] head;
+    logic [1:0] tail;
+    logic [2:0] held;
+    logic [2:0] filled;
+    logic       address_busy;
+    logic       data_busy;
+    logic [1:0] data_index_due;
+    logic [3:0] run_allocated;
+    logic [3:0] run_valid;
+
+    assign allocated    = u_dut.u_prefetch.allocated_q[c];
+    assign valid        = u_dut.u_prefetch.valid_q[c];
+    assign head         = u_dut.u_prefetch.head_q[c];
+    assign tail         = u_dut.u_prefetch.tail_q[c];
+    assign held         = 3'($countones(allocated));
+    assign address_busy = u_dut.u_prefetch.address_valid_q && u_dut.u_prefetch.address_channel_q == 2'(c);
+    assign data_busy    = u_dut.u_prefetch.data_valid_q && u_dut.u_prefetch.data_channel_q == 2'(c);
+    assign filled       = held - 3'(address_busy) - 3'(data_busy);
+    assign data_index_due = tail - 2'd1 - 2'(address_busy);
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        logic [1:0] offset;
+        offset = 2'(i) - head;
+        run_allocated[i] = {1'b0, offset} < held;
+        run_valid[i]     = {1'b0, offset} < filled;
+      end
+    end
+
+    always_comb begin
+      lemma_prefetch_run: assert (allocated == run_allocated && tail == head + held[1:0]);
+      lemma_prefetch_valid: assert (held >= 3'(address_busy) + 3'(data_busy) && valid == run_valid);
+      lemma_prefetch_pipeline: assert ((!address_busy || u_dut.u_prefetch.address_index_q == tail - 2'd1)
+                                    && (!data_busy || u_dut.u_prefetch.data_index_q == data_index_due));
+      lemma_prefetch_fetch: assert (fetch_pointer[c] - read_pointer[c] == {4'd0, held});
+    end
+
+    // The tracked word on its way from the storage through the read pipeline
+    // into the entries
+    logic [1:0] address_offset;
+    logic [1:0] data_offset;
+    logic       tracked_here;
+    logic [3:0] tracked_entry_ok;
+
+    assign address_offset = u_dut.u_prefetch.address_index_q - head;
+    assign data_offset    = u_dut.u_prefetch.data_index_q - head;
+    assign tracked_here   = steady && tracked_valid_q && tracked_channel_q == 2'(c);
+
+    // Index the entries in a loop rather than by generate scope, so that the
+    // harness still elaborates for a prefetch of fewer entries.
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        logic [301:0] entry;
+        logic [1:0]   offset;
+        entry  = u_dut.u_prefetch.entries[c][i];
+        offset = 2'(i) - head;
+        tracked_entry_ok[i] = !(valid[i] && read_pointer[c] + {5'd0, offset} == tracked_pointer_q)
+                           || (entry[292] == tracked_idle_q && entry[296] == tracked_open_q
+                               && entry[297] == tracked_upset);
+      end
+    end
+
+    always_comb begin
+      if (steady) begin
+        lemma_track_address: assert (!address_busy
+          || (u_dut.u_prefetch.ram_read_enable
+              && u_dut.u_prefetch.ram_read_address
+                 == storage_address(core_mode, 2'(c), read_pointer[c] + {5'd0, address_offset})));
+      end
+      if (tracked_here) begin
+        lemma_track_data: assert (!(data_busy && read_pointer[c] + {5'd0, data_offset} == tracked_pointer_q)
+          || (u_dut.u_fifo_ram.read_q.idle == tracked_idle_q && u_dut.u_fifo_ram.read_q.open == tracked_open_q
+              && u_dut.u_fifo_ram.read_q.bad == tracked_upset));
+        lemma_track_entry: assert (&tracked_entry_ok);
+      end
+    end
+  end
+
+  // The tracked word in the storage, or in the write register on its way there
+  logic tracked_pending;
+
+  assign tracked_pending = u_dut.u_fifo_ram.write_enable
+                        && u_dut.u_fifo_ram.write_address == u_dut.u_fifo_ram.tracked_address;
+
+  always_comb begin
+    if (steady && tracked_valid_q) begin
+      lemma_track_stored: assert (u_dut.u_fifo_ram.tracked_chosen_q && u_dut.u_fifo_ram.tracked_address
+                                  == storage_address(mac_mode, tracked_channel_q, tracked_pointer_q)
+        && (tracked_pending
+            ? (u_dut.u_fifo_ram.write_data[292] == tracked_idle_q && u_dut.u_fifo_ram.write_data[296] == tracked_open_q
+               && write_pointer[tracked_channel_q] == tracked_pointer_q + 7'd1
+               && gray_to_binary(write_gray[tracked_channel_q]) == tracked_pointer_q)
+            : (u_dut.u_fifo_ram.tracked_flags.idle == tracked_idle_q
+               && u_dut.u_fifo_ram.tracked_flags.open == tracked_open_q)));
+    end
+  end
+
   // Properties for each channel
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic [10:0][6:0] behind;
@@ -507,9 +728,35 @@ module ccm_group_formal #(
       end
     end
 
+    // Each copy trails the one it copies by a few entries. A copy taken in
+    // the other clock domain can trail by one edge of its own clock plus the
+    // edges of the faster clock in between. The fetch pointer is bound by the
+    // prefetch lemmas instead, and the write pointer seen by the room.
+    for (genvar i = 0; i < 10; i++) begin : g_gap
+      if (i == 7) begin : g_sampled
+        always_comb begin
+          if (steady) begin
+            lemma_pointer_gap: assert (behind[8] - behind[7] <= 7'd1 + {4'd0, core_edges_after_mac}
+                                       && core_edges_after_mac <= 3'd3);
+          end
+        end
+      end else if (i != 3 && i != 4) begin : g_bounded
+        localparam logic [6:0] GAP = i >= 8 ? 7'd4 : (i == 5 ? 7'd2 : 7'd1);
+
+        always_comb begin
+          if (steady) begin
+            lemma_pointer_gap: assert (behind[i+1] - behind[i] <= GAP);
+          end
+        end
+      end
+    end
+
     always_comb begin
       if (steady) begin
         lemma_pointer_room: assert (behind[10] <= channel_size(mac_mode));
+        lemma_pointer_written: assert (behind[0] <= 7'd1);
+        lemma_pointer_crossing: assert ((behind[6] - behind[5] != 7'd2 || !u_dut.u_decision.slot_valid_q)
+                                        && u_dut.u_decision.slot_valid_q == slot_previous_q);
       end
       if (core_live && &quiet_history_q) begin
         lemma_write_delta: assert (u_dut.u_decision.write_delta_q[c] == write_pointer_seen[c] - seen_history_q[0][c]);
@@ -558,14 +805,15 @@ module ccm_group_formal #(
           || head_valid[c]);
 
         // The read pointer moves only by the words sent or deleted, and every
-        // word taken from the prefetch is the one written at that pointer
+        // word taken from the prefetch is the one written at that pointer. Its
+        // parity fails exactly when the storage model upset it.
         pop_order: assert (!(core_live && core_live_q && !flushing_q)
           || (read_pointer[c] == read_pointer_q[c] + {5'd0, pop_two_q[c], pop_one_q[c]}
               && (!((pop_one[c] || pop_two[c]) && tracked_head)
-                  || (head_idle[c] == tracked_idle_q && head_open[c] == tracked_open_q && !head_bad[c]))
+                  || (head_idle[c] == tracked_idle_q && head_open[c] == tracked_open_q && head_bad[c] == tracked_upset))
               && (!(pop_two[c] && tracked_head) || tracked_idle_q)
               && (!(pop_two[c] && tracked_next)
-                  || (next_idle[c] == tracked_idle_q && next_open[c] == tracked_open_q && !next_bad[c]))));
+                  || (next_idle[c] == tracked_idle_q && next_open[c] == tracked_open_q && next_bad[c] == tracked_upset))));
 
         // The prefetch never fetches a word that was not written
         fifo_bounds_read: assert (!(core_live && mac_live && !flushing && !mac_in_flush && grant[c])
@@ -645,6 +893,49 @@ module ccm_group_formal #(
 
     assign traffic_open = flush_seen_q && !flushing && !mac_in_flush && marks_in_force
                        && core_mode == written_mode_q && mac_mode == written_mode_q;
+
+    // Once open, traffic stays open, and until then every pointer and the
+    // prefetch stay empty. A channel that the mode leaves out stays empty.
+    logic       traffic_seen_q = 1'b0;
+    logic [3:0] channel_empty;
+
+    always_ff @(posedge core_clk) begin
+      traffic_seen_q <= traffic_seen_q || traffic_open;
+    end
+
+    for (genvar c = 0; c < 4; c++) begin : g_empty
+      always_comb begin
+        lemma_config_unused: assert (channel_used(core_mode, 2'(c)) || channel_empty[c]);
+        lemma_config_delta: assert (u_dut.u_decision.write_delta_q[c] == write_pointer_seen[c] - seen_history_q[0][c]);
+        lemma_config_occupancy: assert (occupancy[c] == seen_history_q[0][c] - read_pointer[c]);
+        lemma_config_flushed: assert (!mac_in_flush_q || (write_pointer[c] == 7'd0 && mac_read_pointer[c] == 7'd0));
+      end
+
+      assign channel_empty[c] = write_pointer[c] == 7'd0 && write_gray[c] == 7'd0
+        && u_dut.u_write_gray_sync.meta_q[7*c+:7] == 7'd0 && u_dut.u_write_gray_sync.sync_q[7*c+:7] == 7'd0
+        && write_pointer_seen[c] == 7'd0 && u_dut.u_decision.write_delta_q[c] == 7'd0
+        && seen_history_q[0][c] == 7'd0 && seen_history_q[1][c] == 7'd0 && seen_history_q[2][c] == 7'd0
+        && fetch_pointer[c] == 7'd0 && read_pointer[c] == 7'd0 && read_pointer_q[c] == 7'd0
+        && crossing[c] == 7'd0 && crossing_q[c] == 7'd0 && occupancy[c] == 7'd0
+        && read_gray[c] == 7'd0 && read_gray_q[c] == 7'd0
+        && u_dut.u_read_gray_sync.meta_q[7*c+:7] == 7'd0 && u_dut.u_read_gray_sync.sync_q[7*c+:7] == 7'd0
+        && mac_read_pointer[c] == 7'd0
+        && u_dut.u_prefetch.allocated_q[c] == '0 && u_dut.u_prefetch.valid_q[c] == '0;
+    end
+
+    always_comb begin
+      lemma_config_open: assert ((!traffic_seen_q || traffic_open) && (!traffic_open || steady)
+        && (!flush_seen_q || mode_written_q || skip_config_q)
+        && (!skip_config_q || (!mode_written_q && !u_dut.u_regs.request_valid_q))
+        && !u_dut.u_regs.flush_write
+        && (skip_chosen_q || (!skip_config_q && !flush_seen_q && !mode_written_q && !traffic_seen_q && !core_ready_q))
+        && (!u_dut.u_regs.mode_write
+            || (mode_written_q && !flush_seen_q && u_dut.u_regs.request_wdata_q[1:0] == written_mode_q)));
+      lemma_config_empty: assert (traffic_seen_q
+        || (&channel_empty && (traffic_open || !u_dut.u_write_side.input_valid_q) && !u_dut.u_write_side.ram_write_enable
+            && !tracked_valid_q && !u_dut.u_prefetch.address_valid_q && !u_dut.u_prefetch.data_valid_q
+            && pop_one_q == 4'd0 && pop_two_q == 4'd0));
+    end
 
     always_comb begin
       if (core_tick) begin

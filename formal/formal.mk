@@ -6,7 +6,7 @@ FORMAL_JOBS    ?= 4
 FORMAL_TIMEOUT ?= 1800
 FORMAL_CASES   ?= tests/cases/formal
 
-FORMAL_CONTROL := gray_step delete_rule insert_rule occupancy_tracks prefetch_ready flush_clears pop_order fifo_bounds rtl_checks
+FORMAL_CONTROL := gray_step delete_rule insert_rule occupancy_tracks prefetch_ready flush_clears pop_order fifo_bounds rtl_checks pointer_lemmas
 FORMAL_TRAFFIC := no_overflow no_underflow
 FORMAL_PROPERTIES := $(FORMAL_CONTROL) $(FORMAL_TRAFFIC)
 FORMAL_BROKEN := $(sort $(basename $(notdir $(wildcard $(FORMAL_CASES)/*.patch))))
@@ -14,6 +14,13 @@ FORMAL_INPUTS := $(wildcard $(FORMAL_RTL)/*.sv) $(wildcard formal/*.sv) $(wildca
 
 FORMAL_RESULTS := $(addprefix $(FORMAL_BUILD)/result/clean.,$(FORMAL_PROPERTIES)) \
                   $(addprefix $(FORMAL_BUILD)/result/broken.,$(FORMAL_BROKEN))
+
+FORMAL_INDUCTION := occupancy_tracks pop_order fifo_bounds pointer_lemmas
+
+# pop_order and fifo_bounds assume the lemmas that pointer_lemmas proves, so
+# every copy that runs one of them runs pointer_lemmas first. It passes only if
+# both pass, and fails as soon as pointer_lemmas fails.
+formal_lemmas = $(if $(filter pop_order fifo_bounds,$(1)),pointer_lemmas)
 
 formal_sby = $(if $(filter $(1),$(FORMAL_TRAFFIC)),traffic,control)
 
@@ -28,7 +35,8 @@ formal:
 	for property in $(FORMAL_PROPERTIES); do \
 	  result=ERROR; seconds=-; \
 	  [ -s $(FORMAL_BUILD)/result/clean.$$property ] && read result seconds < $(FORMAL_BUILD)/result/clean.$$property; \
-	  printf 'formal: %-18s abc pdr %6s s  %s\n' $$property $$seconds $$result; \
+	  engine="abc pdr"; case " $(FORMAL_INDUCTION) " in *" $$property "*) engine=smtbmc;; esac; \
+	  printf 'formal: %-18s %-7s %6s s  %s\n' $$property "$$engine" $$seconds $$result; \
 	  [ "$$result" = PASS ] || status=1; \
 	done; \
 	for case in $(FORMAL_BROKEN); do \
@@ -36,7 +44,8 @@ formal:
 	  [ -s $(FORMAL_BUILD)/result/broken.$$case ] && read result seconds < $(FORMAL_BUILD)/result/broken.$$case; \
 	  verdict="fails as it must"; \
 	  [ "$$result" = FAIL ] || { verdict="did not fail"; status=1; }; \
-	  printf 'formal: %-18s abc pdr %6s s  %s on $(FORMAL_CASES)/%s.patch, %s\n' $$case $$seconds $$result $$case "$$verdict"; \
+	  engine="abc pdr"; case " $(FORMAL_INDUCTION) " in *" $$case "*) engine=smtbmc;; esac; \
+	  printf 'formal: %-18s %-7s %6s s  %s on $(FORMAL_CASES)/%s.patch, %s\n' $$case "$$engine" $$seconds $$result $$case "$$verdict"; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "formal: FAILED (logs under $(FORMAL_BUILD))"; exit 1; fi; \
 	echo "formal: every property proved and every broken copy caught"
@@ -63,16 +72,30 @@ $(FORMAL_BUILD)/broken/%/.copied: $(FORMAL_CASES)/%.patch $(FORMAL_INPUTS)
 # Run one proof. The result file holds the sby status and the wall time. The
 # sby files read their time limit from FORMAL_TIMEOUT, and a time-out or a
 # crash is recorded as such, never as a pass. Time the run here, because the
-# status file of a timed-out task does not hold the wall time.
+# status file of a timed-out task does not hold the wall time. Each proof runs
+# one solver at a time (sby -j 1), so the base case and the induction step of
+# a k-induction share one core.
 export FORMAL_TIMEOUT
 
 define formal_run
 	@mkdir -p $(FORMAL_BUILD)/result
 	@echo "formal: $(1) $(2) started"
-	@cd $(3)/formal && start=$$(date +%s); \
-	sby -f -d $(2) $(call formal_sby,$(2)).sby $(2) > $(2).log 2>&1 || true; \
-	seconds=$$(( $$(date +%s) - start )); result=ERROR; \
-	[ -s $(2)/status ] && read result code rest < $(2)/status; \
+	@cd $(3)/formal && start=$$(date +%s); result=PASS; \
+	lemmas="$(call formal_lemmas,$(2))"; \
+	if [ -n "$$lemmas" ]; then \
+	  echo "formal: $(1) $(2) runs $$lemmas first, for its assumptions"; \
+	  sby -j 1 -f -d $(2)_$$lemmas control.sby $$lemmas > $(2)_$$lemmas.log 2>&1 || true; \
+	  result=ERROR; \
+	  [ -s $(2)_$$lemmas/status ] && read result code rest < $(2)_$$lemmas/status; \
+	fi; \
+	if [ "$$result" != FAIL ]; then \
+	  lemma_result=$$result; \
+	  sby -j 1 -f -d $(2) $(call formal_sby,$(2)).sby $(2) > $(2).log 2>&1 || true; \
+	  result=ERROR; \
+	  [ -s $(2)/status ] && read result code rest < $(2)/status; \
+	  [ "$$result" = PASS ] && result=$$lemma_result; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
 	echo "$$result $$seconds" > $(abspath $@); \
 	echo "formal: $(1) $(2) $$result"
 endef

@@ -39,11 +39,13 @@ boundary take any value, subject to the assumptions listed.
        the first word after a flush
      - clocks, reset lengths and slot spacing only, resets at any time
    * - whole
-     - pop_order, fifo_bounds, rtl_checks
-     - watermarks, and for fifo_bounds and rtl_checks also the stored flags
-       and the first-word choice
-     - handshake facts, one mode write before traffic, resets only at the
-       start
+     - pop_order, fifo_bounds, rtl_checks, pointer_lemmas
+     - watermarks, and for every property but pop_order also the stored
+       flags and the first-word choice
+     - one mode write before traffic, resets only at the start, the
+       handshake facts (proved there by pointer_lemmas, assumed by the
+       others), and for pop_order and fifo_bounds the lemmas that
+       pointer_lemmas proves
    * - traffic
      - no_overflow, no_underflow
      - nothing
@@ -57,6 +59,14 @@ side steps by at most one entry, in one used channel at a time and never in
 two core cycles in a row. Every cut adds behaviour, so a pass holds for the RTL
 and a failure has to be read against the cut. No property covers a sum wider
 than 7 bits.
+
+Every slice also assumes that at least one clock ticks in each solver step. A
+step without an edge changes no register and checks nothing, so this removes
+only repeated states, but without it an induction can stall in an unreachable
+state for any number of steps. An assumption that rests on a lemma is sound
+only while that lemma holds on the same copy, so ``formal.mk`` runs
+pointer_lemmas together with pop_order and with fifo_bounds, on the clean
+copy and on every patched copy, and a copy passes only if both pass.
 
 Not covered: 1x100G and 2x50G traffic (the traffic slice runs 4x25G only, with
 a 16-entry store), data bits other than the flags, the aligner, the counters
@@ -334,15 +344,280 @@ behaviour or states a fact that flush_clears proves.
   ERROR, times each proof itself (the status file of a timed-out task has no
   wall time), and uses a time limit of 1,800 s.
 
+Run formal-4
+------------
+
+Run formal-4 proves ``rtl/`` as committed, which now holds both fixes above,
+with the harness and proof scripts changed as described here. It is not a full
+``make formal``. The proofs were run as single targets of ``formal.mk``, two
+at a time, with one solver process each (``sby -j 1``) and the time limit of
+1,800 s:
+
+.. code-block:: text
+
+   make -f formal/formal.mk -k -j2 FORMAL_BUILD=build/formal2 \
+     build/formal2/result/clean.<property> ... build/formal2/result/broken.<patch> ...
+
+Of the five properties that still time out, flush_clears and rtl_checks were
+run again to the time limit. prefetch_ready, no_overflow and no_underflow, and
+the patched copies of rtl_checks, no_overflow and no_underflow, were not run
+again, so their results in the tables are those of run formal-3.
+
+The first pass over the patched copies ended in ERROR for prefetch_ready.patch,
+because the harness named the prefetch entries by their generate scope, which
+a two-entry prefetch does not have. The harness now reads the entries in a
+loop, and every proof in the tables below was run again after that change.
+
+pop_order asked for good parity on an upset word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every control task reads the storage model with ``FORMAL_FIFO_UPSET``, so any
+stored word can come back with bad parity. pop_order asked the tracked word to
+reach the head with good parity, which the model does not promise, so the
+property was false for the harness and not for the RTL. A bounded check with
+smtbmc and yices found it in 16 s on the unchanged copy, in 1x100G:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - event
+   * - 26
+     - the write side takes an all-idle word for channel 0 at pointer 0, the
+       tracked address
+   * - 28
+     - the storage model writes the word and chooses an upset
+   * - 34
+     - the prefetch reads entry 0
+   * - 36
+     - the slot sends the head, which is the tracked word with bad parity,
+       and pop_order fails
+
+The property now asks that the parity of the head (and of the next entry on a
+deletion) fails exactly when the model upset the tracked word. Without an
+upset it asks for good parity as before, so nothing that it claimed of the RTL
+was given up.
+
+Lemmas
+~~~~~~
+
+The proofs that close in this run use k-induction (smtbmc with yices), which
+needs every state that satisfies the properties and lemmas to lead only to such
+states. The lemmas below make the whole slice inductive within two steps. The
+base case runs 40 steps, so that it reaches traffic after the configuration
+flush and a patched copy fails there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lemmas
+     - claim
+     - proved by
+   * - lemma_handshake_*
+     - request and acknowledge pass round the ring of synchronizers as one
+       run of ones or zeros, the mac side's own request is gone once it has
+       acknowledged, a released reset stays released, and both sides hold the
+       same mode except between the core side's load and the falling
+       acknowledge
+     - pointer_lemmas
+   * - lemma_config_*, lemma_steady_quiet
+     - traffic stays open once it has opened, every pointer, the prefetch and
+       the tracked word are empty until then, a channel that the mode leaves
+       out stays empty, the occupancy is the write pointer seen minus the read
+       pointer, and no flush is in flight while both sides run
+     - pointer_lemmas
+   * - lemma_prefetch_*
+     - the allocated entries form one run from the head, the valid entries
+       lead it, the entries still being read are the last ones in pipeline
+       order, and the fetch pointer leads the read pointer by the allocated
+       count
+     - pointer_lemmas
+   * - lemma_pointer_gap, _written, _crossing, _single
+     - each pointer copy trails the one that it copies by at most one entry
+       (two between the read pointer and its crossing copy), a copy taken in
+       the mac domain by one mac edge plus the core edges in between, and a
+       write pointer change crosses one channel at a time, two core edges
+       apart
+     - pointer_lemmas
+   * - lemma_track_*
+     - the tracked word sits in the storage or in the write register, and
+       every read of its pointer, in the pipeline or in an entry, returns its
+       flags
+     - pop_order
+
+pointer_lemmas is a new task on the whole slice with the stored flags free. It
+also proves all flush_clears checks there, without assuming the handshake
+facts, because that slice takes its resets only at the start. pop_order and
+fifo_bounds take its lemmas as assumptions. With the lemmas asserted instead,
+the induction step of pop_order was still open after 15 minutes, when it was
+stopped.
+tests/cases/formal/pointer_lemmas.patch leaves the second entry of a deletion
+allocated, and pointer_lemmas fails on it.
+
+Results
+~~~~~~~
+
+.. list-table:: Properties in runs formal-3 and formal-4
+   :header-rows: 1
+
+   * - property
+     - formal-3
+     - formal-4 engine
+     - formal-4 result
+     - time (s)
+   * - gray_step
+     - PASS, 135 s
+     - abc pdr
+     - PASS
+     - 91
+   * - delete_rule
+     - PASS, 3 s
+     - abc pdr
+     - PASS
+     - 2
+   * - insert_rule
+     - PASS, 3 s
+     - abc pdr
+     - PASS
+     - 3
+   * - occupancy_tracks
+     - TIMEOUT, 1,801 s
+     - smtbmc yices
+     - PASS
+     - 16
+   * - pointer_lemmas
+     - not in the run
+     - smtbmc yices
+     - PASS
+     - 278
+   * - pop_order
+     - stopped, 381 s
+     - smtbmc yices
+     - PASS
+     - 342
+   * - fifo_bounds
+     - stopped, 381 s
+     - smtbmc yices
+     - PASS
+     - 292
+   * - prefetch_ready
+     - TIMEOUT, 1,801 s
+     - abc pdr
+     - not run
+     -
+   * - flush_clears
+     - TIMEOUT, 1,801 s
+     - abc pdr
+     - TIMEOUT, 16 of 18 checks proved
+     - 1,802
+   * - rtl_checks
+     - stopped, 249 s
+     - abc pdr
+     - TIMEOUT, 12 of 89 checks and lemmas proved
+     - 1,802
+   * - no_overflow
+     - TIMEOUT, 1,801 s
+     - abc pdr
+     - not run
+     -
+   * - no_underflow
+     - TIMEOUT, 1,801 s
+     - abc pdr
+     - not run
+     -
+
+Times are wall time. The times of pop_order and fifo_bounds include the run of
+pointer_lemmas on the same copy.
+
+.. list-table:: Patched copies in run formal-4
+   :header-rows: 1
+
+   * - patch
+     - result
+     - time (s)
+     - failing assertion
+   * - delete_rule
+     - FAIL, as required
+     - 5
+     - delete_rule, channel 3
+   * - fifo_bounds
+     - FAIL, as required
+     - 12
+     - lemma_pointer_chain (fetch pointer), channel 0, in pointer_lemmas
+   * - flush_clears
+     - FAIL, as required
+     - 15
+     - flush_clears_unused, channel 3
+   * - gray_step
+     - FAIL, as required
+     - 6
+     - gray_step, channel 1
+   * - insert_rule
+     - FAIL, as required
+     - 5
+     - insert_rule, channel 1
+   * - occupancy_tracks
+     - FAIL, as required
+     - 5
+     - occupancy_tracks, channel 3
+   * - pointer_lemmas
+     - FAIL, as required
+     - 54
+     - lemma_prefetch_run and lemma_prefetch_fetch, channel 0
+   * - pop_order
+     - FAIL, as required
+     - 37
+     - lemma_prefetch_run, channel 0, in pointer_lemmas
+   * - prefetch_ready
+     - FAIL, as required
+     - 89
+     - prefetch_ready, channel 0
+   * - no_overflow
+     - not run (formal-3: not caught)
+     -
+     -
+   * - no_underflow
+     - not run (formal-3: not caught)
+     -
+     -
+   * - rtl_checks
+     - not run (formal-3: not caught)
+     -
+     -
+
+Still open
+~~~~~~~~~~
+
+Five properties do not prove, so ``make formal`` still fails. The passes of
+gray_step, delete_rule, insert_rule and occupancy_tracks on the local slice,
+where resets come at any time, still rest on the handshake facts that
+flush_clears has not proved. The whole slice no longer rests on them.
+
+- prefetch_ready and rtl_checks. The induction stops at states in which two
+  or more channels are urgent at once. In the prefetch_ready trace (4x25G,
+  refill slice) a word reaches an empty channel 0 while channel 3 holds the
+  round-robin turn, so the grant comes one cycle late and the head is valid
+  four core cycles after the word was seen, one more than the property
+  allows. In the rtl_checks trace channel 2 holds 11 words and no entry while
+  channels 1 and 3 are urgent as well. Neither trace starts from reset, and a bounded
+  check of the refill slice from reset (abc bmc3) passed 37 steps without a
+  failure. Closing them needs a lemma on how long the arbiter can keep an
+  urgent channel waiting, or a counterexample from reset. A bounded check of
+  rtl_checks.patch was stopped at step 38 without a failure.
+- flush_clears on the crossing slice. The prover closed every check but
+  flush_clears_single and flush_clears_step of channel 1 (formal-3 left the
+  step checks of all channels open). The ring lemma does not hold when either
+  reset can come at any time, and a k-induction stops at mixed states, for
+  example an acknowledge that is high while the core side is not flushing.
+  The checks hold in the whole slice (pointer_lemmas).
+- no_overflow and no_underflow. Both need a lemma that bounds the occupancy by
+  the rate band, the drift tokens and the watermarks, which was not written.
+  Their patched copies are still not caught. A bounded check of
+  no_overflow.patch up to 45 steps found no failure, which is probably too
+  short for a 4x25G channel to collect four words within the rate band.
+
 Open work
 ---------
 
-The proofs that time out need stronger induction hints before ``make formal``
-can pass. For prefetch_ready a trial limited to 1x100G proved the three unused
-channels and left channel 0 open after 1,500 s, and a bounded check of the
-refill slice found no counterexample up to 31 steps. In 2x50G and 4x25G the
-property asks for a head three core cycles after the pointer is seen, while
-the arbiter may first serve up to three other urgent channels, so the refill
-time in the property may have to grow with the mode. This was neither proved
-nor refuted. The traffic slice covers 4x25G only, and the channel 0 pointer
-lemmas are the first step that it does not close.
+The open items are listed under run formal-4. The traffic slice covers 4x25G
+only.
