@@ -70,7 +70,36 @@ clocks. Area is the standard-cell, tap and macro area.
      - not routed
      - 29,162
      - not measured
-
+   * - group-route-2
+     - ccm_group, group-groute-3 routed
+     - final database and GDS, sign-off run signoff-2
+     - −6.6 / −11.0
+     - +707.2 / 0
+     - core +0.7, mac −0.2
+     - 0 (global route)
+     - 0 (router)
+     - 29,162
+     - 6,416 (5,246 cells, 1,170 SRAMs)
+   * - group-eco-2
+     - ccm_group, clock nets split on group-route-2
+     - stopped in detailed routing (543,633 violations at 30% of the first iteration)
+     - not finished
+     - not finished
+     - not finished
+     - 0
+     - not finished
+     - 29,165
+     - not measured
+   * - group-eco-3
+     - ccm_group, threshold swaps on group-route-2
+     - final database and GDS, sign-off runs signoff-3 and signoff-4 (SIGNOFF OPEN)
+     - +15.2 / 0
+     - +707.2 / 0
+     - core +0.7, mac +1.9
+     - 0 (global route)
+     - 0 (router and kit deck)
+     - 29,164
+     - 6,416 (5,246 cells, 1,170 SRAMs)
    * - top-place-1
      - ccm, views of group-place-d4
      - detailed placement, trial global route
@@ -131,6 +160,26 @@ clocks. Area is the standard-cell, tap and macro area.
      - not finished
      - 22,928
      - 94,604 with partitions
+   * - top-route-2
+     - ccm, frozen RTL, views of group-groute-3's database
+     - final database, before the ECO
+     - −120.8 / −9,369.8
+     - +1,129.4 / 0
+     - core −49.2, mac +30.1
+     - 0
+     - 0 (router)
+     - 22,899
+     - see top-eco-2
+   * - top-eco-2
+     - ccm, threshold swaps on top-route-2
+     - final database and GDS, sign-off run signoff-top-1
+     - +6.5 / 0
+     - +1,129.4 / 0
+     - core −3.5, mac +30.1
+     - 0
+     - 0 (router)
+     - 22,899
+     - 3,575 cells without partitions
 
 Function runs
 -------------
@@ -179,3 +228,4 @@ Records
    formal
    rtl_fixes
    pcs_hold
+   route_2

@@ -1,16 +1,31 @@
 name,figure,value
+ccm,bench_cycles,8662
+ccm,bench_throughput_gbps,800
+ccm,cell_area_um2,3575.21
+ccm,core_area_um2,215833
+ccm,die_area_um2,224970
+ccm,excepted_endpoints,152
+ccm,exceptions,8
+ccm,hold_slack_ns,-0.063011
+ccm,max_delays_ns,0.941
+ccm,period_ns,0.941
+ccm,power_mw,291.505
+ccm,setup_slack_ns,-0.016528
+ccm,synth_cells,11447
+ccm,timed_endpoints,15032
+ccm,wire_length_um,1.06694e+06
 ccm_group,bench_cycles,8662
 ccm_group,bench_throughput_gbps,800
-ccm_group,cell_area_um2,4922.46
+ccm_group,cell_area_um2,5246.06
 ccm_group,core_area_um2,10883
 ccm_group,die_area_um2,11340.7
 ccm_group,excepted_endpoints,134
 ccm_group,exceptions,20
-ccm_group,hold_slack_ns,0.001715
+ccm_group,hold_slack_ns,0.000689
 ccm_group,max_delays_ns,0.8
 ccm_group,period_ns,0.941
-ccm_group,power_mw,33.5389
-ccm_group,setup_slack_ns,0.014409
-ccm_group,synth_cells,23352
+ccm_group,power_mw,34.0591
+ccm_group,setup_slack_ns,0.015175
+ccm_group,synth_cells,23258
 ccm_group,timed_endpoints,34756
-ccm_group,wire_length_um,217521
+ccm_group,wire_length_um,242425

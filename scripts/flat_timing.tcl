@@ -66,8 +66,14 @@ foreach lib [concat [kit_libs [dict get {slow SS fast FF} $corner] $vt_tags] [li
 }
 
 # Link the top with the partition's netlist in every copy
-# Taps and fill have no Liberty and stay black boxes.
-set physical [join [concat $tap_cell $filler_cells] |]
+# Taps and fill have no Liberty and stay black boxes. Fill comes in every threshold flavour.
+set physical {}
+foreach cell [concat $tap_cell $filler_cells] {
+  foreach vt $vt_tags {
+    lappend physical [regsub {_R$} $cell _$vt]
+  }
+}
+set physical [join [lsort -unique $physical] |]
 read_verilog $::env(GROUP_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 checked link {link_design ccm} "module ($physical) not found"
@@ -86,7 +92,7 @@ if {!$estimate} {
   }
 
   # Stop on a driver without parasitics or with loads outside them, counted by level
-  # A top input that drives nothing has no net to extract and is let through.
+  # A top input that drives nothing has no net to extract and is let through, and so is a cell output.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -111,6 +117,15 @@ if {!$estimate} {
         continue
       }
     }
+
+    # A cell output that drives nothing, such as a clock tree's dummy load, has no wire to extract
+    if {$section eq "" && [llength [set pin [get_pins -quiet $driver]]]} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        dict incr where "unloaded outputs"
+        continue
+      }
+    }
     set level [lindex [split $driver /] 0]
     dict incr where [expr {$level in $copies ? $level : "top"}]
   }
@@ -118,8 +133,8 @@ if {!$estimate} {
     stop "report_parasitic_annotation listed $listed drivers, not [expr {$none + $partial}]"
   }
   puts "flat: $none drivers without parasitics and $partial with loads outside them[expr {$listed ? ": $where" : ""}]"
-  if {[llength [dict remove $where "unloaded ports"]]} {
-    stop "drivers without full parasitics ([dict remove $where "unloaded ports"])"
+  if {[llength [dict remove $where "unloaded ports" "unloaded outputs"]]} {
+    stop "drivers without full parasitics ([dict remove $where "unloaded ports" "unloaded outputs"])"
   }
 }
 
@@ -138,6 +153,7 @@ proc partition_exceptions {sdc} {
     set recorded {}
     proc unknown {args} {}
     proc source {args} {}
+    proc mean_clock_arrival {args} {return 0}
     foreach kind {ports pins clocks lib_cells} {
       proc get_$kind {args} "list $kind \[lindex \$args end\]"
     }

@@ -45,17 +45,43 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["tb/fakeregfile_64x64.sv"]
 
+# Configuration bus bits that the packet format leaves fixed or unused (interface specification, Configuration packets)
+[[allow]]
+what = "constant_output"
+names = ["cfg_out_data[32]", "cfg_out_data[33]", "cfg_out_data[34]", "cfg_out_data[35]", "cfg_out_data[36]", "cfg_out_data[37]", "cfg_out_data[38]", "cfg_out_data[39]", "cfg_out_data[40]", "cfg_out_data[41]", "cfg_out_data[42]", "cfg_out_data[43]", "cfg_out_data[44]", "cfg_out_data[45]", "cfg_out_data[46]", "cfg_out_data[47]", "cfg_out_data[50]", "cfg_out_data[51]", "cfg_out_data[62]"]
+reason = "response bits 47:32 are zero in both beats, the status field takes only 0 to 2, and bit 62 is 0 in both response opcodes (0x9 and 0xA)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[32]", "cfg_in_data[33]", "cfg_in_data[34]", "cfg_in_data[35]", "cfg_in_data[36]", "cfg_in_data[37]", "cfg_in_data[38]", "cfg_in_data[39]", "cfg_in_data[40]", "cfg_in_data[41]", "cfg_in_data[42]", "cfg_in_data[43]", "cfg_in_data[44]", "cfg_in_data[45]", "cfg_in_data[46]", "cfg_in_data[47]", "cfg_in_data[48]", "cfg_in_data[49]", "cfg_in_data[50]", "cfg_in_data[51]"]
+reason = "header bits 51:16 and data bits 63:32 of a request are ignored, so bits 51:32 are read in neither beat"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the top's two chains by placement; the RTL ties scan_out[41:40] low"
 
+# Partition reset pins come first, so that the reset entry below judges only the top's own synchronizer
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mac_rst_n_*"]
+to = ["u_group*.core_rst_n", "u_group*.mac_rst_n"]
+modes = ["func"]
+reason = "each partition takes its raw resets into its own two-stage reset synchronizers, which the partition's own sign-off run judges"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_group*.scan_in"]
+modes = ["func"]
+reason = "scan inputs of the partitions' chains; in functional mode scan_en holds every scan mux on its functional input, so no chain captures them"
+
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "mac_rst_n_*"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "raw resets from outside pins; each enters a two-flop reset synchronizer in the top or in a partition"
+reason = "raw core reset from its outside pin into the top's own two-stage reset synchronizer; the top has no mac_clk registers, so mac_rst_n_* reach only partitions"
 
 [[crossing]]
 scheme = "other"

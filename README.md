@@ -8,47 +8,52 @@ calendar and sends them out on four 256-bit segment lanes, with every frame's
 start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 `ccm_group` partitions (five two-clock 64x64 SRAMs each) under the `ccm` top.
 
-![Routed partition ccm_group: the five SRAMs in a row near the south edge, cells coloured by unit](runs/ccm_group_route.png)
+![Final partition ccm_group: the five SRAMs in a row near the south edge, cells coloured by unit](runs/ccm_group_final.png)
 
-The design is **not signed off**. The partition `ccm_group` is routed to GDS
-and its sign-off run fails only the slew of its unbuffered scan enable. The top
-`ccm` reached global route against the routed partition's views, and its
-detailed routing is not finished. Every open item stands in `signoff/pending`
-with its figure and cause.
+The design is **not signed off**. Both levels are routed to GDS from the
+frozen RTL. The partition `ccm_group` is SIGNOFF OPEN with one open item, the
+slew at 16 register clock pins at TT (signoff-4). The top `ccm` meets setup
+and misses hold by 3.5 ps at FF in the flow's own extracted timing, and its
+sign-off run (signoff-top-1) fails on the items listed in `signoff/pending`,
+above all a top power grid whose drop is 3.8% on VDD and 31% on VSS against
+1.4%. Every open item stands in `signoff/pending` with its figure and cause,
+and `runs/route_2.rst` records this pass.
 
 ## Targets and results
 
-Figures are from the runs named in the table. The partition's come from
-commit `25e4790`, whose partition RTL, constraints and flow are those of its
-layout, and the top's from the top flow of commit `f49a5c5` on the same RTL.
-The runs and their records are in `runs/`. Every figure that depends on the
-SRAMs rests on their typical-only Liberty, so it is an estimate.
+Figures are from the runs named in the table, which `runs/index.rst` lists
+with their commits. The partition's come from group-eco-3 and its sign-off run
+signoff-4 (flow of commit `ef8d5f2`), the top's from top-eco-2 and
+signoff-top-1. The recorded top was built on views of the partition's
+global-route database; `make signoff` builds it on the final views instead.
+Every figure that depends on the SRAMs rests on their typical-only Liberty,
+so it is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +14.4 ps, extracted | signoff-1 |
-| mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +1,115.7 ps, extracted | group-route-1 |
-| hold, partition | 10 ps uncertainty, FF and SS | +1.7 ps at FF, +5.4 ps at SS | signoff-1 |
-| shift mode, partition | 100 MHz | setup +4,581 ps, hold +1.7 ps | signoff-1 |
-| core_clk setup, top | 941 ps, SS | +11.4 ps at global route | top-route-1 |
-| hold, top | 10 ps uncertainty, FF | core_clk +5.1 ps; mac_clk −89.4 ps on the PCS pins of every partition (open) | top-route-1 |
-| PCS input delay | 1,000 ps | setup met inside the partition; its hold budget counted from the wrong edge, now corrected (`runs/pcs_hold.rst`) | signoff-1, group-groute-2 |
-| segment output delay | 470 ps | in the top's SDC, judged at the top's sign-off | |
-| configuration delays | 400 ps in and out | in the top's SDC, judged at the top's sign-off | |
-| SLVT share | at most 35% of cells | 0.4% partition, 0.7% top | group-route-1, top-route-1 |
-| partition starting utilization | 53% | 53.06% at the floorplan, 56.3% routed | group-route-1, signoff-1 |
+| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +15.2 ps, extracted | signoff-4 |
+| mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +707.2 ps, extracted | group-eco-3 |
+| hold, partition | 10 ps uncertainty, every corner | +0.7 ps at FF, +10.4 ps at SS | signoff-4 |
+| shift mode, partition | 100 MHz | setup +4,173 ps, hold +0.7 ps | signoff-4 |
+| clock-pin slew, partition | 60 ps at TT | 100.7 ps on 16 of 8,309 pins (open) | signoff-4 |
+| core_clk setup, top | 941 ps, SS | +6.5 ps in the flow's extraction, −16.5 ps at sign-off (open) | top-eco-2, signoff-top-1 |
+| hold, top | 10 ps uncertainty, every corner | −3.0 ps func FF, −63.0 ps shift SS (open); mac_clk +30.1 ps | signoff-top-1, top-eco-2 |
+| PCS input delay | 1,000 ps | met in both modes inside the partition, mac_clk hold +30.1 ps at the top | signoff-4, top-eco-2 |
+| SLVT share | at most 35% of cells | 0.3% partition, 0.8% top | group-eco-3, top-eco-2 |
+| partition starting utilization | 53% | 53.06% at the floorplan, 59.3% routed | group-route-1, signoff-4 |
 | plain channels | at most 10 um | 4.32 um, no cells | top-place-2 |
 | band above the partitions | at least 60 um | 151.74 um | top-place-2 |
-| M7 reserved for chip routes | one third | 4,279 of 12,839 tracks | top-place-2 |
-| outline | about 3:1 | 821.718 x 273.780 um, 3.00:1 | top-place-2 |
+| M7 reserved for chip routes | one third | 4,280 of 12,840 tracks | top-route-2 |
+| outline | about 3:1 | 821.718 x 273.780 um, 3.00:1 | top-route-2 |
 | logic cells below x1 | 0 | 0 at both levels | group-route-1, top-place-2 |
-| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | 0.34% partition | signoff-1 |
-| DRC and LVS, partition | kit deck clean | 0 violations, LVS pass | signoff-1 |
-| throughput | 800 Gb/s | 800.000 Gb/s | bench workload, signoff-1 |
-| bench, coverage | every run passes, 90% lines and branches | 11 of 11 runs; 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-1, fn-2 |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 and 17 of 20 (partition), 30 of 30 and 17 of 20 (top) | signoff-1, fn-2 |
-| partition cells | about 23,000 | 23,705 placed, 26,033 routed | group-route-1 |
-| top cells | about 17,000 | 22,928 at global route | top-route-1 |
+| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | 0.34% partition; top 3.77% VDD and 31.0% VSS (open) | signoff-4, signoff-top-1 |
+| DRC and LVS | kit deck clean | 0 violations and LVS pass at both levels | signoff-4, signoff-top-1 |
+| throughput | 800 Gb/s | 800.000 Gb/s | bench workload, signoff-4 |
+| bench, coverage | every run passes, 90% lines and branches | 11 of 11 runs; 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-4, fn-2 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 and 18 of 20 (partition), 100% and 85% (top) | signoff-4, signoff-top-1 |
+| scan shift | every chain | 5 chains (partition), 42 chains and 68,287 flops (top) | own check on the final netlists |
+| partition cells | about 23,000 | 23,258 synthesized, 29,164 routed | signoff-4 |
+| top cells | about 17,000 | 22,899 routed, without the partitions | top-eco-2 |
 
 ## RTL freeze
 
@@ -56,8 +61,7 @@ The RTL is frozen at commit `5dc1476`. That commit carries the two fixes that
 the partition's control proofs called for (`runs/rtl_fixes.rst`), together
 with the partition's corrected PCS hold budget and its scan_en buffer tree.
 Any later change to the RTL needs a reason from a report, a review or a
-failing test. The layouts in the table were built from the RTL before the
-freeze, so both levels are built again from it.
+failing test. Both layouts in the table were built from the frozen RTL.
 
 The outlines join the specification's limits at the freeze: the partition's
 die is 96.336 x 117.720 um (11,340.7 um²) and the top's is 821.718 x
@@ -95,7 +99,10 @@ the four-state reset simulation in Icarus (`make four-state`), flat timing of
 both netlists with each partition copy's parasitics at every corner and mode
 (`make flat-timing`), the two levels' IR drops added against 2% (`make
 ir-total`) and the proofs. The scan shift, four-state, IR and sub-x1 checks
-and the proofs each fail on the bad inputs kept under `tests/cases`.
+and the proofs each fail on the bad inputs kept under `tests/cases`; flat
+timing has no bad input of its own yet. Both levels end their back end with an
+ECO stage (`make ccm_group-eco`, `make ccm-eco`) that swaps cells between
+threshold flavours on the routed database, so no wire moves.
 `make handoff` collects the partition's GDS, LEF, Liberty at each corner,
 netlist, SPEF and SDC in `build/handoff/ccm_group`.
 
