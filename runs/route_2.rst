@@ -238,12 +238,16 @@ again.
      - 22,900, 43.8%
 
 Each failure has its row in ``signoff/pending``, written after this run, so
-the run itself still reads FAIL. The largest are the grid, whose VSS drop
-sits on the band's lowest row near x = 575 um and was not traced further, and
-the gate-level simulation, which stops at time 0 under a random initial state
-on an assertion inside a partition. ``macros`` fails because the recorded top
-was built on the partition's global-route views, whose implant obstructions
-differ after the partition's threshold swaps.
+the run itself still reads FAIL. The largest are the grid and the gate-level
+simulation. The VSS drop sits on the band's lowest row near x = 575 um, and an
+odb query found no supply wire of either net in the window x 565 to 585 um, y
+119 to 126 um, although that row holds cells there. The partitions' macro
+grid, with its 2.16 um halo, appears to cut that row's followpins above each
+partition. The VDD drop at the partitions' pins is not explained yet. The
+gate-level simulation stops at time 0 under a random initial state on an
+assertion inside a partition. ``macros`` fails because the recorded top was
+built on the partition's global-route views, whose implant obstructions differ
+after the partition's threshold swaps.
 
 Own checks
 ----------
