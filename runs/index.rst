@@ -172,7 +172,7 @@ clocks. Area is the standard-cell, tap and macro area.
      - see top-eco-2
    * - top-eco-2
      - ccm, threshold swaps on top-route-2
-     - final database and GDS, sign-off run signoff-top-1
+     - final database and GDS, sign-off runs signoff-top-1 (FAIL) and signoff-top-2 (SIGNOFF OPEN)
      - +6.5 / 0
      - +1,129.4 / 0
      - core −3.5, mac +30.1

@@ -238,7 +238,10 @@ again.
      - 22,900, 43.8%
 
 Each failure has its row in ``signoff/pending``, written after this run, so
-the run itself still reads FAIL. The largest are the grid and the gate-level
+the run itself still reads FAIL. Run signoff-top-2, the same command without
+``--record`` on the same database and those rows, ended SIGNOFF OPEN with 23
+checks passed and gatesim, macros, ir, slack, clocks, electrical and levels
+open, so every row matches a failure and no failure is left without one. The largest are the grid and the gate-level
 simulation. The VSS drop sits on the band's lowest row near x = 575 um, and an
 odb query found no supply wire of either net in the window x 565 to 585 um, y
 119 to 126 um, although that row holds cells there. The partitions' macro

@@ -14,8 +14,8 @@ The design is **not signed off**. Both levels are routed to GDS from the
 frozen RTL. The partition `ccm_group` is SIGNOFF OPEN with one open item, the
 slew at 16 register clock pins at TT (signoff-4). The top `ccm` meets setup
 and misses hold by 3.5 ps at FF in the flow's own extracted timing, and its
-sign-off run (signoff-top-1) fails on the items listed in `signoff/pending`,
-above all a top power grid whose drop is 3.8% on VDD and 31% on VSS against
+sign-off is SIGNOFF OPEN on the items listed in `signoff/pending`
+(signoff-top-2), above all a top power grid whose drop is 3.8% on VDD and 31% on VSS against
 1.4%. Every open item stands in `signoff/pending` with its figure and cause,
 and `runs/route_2.rst` records this pass.
 
