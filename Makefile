@@ -45,6 +45,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
+# Apply the threshold swaps that a level's ECO session listed to its routed database as the router left it
+define apply_swaps
+	@test -f $(1)/5_2_eco_swaps.txt
+	ECO_SOURCE=$(1)/5_route.odb ECO_SWAPS=$(1)/5_2_eco_swaps.txt ECO_TARGET=$(1)/5_2_eco.odb \
+	  openroad -exit -no_init flow/common/apply_swaps.tcl 2>&1 | tee $(1)/logs/5_2_eco_swaps.log | \
+	  { grep -E "^swaps:|ERROR" || true; }
+	@test -s $(1)/5_2_eco.odb
+endef
+
 # Partition stages
 ccm_group-synth: $(GROUP_BUILD)/1_synth.v
 ccm_group-floorplan: $(GROUP_BUILD)/2_floorplan.odb
@@ -139,17 +148,14 @@ $(GROUP_BUILD)/5_route.odb: $(GROUP_BUILD)/route.stamp
 
 # Mend setup and hold on the routed block by threshold swaps, decided on its extracted wires
 $(GROUP_BUILD)/eco.stamp: $(GROUP_BUILD)/5_route.odb FORCE
-	$(call stamp,$(GROUP_BUILD)/5_route.odb $(GROUP_SDC) $(COMMON_TCL) flow/ccm_group/eco.tcl flow/common/apply_swaps.tcl)
+	$(call stamp,$(GROUP_BUILD)/5_route.odb $(GROUP_SDC) $(COMMON_TCL) flow/ccm_group/eco.tcl flow/common/eco.tcl \
+	  flow/common/apply_swaps.tcl)
 
 $(GROUP_BUILD)/5_2_eco.odb: $(GROUP_BUILD)/eco.stamp
 	@rm -f $@ $(GROUP_BUILD)/5_2_eco_swaps.txt
 	@$(call timed,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/ccm_group/eco.tcl 2>&1 | tee $(GROUP_BUILD)/logs/5_2_eco.log | \
 	  { grep -E "^(5_2_eco[a-z_]*|supply|constraints):|ERROR" || true; },5_2_eco)
-	@test -f $(GROUP_BUILD)/5_2_eco_swaps.txt
-	ECO_SOURCE=$(GROUP_BUILD)/5_route.odb ECO_SWAPS=$(GROUP_BUILD)/5_2_eco_swaps.txt ECO_TARGET=$@ \
-	  openroad -exit -no_init flow/common/apply_swaps.tcl 2>&1 | tee $(GROUP_BUILD)/logs/5_2_eco_swaps.log | \
-	  { grep -E "^swaps:|ERROR" || true; }
-	@test -s $@
+	$(call apply_swaps,$(GROUP_BUILD))
 
 $(GROUP_BUILD)/final.stamp: $(GROUP_BUILD)/5_2_eco.odb FORCE
 	$(call stamp,$(GROUP_BUILD)/5_2_eco.odb $(GROUP_SDC) $(COMMON_TCL) flow/ccm_group/final.tcl)

@@ -98,9 +98,11 @@ clock slew):
      - 0, 0
      - 0, 0
 
-The cell count grew by 3,131 over group-route-1: the 376 buffers of the
-scan_en tree and about 3,990 hold buffers on the PCS inputs under the corrected
-hold budget (``runs/pcs_hold.rst`` explains the budget).
+The cell count is 3,131 above group-route-1's. This build carries the 376
+buffers of the scan_en tree and, under the corrected PCS hold budget, the hold
+buffers on the PCS inputs (3,989 counted in group-groute-2;
+``runs/pcs_hold.rst`` explains the budget). The difference was not broken down
+further.
 
 .. image:: ccm_group_final.png
    :width: 400
@@ -251,6 +253,11 @@ gate-level simulation stops at time 0 under a random initial state on an
 assertion inside a partition. ``macros`` fails because the recorded top was
 built on the partition's global-route views, whose implant obstructions differ
 after the partition's threshold swaps.
+
+The two ECO scripts were later moved onto shared procedures
+(``flow/common/eco.tcl``). Both stages were run again with them, and their
+swap lists, final DEFs, GDS and the partition's views came out byte for byte
+as before, so the runs above stand for the committed flow.
 
 Own checks
 ----------

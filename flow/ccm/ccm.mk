@@ -124,17 +124,13 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 # Balance the register tree and mend setup and hold by threshold swaps, decided on the extracted wires
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb FORCE
 	$(call stamp,$(TOP_BUILD)/5_route.odb $(VIEW_FILES) $(TOP_SDC) $(COMMON_TCL) $(TOP_TCL) flow/ccm/eco.tcl \
-	  flow/common/apply_swaps.tcl)
+	  flow/common/eco.tcl flow/common/apply_swaps.tcl)
 
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco.stamp
 	@rm -f $@ $(TOP_BUILD)/5_2_eco_swaps.txt
 	$(TOP_ENV) THREADS=6 $(TOP_BACK_END) flow/ccm/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_eco.log | \
 	  { grep -E "^(clock|core_clk|mac_clk_0|cells) |^5_2_eco[a-z_]*:|ERROR" || true; }
-	@test -f $(TOP_BUILD)/5_2_eco_swaps.txt
-	ECO_SOURCE=$(TOP_BUILD)/5_route.odb ECO_SWAPS=$(TOP_BUILD)/5_2_eco_swaps.txt ECO_TARGET=$@ \
-	  openroad -exit -no_init flow/common/apply_swaps.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_eco_swaps.log | \
-	  { grep -E "^swaps:|ERROR" || true; }
-	@test -s $@
+	$(call apply_swaps,$(TOP_BUILD))
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_2_eco.odb FORCE
 	$(call stamp,$(TOP_BUILD)/5_2_eco.odb $(VIEW_FILES) $(TOP_SDC) $(COMMON_TCL) $(TOP_TCL) flow/ccm/final.tcl)

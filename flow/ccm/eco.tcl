@@ -1,6 +1,7 @@
 # ccm routed-database ECO
 
 source $::env(FLOW_DIR)/ccm/setup.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 read_top
 read_db $build/5_route.odb
 set ::clock_tree_built 1
@@ -30,11 +31,7 @@ set_propagated_clock [all_clocks]
 report_top_stage 5_2_eco_before
 report_partition_clocks 5_2_eco_before
 
-# Note every cell's master, to list the swaps at the end
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [note_masters]
 
 # Margins of this stage, in ps
 # Threshold swaps keep every cell's outline and pins, so the routed wires stay as they are and nothing is
@@ -42,19 +39,6 @@ foreach inst [$block getInsts] {
 # router take up every net, so no cell is added here.
 set balance_limit 15
 set setup_margin 5
-
-# Swap a cell to another threshold flavour of the same layout
-proc swap_vt {inst to} {
-  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [[$inst getMaster] getName] -> stem from] || $from eq $to} {
-    return 0
-  }
-  set master [[ord::get_db] findMaster $stem$to]
-  if {$master eq "NULL"} {
-    return 0
-  }
-  $inst swapMaster $master
-  return 1
-}
 
 # Gap between the partitions' registers and the top's at one corner
 proc register_gap {scene} {
@@ -95,10 +79,10 @@ puts "5_2_eco: register tree of [llength $levels] levels, $tree_cells cells"
 
 # Slow the register tree by RVT, from its root down, until it meets the partitions at the fast corner
 # Extracted, the H-tree to the partitions is slower and the register tree faster than global routing
-# estimated, so the top's registers ran ahead of the partitions' (95 ps at SS, 100 ps at FF), the
+# estimated, so the top's registers ran ahead of the partitions' (95 ps at SS, 107 ps at FF), the
 # responses missed setup and the requests missed hold. RVT slows the tree less at FF than at SS, so the
-# top's registers may fall up to 50 ps behind at SS, which only the requests' setup pays for (about
-# 55 ps of slack when balanced, top-eco-1).
+# top's registers may fall up to 50 ps behind at SS, which only the requests' setup pays for (top-eco-1
+# missed it by 14.8 ps with the top 70 ps behind).
 set swapped 0
 foreach level $levels {
   set slow_gap [register_gap slow]
@@ -115,44 +99,8 @@ foreach level $levels {
 puts [format "5_2_eco: %d register tree cells in RVT, top registers %.1f ps (SS) and %.1f ps (FF) before the partitions' registers" \
   $swapped [register_gap slow] [register_gap fast]]
 
-# Cells of a path's data part
-# The path lists its pins from the endpoint back to the clock source, so the walk stops at the port,
-# partition or register that launches it.
-proc path_cells {path_end} {
-  set cells {}
-  foreach pin [lrange [[$path_end path] pins] 1 end] {
-    if {[string first / [get_full_name $pin]] < 0} {
-      break
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock] || [regexp {^(S?DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
-      break
-    }
-    if {[lsearch -exact $cells $inst] < 0} {
-      lappend cells $inst
-    }
-  }
-  return $cells
-}
-
 # Speed up the data paths still under margin by SLVT
-set swaps 0
-for {set round 0} {$round < 20} {incr round} {
-  set cells {}
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $setup_margin] {
-    lappend cells {*}[path_cells $path_end]
-  }
-  set swapped 0
-  foreach inst [lsort -unique $cells] {
-    incr swapped [swap_vt $inst SL]
-  }
-  incr swaps $swapped
-  if {!$swapped} {
-    break
-  }
-}
-puts "5_2_eco: $swaps cells moved to SLVT for setup"
+puts "5_2_eco: [speed_up_paths 200 $setup_margin] cells moved to SLVT for setup"
 
 # Slow down the hold paths by RVT, launching registers too, while setup keeps its margin
 set cells {}
@@ -170,28 +118,7 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_cou
     }
   }
 }
-set hold_swaps 0
-foreach inst [lsort -unique $cells] {
-  set before [$inst getMaster]
-  if {![swap_vt $inst R]} {
-    continue
-  }
-  set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-  if {[tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]] < $setup_margin} {
-    $inst swapMaster $before
-  } else {
-    incr hold_swaps
-  }
-}
-puts "5_2_eco: $hold_swaps cells moved to RVT for hold"
+puts "5_2_eco: [slow_down_cells $cells $setup_margin] cells moved to RVT for hold"
 report_top_stage 5_2_eco
 report_partition_clocks 5_2_eco
-# List the swaps for a session on the routed database
-set file [open $build/5_2_eco_swaps.txt w]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ne [dict get $masters [$inst getName]]} {
-    puts $file [list [$inst getName] $master]
-  }
-}
-close $file
+write_swaps $masters $build/5_2_eco_swaps.txt

@@ -1,0 +1,101 @@
+# Threshold-swap ECO procedures
+
+# Note every cell's master
+proc note_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# List the cells whose master changed, for a session on the routed database
+proc write_swaps {masters file_name} {
+  set file [open $file_name w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $masters [$inst getName]]} {
+      puts $file [list [$inst getName] $master]
+    }
+  }
+  close $file
+}
+
+# Cells of a path's data part
+# The path lists its pins from the endpoint back to the clock source, so the walk stops at the port,
+# macro or register that launches it, before the clock tree.
+proc path_cells {path_end} {
+  set cells {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[string first / [get_full_name $pin]] < 0} {
+      break
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [regexp {^(S?DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+      break
+    }
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Swap a cell to another threshold flavour of the same layout
+# The flavours differ only in their implant layers, so no wire has to move.
+proc swap_vt {inst to} {
+  global dont_use_cells
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [[$inst getMaster] getName] -> stem from] || $from eq $to} {
+    return 0
+  }
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $stem$to]} {
+      return 0
+    }
+  }
+  set master [[ord::get_db] findMaster $stem$to]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# Move the cells of the paths under the setup margin to SLVT, round by round, and count them
+proc speed_up_paths {path_count margin} {
+  set swaps 0
+  for {set round 0} {$round < 20} {incr round} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $path_count \
+      -endpoint_path_count 1 -slack_max $margin] {
+      lappend cells {*}[path_cells $path_end]
+    }
+    set swapped 0
+    foreach inst [lsort -unique $cells] {
+      incr swapped [swap_vt $inst SL]
+    }
+    incr swaps $swapped
+    if {!$swapped} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Move the given cells to RVT, each only while its outputs keep the setup margin, and count them
+proc slow_down_cells {cells margin} {
+  set swaps 0
+  foreach inst [lsort -unique $cells] {
+    set before [$inst getMaster]
+    if {![swap_vt $inst R]} {
+      continue
+    }
+    set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {[tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]] < $margin} {
+      $inst swapMaster $before
+    } else {
+      incr swaps
+    }
+  }
+  return $swaps
+}
