@@ -21,12 +21,12 @@ and `runs/route_2.rst` records this pass.
 
 ## Targets and results
 
-Figures are from the runs named in the table, which `runs/index.rst` lists
-with their commits. The partition's come from group-eco-3 and its sign-off run
+Figures are from the runs named in the table, which `runs/index.rst` lists.
+The partition's come from group-eco-3 and its sign-off run
 signoff-4, the top's from top-eco-2, signoff-top-1 and signoff-top-2. Both
 layouts were made by the flow of commit `ef8d5f2`; the flow as committed now
-rebuilds their ECO and final stages byte for byte (`runs/route_2.rst`). The recorded top was built on views of the partition's
-global-route database; `make signoff` builds it on the final views instead.
+rebuilds their ECO and final stages byte for byte (`runs/route_2.rst`).
+The recorded top was built on views of the partition's global-route database; `make signoff` builds it on the final views instead.
 Every figure that depends on the SRAMs rests on their typical-only Liberty,
 so it is an estimate.
 
