@@ -31,6 +31,73 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 -repair_clock_nets
 
+# Split wide clock nets at their registers
+# The builder gives a prefetch entry's gated clock, about 25 flops, two leaves of 50 um each whatever the
+# cluster limit, and such a leaf reached 89 ps of slew at TT at global route. A register clocked straight
+# from a trunk net fares the same. Each net that spans more than 40 um has its register clock pins halved
+# along the longer side until a group spans 24 um or less, and each group gets a buffer at its middle.
+proc pin_span {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}] \
+    [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}] \
+    [expr {[tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]}] \
+    [expr {[tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]}]]
+}
+
+proc halve_pins {pins limit} {
+  lassign [pin_span $pins] width height
+  if {[llength $pins] < 2 || $width + $height <= $limit} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set keyed [lsort -integer -index $axis [lmap pin $pins {list $pin {*}[lrange [$pin getAvgXY] 1 2]}]]
+  set half [expr {[llength $keyed] / 2}]
+  set low [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 0}]
+  set high [lmap item [lrange $keyed $half end] {lindex $item 0}]
+  return [concat [halve_pins $low $limit] [halve_pins $high $limit]]
+}
+
+set clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    continue
+  }
+  dict lappend clock_nets [[$iterm getNet] getName] [list [$iterm getInst] [[$iterm getMTerm] getName] $pin]
+}
+set split_nets 0
+set split_buffers 0
+dict for {net_name loads} $clock_nets {
+  lassign [pin_span [[$block findNet $net_name] getITerms]] width height
+  if {$width + $height <= 40} {
+    continue
+  }
+  set pins {}
+  foreach load $loads {
+    lassign $load inst mterm pin
+    dict set pins [$inst findITerm $mterm] $pin
+  }
+  foreach group [halve_pins [dict keys $pins] 24] {
+    lassign [pin_span $group] width height x2 y2
+    insert_buffer -net [get_nets $net_name] -load_pins [lmap iterm $group {dict get $pins $iterm}] \
+      -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {$x2 / 2.0 / $dbu}] [expr {$y2 / 2.0 / $dbu}]] \
+      -buffer_name clkbuf_split_$split_buffers -net_name clknet_split_$split_buffers
+    set new_net [[lindex $group 0] getNet]
+    puts "cts: [llength $group] pins of $net_name on [$new_net getName]"
+    $new_net setSigType CLOCK
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "cts: $split_nets wide clock nets split by $split_buffers buffers"
+
 # Reorder each scan chain by clock branch
 # The chains were stitched by location before the tree, so neighbours often sit on different gated
 # branches. With 5% derates on about 160 ps of clock path that the two do not share, such a hop misses

@@ -5,12 +5,11 @@ set build $::env(BUILD_DIR)
 open_stage $build/4_cts.odb $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Route on M2 to M6, clocks on M4 to M6
-# Clock nets keep off M2 and M3, whose resistance is twice that of M4 and M5: a gated leaf routed there
-# through 100 vias reached 100 ps of slew at TT against 60. A quarter of the tracks of M2 and M3 is held
-# back, as in the platform's own setting, and 15% on M4 to M6, which are a third used or less: with a
-# quarter there, the clock nets' pin stacks overflowed by 20 tracks.
-set_routing_layers -signal M2-M6 -clock M4-M6
+# Route on M2 to M6
+# A quarter of the tracks of M2 and M3 is held back, as in the platform's own setting, and 15% on M4 to
+# M6, which are a third used or less. With a quarter on every layer, the clock nets on M2 and M3 left 10
+# overflows on M3 and M5. Clock nets stay on M2 to M6: kept on M4 to M6, detailed routing had 3 spacing
+# violations left on M3 after 53 iterations (group-route-5). The clock tree stage keeps the leaves short.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M6 0.15
 pin_access
