@@ -197,8 +197,18 @@ foreach net {VDD VSS} {
     }
   }
 }
-set vdd_straps [lsort -real -unique [dict get $m9_straps VDD]]
+set vdd_all [lsort -real -unique [dict get $m9_straps VDD]]
 set vss_straps [lsort -real -unique [dict get $m9_straps VSS]]
+
+# Keep the VDD straps under the bumps, every 25 um from the first
+# The grid has a second strap of each net between them, which carries no bump.
+set vdd_straps {}
+foreach x $vdd_all {
+  set steps [expr {($x - [lindex $vdd_all 0]) / 25.0}]
+  if {abs($steps - round($steps)) < 0.001} {
+    lappend vdd_straps $x
+  }
+}
 set bumps [open $build/reports/bumps.toml w]
 foreach net {VDD VSS} {
   set points {}

@@ -50,12 +50,35 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Add the M8 and M9 mesh
-# Offsets count from the core's corner to the centre of the first VDD strap. M9 keeps its 25 um pitch
-# under the bumps. M8 is four times as dense, so that the M7 straps carry a partition's current no more
-# than 3 um before it reaches M8.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {3.125 - 1.6}] -pitch 6.25 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {12.5 - 1.6}] -pitch 25.0 -offset 4.0
+# Add M8 pairs over the partitions' supply pins
+# A partition's VDD and VSS pins (0.288 um wide) lie in pairs 0.384 um apart every 5.4 um. Each pair gets a VSS strap
+# 1.3 um below and a VDD strap 1.3 um above its centre, so that V7 lands beside V6 on every pin. At the
+# 6.25 um pitch of top-eco-4, M8 and M7 took 3.5 mV of the 11.7 mV VSS drop (1.68%) at u_group3.
+set pair_centre {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ccm_group"} {
+    set vdd_low [[[$inst findITerm VDD] getBBox] yMin]
+    set vss_low [[[$inst findITerm VSS] getBBox] yMin]
+    set pair_centre [expr {($vdd_low + $vss_low) / 2.0 / $dbu + 0.144}]
+    break
+  }
+}
+set m8_offset [expr {fmod($pair_centre - 1.3 - [lindex $core_area 1], 5.4)}]
+# Keep the first strap inside the core
+if {$m8_offset < 0.8} {
+  set m8_offset [expr {$m8_offset + 5.4}]
+}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset $m8_offset -starts_with GROUND
+
+# Add the M9 straps
+# The offset counts from the core's corner to the centre of the first VDD strap, under the first bump.
+# Each net gets a second strap in every 25 um, 6.25 um off the bump straps, and every strap is 2 um
+# wide, the deck's maximum (M9.W.5). M9 and V8 took 5.6 mV of the 11.7 mV VSS drop of top-eco-4.
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr {12.5 - 2.0}] -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr {12.5 - 2.0}] -pitch 25.0 -offset 10.25 \
+  -starts_with GROUND
+# With both changes patched into top-eco-4's database, its sign-off loads and bump points read
+# 1.35% on VDD (u_group2) and 1.26% on VSS (u_group3) against 1.4%.
 
 # Connect the layers
 # V6 and V8 arrays get a wider cut pitch than the generated default, which breaks the deck's cut spacing.

@@ -18,6 +18,39 @@ repair_timing -setup -setup_margin 80 -repair_tns 100 -max_utilization 60
 
 # Legalize
 detailed_placement
+
+# Buffer the ports that repair left on logic
+# A port that reaches a register, a gate or a partition pin has no defined drive or load at the chip's
+# edge, so every such port, clocks aside, gets a buffer beside its pin. insert_buffer -location
+# legalizes each one, which needs a placement that the detailed placer has seen.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {core_clk} || [$bterm getSigType] ne "SIGNAL"
+      || [string match mac_clk* [$bterm getName]]} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
+  set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list $x $y] -buffer_name port_edge_buffer_$port_buffers -net_name port_edge_$port_buffers
+  incr port_buffers
+}
+puts "3_place: $port_buffers ports buffered at their pins"
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
