@@ -146,15 +146,17 @@ $(GROUP_BUILD)/5_route.odb: $(GROUP_BUILD)/route.stamp
 	  { grep -E "^(5_route|supply):|DRT-0199|ERROR" || true; },5_route)
 	@test -s $@
 
-# Mend setup and hold on the routed block by threshold swaps, decided on its extracted wires
+# Mend setup and hold on the routed block by threshold swaps, decided on its extracted wires in each mode
 $(GROUP_BUILD)/eco.stamp: $(GROUP_BUILD)/5_route.odb FORCE
-	$(call stamp,$(GROUP_BUILD)/5_route.odb $(GROUP_SDC) $(COMMON_TCL) flow/ccm_group/eco.tcl flow/common/eco.tcl \
-	  flow/common/apply_swaps.tcl)
+	$(call stamp,$(GROUP_BUILD)/5_route.odb $(GROUP_SDC) $(GROUP_SHIFT_SDC) $(COMMON_TCL) flow/ccm_group/eco.tcl \
+	  flow/ccm_group/eco_shift.tcl flow/common/eco.tcl flow/common/shift.tcl flow/common/apply_swaps.tcl)
 
 $(GROUP_BUILD)/5_2_eco.odb: $(GROUP_BUILD)/eco.stamp
 	@rm -f $@ $(GROUP_BUILD)/5_2_eco_swaps.txt
 	@$(call timed,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/ccm_group/eco.tcl 2>&1 | tee $(GROUP_BUILD)/logs/5_2_eco.log | \
 	  { grep -E "^(5_2_eco[a-z_]*|supply|constraints):|ERROR" || true; },5_2_eco)
+	@$(call timed,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/ccm_group/eco_shift.tcl 2>&1 | tee $(GROUP_BUILD)/logs/5_2_eco_shift.log | \
+	  { grep -E "^(5_2_eco_shift[a-z_]*|supply|constraints):|ERROR" || true; },5_2_eco_shift)
 	$(call apply_swaps,$(GROUP_BUILD))
 
 $(GROUP_BUILD)/final.stamp: $(GROUP_BUILD)/5_2_eco.odb FORCE
@@ -254,16 +256,4 @@ signoff: signoff-layout
 	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 
-# Hand-off views of the partition
-.PHONY: handoff
-HANDOFF := build/handoff/ccm_group
-handoff:
-	@test -s $(GROUP_BUILD)/6_final.gds && test -s $(GROUP_BUILD)/6_final.spef && test -s $(GROUP_VIEWS)/ccm_group.lef
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(GROUP_BUILD)/6_final.gds $(HANDOFF)/ccm_group.gds
-	cp $(GROUP_BUILD)/6_final.v $(HANDOFF)/ccm_group.v
-	cp $(GROUP_BUILD)/6_final.spef $(HANDOFF)/ccm_group.spef
-	cp $(GROUP_VIEWS)/ccm_group.lef $(GROUP_VIEWS)/ccm_group_SS.lib $(GROUP_VIEWS)/ccm_group_TT.lib \
-	  $(GROUP_VIEWS)/ccm_group_FF.lib $(HANDOFF)/
-	cp constraints/ccm_group.func.sdc constraints/ccm_group.shift.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
+include flow/handoff.mk

@@ -153,10 +153,14 @@ below, which the floorplan stage writes for the sign-off IR check.
 
    * - item
      - value
-   * - M9 straps (vertical) and M8 straps (horizontal)
-     - 1.6 um wide, 25 um apart for each net, VSS 12.5 um after VDD. The
-       first VDD strap is 4.0 um from the core's south-west corner
-       (x = 14.368 um).
+   * - M9 straps (vertical)
+     - 2 um wide, two of each net in every 25 um. The bump straps are VDD
+       at x = 14.368 + 25n um and VSS 12.5 um east of each. The other
+       straps lie 6.25 um east of a bump strap and carry the other net.
+   * - M8 straps (horizontal)
+     - 1.6 um wide, a VSS and a VDD strap every 5.4 um, 1.3 um below and
+       above the centre of each pair of partition supply pins (VSS at
+       y = 8.072 + 5.4n um)
    * - bump rows
      - 5 rows 50 um apart, at y = 24.5, 74.5, 124.5, 174.5 and 224.5 um
    * - bumps in a row
@@ -276,14 +280,75 @@ figure above must be measured again with its own views.
 Hand-off
 --------
 
-``make handoff`` collects the partition's views into
-``build/handoff/ccm_group``: its GDS, scan-inserted netlist and SPEF, the
-abstract LEF, Liberty at SS, TT and FF, and its constraints for the
-functional and shift modes. The top's GDS, scan-inserted netlist, SPEF and
-DEF are the outputs of its final stage (``build/ccm/6_final.*``), and its
-constraints are ``constraints/ccm.func.sdc`` and ``constraints/ccm.shift.sdc``.
-The top has no abstract or Liberty view of its own yet. The record of the kit
-update ECO joins the hand-off once that ECO has run.
+``make handoff`` writes the views you integrate into ``build/handoff``, one
+folder for each level before and after the kit update: ``ccm_group`` and
+``ccm`` from the frozen builds, ``ccm_group_eco`` and ``ccm_eco`` from the
+ECO builds. The files are named after the cell, so an ECO folder holds the
+same names as its frozen one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - partition (``ccm_group``)
+     - top (``ccm``)
+   * - ``<cell>.gds``
+     - the final GDS, SRAMs as empty cells
+     - the final GDS, with the partition's GDS in each instance
+   * - ``<cell>.lef``
+     - the abstract of the partition's views
+     - an abstract written by the hand-off
+   * - ``<cell>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing models of the partition's views
+     - timing models written by the hand-off
+   * - ``<cell>.v``
+     - the final netlist, with its scan chains
+     - the final netlist, with its scan chains
+   * - ``<cell>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - one extraction of the final database
+     - one extraction of the final database
+   * - ``<cell>.func.sdc``, ``<cell>.shift.sdc``
+     - ``constraints/ccm_group.*.sdc``
+     - ``constraints/ccm.*.sdc``
+   * - ``MANIFEST``
+     - the source and checksum of every file
+     - the source and checksum of every file
+
+The kit has one set of extraction rules for every corner, so the three SPEF
+files of a level are the same extraction, copied once for each corner. The
+ECO levels are extracted with the rules of the updated kit.
+
+Every timing model is written in an openroad session of its own corner. The
+top's models are written from its final database and SPEF, with the
+partition's model of the same corner standing for each of the eight
+partitions, and the hand-off stops if the partition abstract in the top's
+database differs in outline or pins from the one it hands off. The models
+carry the clocks alone (``core_clk`` at 941 ps, ``mac_clk_0`` to
+``mac_clk_7`` at 2,560 ps), without drivers, loads, derates or uncertainty,
+so you apply your own. Note that the top's clock tree path arcs leave out the
+latency inside a partition when a partition pin is the earliest or latest
+sink of a clock. In the views of group-eco-3 that latency is 137 ps to 309 ps
+for ``core_clk`` at SS, so add the partitions' own clock tree path arcs when
+you balance your clock tree to the block.
+
+The top's abstract obstructs M1 to M9 over the whole die, except the M7
+tracks left to your routes (Routing over the block). Each of the 535 reserved
+strips is open up to the edge of the nearest track that the block routes on,
+so a wire of yours on an outer reserved track keeps legal spacing. VDD and VSS
+are the M9 straps.
+
+The top's constraints read the sign-off's SDC procedures for the port
+budgets, which count from the mean clock arrival at the port registers, so
+your timing flow must provide those procedures too.
+
+The hand-off reads each level's final files as they stand and never reruns a
+stage of either level. It stops and names every missing input, and it stops
+on partition views that were written from another database than the one it
+hands off. ``make handoff-ccm_group``, ``handoff-ccm``,
+``handoff-ccm_group_eco`` and ``handoff-ccm_eco`` hand off one level each, and
+``make handoff-cases`` shows the hand-off stopping on the broken inputs under
+``tests/cases/handoff``. The top's ECO build is not written yet, so
+``make handoff-ccm_eco`` stops on its missing files.
 
 Neither level is signed off. Run signoff-4 left the partition SIGNOFF OPEN on
 clock-pin slew, and signoff-top-2 left the top SIGNOFF OPEN. Every open item

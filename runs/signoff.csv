@@ -16,16 +16,16 @@ ccm,timed_endpoints,15032
 ccm,wire_length_um,1.07948e+06
 ccm_group,bench_cycles,8662
 ccm_group,bench_throughput_gbps,800
-ccm_group,cell_area_um2,5246.06
+ccm_group,cell_area_um2,5280.83
 ccm_group,core_area_um2,10883
 ccm_group,die_area_um2,11340.7
 ccm_group,excepted_endpoints,134
 ccm_group,exceptions,20
-ccm_group,hold_slack_ns,0.000689
+ccm_group,hold_slack_ns,0.003099
 ccm_group,max_delays_ns,0.8
 ccm_group,period_ns,0.941
-ccm_group,power_mw,34.0591
-ccm_group,setup_slack_ns,0.015175
-ccm_group,synth_cells,23258
+ccm_group,power_mw,34.1381
+ccm_group,setup_slack_ns,0.015462
+ccm_group,synth_cells,23349
 ccm_group,timed_endpoints,34756
-ccm_group,wire_length_um,242425
+ccm_group,wire_length_um,239474
