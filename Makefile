@@ -249,7 +249,8 @@ signoff: signoff-layout
 	  "$(MAKE) ccm_group-check CHECK_STAGE=6_final" "$(MAKE) ccm-check LEVEL=ccm" \
 	  "python3 scripts/count_sub_x1.py $(GROUP_BUILD)/6_final.v $(TOP_BUILD)/6_final.v" "$(MAKE) banned-count" \
 	  "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing" "$(MAKE) ir-total" "$(MAKE) formal" \
-	  "$(MAKE) ccm_group_eco" "$(MAKE) ccm_group_eco-banned" "signoff run signoff/ccm_group_eco.toml"; do \
+	  "$(MAKE) ccm_group_eco" "$(MAKE) ccm_group_eco-banned" "signoff run signoff/ccm_group_eco.toml" \
+	  "$(MAKE) ccm_eco" "$(MAKE) ccm_eco-banned" "signoff run signoff/ccm_eco.toml" "$(MAKE) handoff"; do \
 	  echo "signoff: $$step"; \
 	  $$step || failed="$$failed\n  $$step"; \
 	done; \

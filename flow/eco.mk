@@ -48,3 +48,94 @@ ccm_group_eco: kit-update
 # Count banned instances in the ECO netlist
 ccm_group_eco-banned:
 	python3 scripts/count_banned.py $(ECO_BUILD)/6_final.v
+
+# Views of the partition's ECO database
+# One openroad session for each corner, as for the frozen views. views.tcl reads the SPEF beside the database,
+# which the ECO's final stage extracted with the updated rules.
+.PHONY: ccm_group_eco-views
+ECO_VIEWS ?= $(ECO_BUILD)/views
+ECO_VIEW_FILES = $(call view_files,$(ECO_VIEWS))
+
+ccm_group_eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS)/views.stamp: $(ECO_BUILD)/6_final.odb FORCE
+	$(call stamp,$< $(wildcard $(ECO_BUILD)/6_final*.spef) flow/common/kit.tcl flow/ccm_group/views.tcl)
+
+$(ECO_VIEW_FILES) &: $(ECO_VIEWS)/views.stamp
+	@rm -f $(ECO_VIEWS)/ccm_group*
+	for corner in SS TT FF; do \
+	  CORNER=$$corner VIEW_SOURCE=$(abspath $(ECO_BUILD))/6_final.odb VIEW_DIR=$(abspath $(ECO_VIEWS)) \
+	    THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/ccm_group/views.tcl > $(ECO_VIEWS)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_VIEWS)/logs/views_$$corner.log; exit 1; }; \
+	  echo "views: $(ECO_VIEWS)/ccm_group_$$corner.lib"; \
+	done
+	@test -s $(ECO_VIEWS)/ccm_group.lef
+
+# ccm kit-update ECO on the partition's ECO views
+# The frozen top is only read. The swaps and buffers are decided on it with the updated kit, the swaps
+# applied to an untouched copy, and the buffers placed and routed on that copy. The top's own final stage
+# then extracts with the updated rules, and the GDS takes the partition's ECO layout.
+.PHONY: ccm_eco ccm_eco-banned
+FROZEN_TOP_ODB ?= $(TOP_BUILD)/6_final.odb
+TOP_ECO_BUILD ?= build/ccm_eco
+GROUP_ECO_GDS ?= $(ECO_BUILD)/6_final.gds
+
+# Hand the final stage its input under the name it reads from its build folder
+TOP_ECO_SOURCE := 5_2_eco.odb
+
+# Buffers that one pin may get, for hold or on its register's clock. Zero, the default, leaves the ECO to
+# threshold swaps: the buffered ECO's detailed route of the whole top needs about 25 GB and has not yet
+# run to its end, and the [frozen] table of signoff/ccm_eco.toml then needs the fill cells excepted.
+ECO_BUFFER_LIMIT ?= 0
+TOP_ECO_ENV = FLOW_DIR=$(CURDIR)/flow THREADS=$(ECO_THREADS) BUILD_DIR=$(abspath $(TOP_ECO_BUILD)) \
+  SDC_FILE=$(abspath $(TOP_SDC)) FROZEN_ODB=$(abspath $(FROZEN_TOP_ODB)) ECO_KIT_DIR=$(abspath $(KIT_UPDATE)) \
+  ECO_BUFFER_LIMIT=$(ECO_BUFFER_LIMIT) \
+  GROUP_LEF=$(abspath $(ECO_VIEWS))/ccm_group.lef GROUP_LIB_SLOW=$(abspath $(ECO_VIEWS))/ccm_group_SS.lib \
+  GROUP_LIB_FAST=$(abspath $(ECO_VIEWS))/ccm_group_FF.lib
+
+ccm_eco: kit-update $(ECO_VIEW_FILES)
+	@test -s $(FROZEN_TOP_ODB) || { echo "eco: no frozen database $(FROZEN_TOP_ODB)"; exit 1; }
+	@test -s $(GROUP_ECO_GDS) || { echo "eco: no partition GDS $(GROUP_ECO_GDS)"; exit 1; }
+	@eco=$$(realpath -m $(TOP_ECO_BUILD)); \
+	for frozen in $$(realpath -m $(TOP_BUILD)) $$(realpath -m $$(dirname $(FROZEN_TOP_ODB))); do \
+	  if [ "$$eco" = "$$frozen" ]; then echo "eco: TOP_ECO_BUILD $(TOP_ECO_BUILD) is the frozen build folder"; exit 1; fi; \
+	done
+	@mkdir -p $(TOP_ECO_BUILD)/logs $(TOP_ECO_BUILD)/reports
+	@rm -f $(TOP_ECO_BUILD)/5_2_eco* $(TOP_ECO_BUILD)/5_3_eco* $(TOP_ECO_BUILD)/$(TOP_ECO_SOURCE) $(TOP_ECO_BUILD)/6_final.*
+
+	@echo "eco: deciding the swaps and buffers on $(FROZEN_TOP_ODB) with the updated kit"
+	$(TOP_ECO_ENV) ECO_STEP=decide $(ECO_OPENROAD) eco/ccm_eco.tcl 2>&1 | tee $(TOP_ECO_BUILD)/logs/5_2_eco.log | \
+	  { grep -E "^(eco|keep|constraints):|ERROR" || true; }
+	@test -f $(TOP_ECO_BUILD)/5_2_eco_swaps.txt && test -f $(TOP_ECO_BUILD)/5_2_eco_buffers.txt
+
+	@echo "eco: applying the swaps to an untouched copy of $(FROZEN_TOP_ODB)"
+	ECO_SOURCE=$(abspath $(FROZEN_TOP_ODB)) ECO_SWAPS=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swaps.txt \
+	  ECO_TARGET=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swapped.odb $(ECO_OPENROAD) flow/common/apply_swaps.tcl 2>&1 | \
+	  tee $(TOP_ECO_BUILD)/logs/5_2_eco_swaps.log | { grep -E "^swaps:|ERROR" || true; }
+	@test -s $(TOP_ECO_BUILD)/5_2_eco_swapped.odb
+
+	@echo "eco: placing and routing the buffers on the copy"
+	$(TOP_ECO_ENV) ECO_STEP=place ECO_SOURCE=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swapped.odb \
+	  ECO_TARGET=$(abspath $(TOP_ECO_BUILD))/$(TOP_ECO_SOURCE) $(ECO_OPENROAD) eco/ccm_eco.tcl 2>&1 | \
+	  tee $(TOP_ECO_BUILD)/logs/5_3_eco.log | { grep -E "^(eco|constraints):|ERROR" || true; }
+	@test -s $(TOP_ECO_BUILD)/$(TOP_ECO_SOURCE)
+
+	@echo "eco: writing the final database, netlist and SPEF into $(TOP_ECO_BUILD)"
+	$(TOP_ECO_ENV) $(ECO_OPENROAD) flow/ccm/final.tcl 2>&1 | tee $(TOP_ECO_BUILD)/logs/6_final.log | \
+	  { grep -E "^(clock|core_clk|cells) |^6_final:|ERROR" || true; }
+	@test -s $(TOP_ECO_BUILD)/6_final.odb && test -s $(TOP_ECO_BUILD)/6_final.def && test -s $(TOP_ECO_BUILD)/6_final.spef
+
+	@echo "eco: timing the final database against the frozen one"
+	$(TOP_ECO_ENV) ECO_STEP=table $(ECO_OPENROAD) eco/ccm_eco.tcl 2>&1 | tee $(TOP_ECO_BUILD)/logs/6_final_table.log | \
+	  { grep -E "^eco:|ERROR" || true; }
+	@test -s $(TOP_ECO_BUILD)/reports/5_2_eco_table.rpt
+
+	@echo "eco: streaming $(TOP_ECO_BUILD)/6_final.gds with $(GROUP_ECO_GDS)"
+	$(TOP_ECO_ENV) GROUP_GDS=$(abspath $(GROUP_ECO_GDS)) $(PYTHON_EXE) flow/ccm/gds.py 2>&1 | \
+	  tee $(TOP_ECO_BUILD)/logs/6_gds.log | { grep -E "^gds:" || true; }
+	@test -s $(TOP_ECO_BUILD)/6_final.gds
+	@cat $(TOP_ECO_BUILD)/reports/5_2_eco_table.rpt
+
+# Count banned instances in the top's ECO netlist
+ccm_eco-banned:
+	python3 scripts/count_banned.py $(TOP_ECO_BUILD)/6_final.v

@@ -82,8 +82,20 @@ proc speed_up_paths {path_count margin} {
   return $swaps
 }
 
-# Move the given cells to RVT, each only while its outputs keep the setup margin, and count them
-proc slow_down_cells {cells margin} {
+# Worst slew at the loads of a cell's outputs, in ps
+proc load_slew {outputs} {
+  set worst 0.0
+  foreach pin $outputs {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+# Move the given cells to RVT, each only while its outputs keep the setup margin and, where a limit is
+# given, their loads' slew stays under it, and count them
+proc slow_down_cells {cells margin {slew_limit ""}} {
   set swaps 0
   foreach inst [lsort -unique $cells] {
     set before [$inst getMaster]
@@ -91,7 +103,8 @@ proc slow_down_cells {cells margin} {
       continue
     }
     set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-    if {[tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]] < $margin} {
+    if {[tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]] < $margin
+        || ($slew_limit ne "" && [load_slew $outputs] > $slew_limit)} {
       $inst swapMaster $before
     } else {
       incr swaps
