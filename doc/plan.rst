@@ -726,27 +726,34 @@ ECO
 ---
 
 The kit update of the requirements (Kit update) is taken by ECO on the frozen
-databases, with the outline, pins and macros unmoved.
+final databases, with the outline, pins, pin order and macros unmoved.
 
-#. The frozen flow uses no logic cell below x1 from its first synthesis. It
-   keeps the platform's don't-use list on those cells and maps adders without
-   HAxp5. CI counts such cells at zero, so the ECO never has to remap.
-#. After closure, a script of the project builds the updated kit at run time
-   outside the repository. It bans SLVT flip-flops, latches and clock gates,
-   and every logic cell below x1 except fillers and taps, and raises the
-   capacitance per unit length of M1 to M7 by 8% in the flow's RC and in the
-   extraction rules.
-#. The partition ECO swaps the banned sequential cells to their LVT
-   equivalents, extracts again and repairs setup, hold, slew and
-   capacitance by sizing, Vt swap and buffering with incremental placement
-   and routing.
-#. The top ECO does the same on the top database with the partition's new
-   abstract and timing views.
-#. ``ccm_group_eco`` and ``ccm_eco`` are signed off with the same limits, a
-   ``[frozen]`` table against the frozen databases and the updated kit's
-   corners. The ECO is accepted with zero banned instances at both levels and
-   every target met.
+#. The frozen flow uses no logic cell below x1 from its first synthesis and no
+   SLVT flip-flop, latch or clock gate, so the frozen databases already hold
+   none of the cells that the update bans. CI counts them at zero.
+#. ``make kit-update`` builds the updated kit at run time under ``build/``. It
+   finds the banned cells by querying the Liberty files, prints the count of
+   each class with the rule that matched, and raises the capacitance per unit
+   length of M1 to M7 by 8% in the flow's layer RC and in the extraction rules
+   of every corner.
+#. ``make ccm_group_eco`` reads the frozen partition, replaces every banned
+   instance by a legal cell of the same function and footprint, extracts with
+   the updated rules, and repairs setup, hold and slew by threshold swaps,
+   which keep every wire. The swaps go to an untouched copy of the frozen
+   database, and the partition's own final stage writes the ECO database,
+   netlist, SPEF and GDS. ``make ccm_group_eco-views`` writes its views.
+#. ``make ccm_eco`` does the same on the frozen top against those views, and
+   streams the GDS with the ECO partition's layout. Buffers for hold and on
+   register clocks are available (``ECO_BUFFER_LIMIT``) but are off by
+   default, because their detailed route of the whole top has not yet run to
+   its end.
+#. ``ccm_group_eco`` and ``ccm_eco`` are signed off with the same locked
+   limits, a ``[frozen]`` table against the frozen databases and the updated
+   kit's extraction rules at every corner. The banned-instance count
+   (``make ccm_group_eco-banned``, ``make ccm_eco-banned``) must be zero.
 
 The frozen RTL and scripts stay as they are, so make still rebuilds the frozen
-databases. Any RTL or test change that the ECO needs is a patch in ``eco/``
-applied to a copy.
+databases. The ECO needs no RTL or test change, so ``eco/`` holds only its
+scripts. The cost of the update was measured on the frozen partition before
+the ECO (``make whatif-cap``), and the ECO's record in ``runs/`` sets its
+figures beside those.

@@ -210,7 +210,86 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0 (router)
      - 25,176
      - 3,795 cells without partitions
-
+   * - group-route-6
+     - ccm_group, wide clock nets split at their registers, clocks on M2 to M6, shift-mode swaps
+     - final database and GDS, sign-off runs signoff-5 (FAIL, shift hold and a stale row) and signoff-6 (SIGNOFF PASS)
+     - +15.5 / 0
+     - +807.6 / 0
+     - core +3.6, mac +3.1
+     - 0
+     - 0 (router and kit deck), 20 router iterations in 60 min on 8 threads
+     - 29,464
+     - 9,205.5 with fill (5,281 cells, 1,170 SRAMs)
+   * - top-route-5
+     - ccm, ports buffered at their pins, M8 pairs and two M9 straps per net, views of group-route-6's global-route database
+     - detailed route, 0 violations after 7 iterations, 69 min on 6 threads
+     - +19.4 / 0 at global route
+     - +1,115.5 / 0
+     - core +5.1, mac +24.4
+     - 0
+     - 0 (router)
+     - 26,302
+     - not measured at this stage
+   * - top-eco-5
+     - ccm, threshold swaps on top-route-5 against group-route-6's final views
+     - final database and GDS, sign-off run signoff-top-5 (FAIL: two slew pins and stale rows; setup, hold and one port skew open)
+     - −11.8 / −22.9
+     - +1,091.6 / 0
+     - core −3.5, mac +28.7
+     - 0
+     - 0 (router and kit deck)
+     - 26,380
+     - 3,918 cells without partitions
+   * - top-eco-6
+     - ccm, top-eco-5's stage again with hold swaps held under 250 ps of load slew and pins over 300 ps given an SLVT driver
+     - final database and GDS, sign-off run signoff-top-6 (SIGNOFF FAIL on two slew pins then without a pending row; slack and clocks open)
+     - −11.8 / −22.9
+     - +1,091.6 / 0
+     - core −3.5, mac +28.7
+     - 0
+     - 0 (router and kit deck)
+     - 26,380
+     - 3,918 cells without partitions
+   * - group-kit-1
+     - ccm_group_eco, kit update on group-route-6 (no banned cell, no swap needed)
+     - final database and GDS, sign-off run signoff-group-eco-1 (SIGNOFF PASS)
+     - +8.3 / 0
+     - +801.0 / 0
+     - core +4.0, mac +2.9
+     - 0
+     - 0 (kit deck)
+     - 29,464
+     - 9,205.5 with fill
+   * - top-kit-1
+     - ccm_eco, kit update on top-eco-6 with group-kit-1's views, threshold swaps only
+     - final database and GDS, sign-off run signoff-top-eco-1 (its run not finished at this commit)
+     - −50.8 / −100.6
+     - +1,088.2 / 0
+     - core −5.2, mac +27.3
+     - 0
+     - not yet read
+     - 26,380
+     - 3,918 cells without partitions
+   * - flat-5
+     - flat timing of top-eco-5's and group-route-6's netlists, every copy's SPEF
+     - ``make flat-timing``, FAIL (listed)
+     - func −45.7 / −304.8
+     - +809.9 / 0
+     - func −11.0, shift −228.2 (SS −272.3)
+     - 
+     - 
+     - 
+     - 
+   * - whatif-2
+     - ``make whatif-cap`` on group-route-6: installed against updated extraction rules
+     - timing only
+     - +15.5 to +8.3
+     - +807.6 to +801.0
+     - core +3.6 to +4.0, mac +3.1 to +2.9
+     - 
+     - 
+     - 
+     - 
 Function runs
 -------------
 
@@ -261,3 +340,5 @@ Records
    route_2
    four_state_netlist
    route_3
+   route_4
+   kit_update

@@ -1,19 +1,19 @@
 name,figure,value
 ccm,bench_cycles,8662
 ccm,bench_throughput_gbps,800
-ccm,cell_area_um2,3795.23
+ccm,cell_area_um2,3918.23
 ccm,core_area_um2,215833
 ccm,die_area_um2,224970
 ccm,excepted_endpoints,152
 ccm,exceptions,8
-ccm,hold_slack_ns,-0.010088
+ccm,hold_slack_ns,-0.022366
 ccm,max_delays_ns,0.941
 ccm,period_ns,0.941
-ccm,power_mw,291.866
-ccm,setup_slack_ns,-0.018893
+ccm,power_mw,293.088
+ccm,setup_slack_ns,-0.011831
 ccm,synth_cells,11447
 ccm,timed_endpoints,15032
-ccm,wire_length_um,1.07948e+06
+ccm,wire_length_um,1.0807e+06
 ccm_group,bench_cycles,8662
 ccm_group,bench_throughput_gbps,800
 ccm_group,cell_area_um2,5280.83
@@ -29,3 +29,18 @@ ccm_group,setup_slack_ns,0.015462
 ccm_group,synth_cells,23349
 ccm_group,timed_endpoints,34756
 ccm_group,wire_length_um,239474
+ccm_group_eco,bench_cycles,8662
+ccm_group_eco,bench_throughput_gbps,800
+ccm_group_eco,cell_area_um2,5280.83
+ccm_group_eco,core_area_um2,10883
+ccm_group_eco,die_area_um2,11340.7
+ccm_group_eco,excepted_endpoints,134
+ccm_group_eco,exceptions,20
+ccm_group_eco,hold_slack_ns,0.002927
+ccm_group_eco,max_delays_ns,0.8
+ccm_group_eco,period_ns,0.941
+ccm_group_eco,power_mw,34.2341
+ccm_group_eco,setup_slack_ns,0.008336
+ccm_group_eco,synth_cells,23349
+ccm_group_eco,timed_endpoints,34756
+ccm_group_eco,wire_length_um,239474

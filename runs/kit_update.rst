@@ -1,0 +1,139 @@
+Kit update
+==========
+
+The late kit update bans every SLVT flip-flop, latch and clock gate and every
+logic cell below x1, and raises the capacitance per unit length of M1 to M7
+by 8%. It was taken by ECO on the frozen final databases of this pass: the
+partition of group-route-6 (signed off in signoff-6) and the top of
+top-eco-6. ``make kit-update`` built the updated kit in
+``build/kit_update``; its don't-use list holds 216 cells (17 SLVT flip-flops,
+6 SLVT latches, 10 SLVT clock gates and 183 cells below x1).
+
+Banned instances
+----------------
+
+The frozen flow maps no cell of those classes, so the ECO found none to
+replace. The project's count (``scripts/count_banned.py``) reads the final
+netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - partition, frozen
+     - partition, ECO
+     - top, frozen
+     - top, ECO
+   * - SLVT flip-flop
+     - 0
+     - 0
+     - 0
+     - 0
+   * - SLVT latch
+     - 0
+     - 0
+     - 0
+     - 0
+   * - SLVT clock gate
+     - 0
+     - 0
+     - 0
+     - 0
+   * - below x1
+     - 0
+     - 0
+     - 0
+     - 0
+
+The count fails on its bad input (``make banned-cases``,
+``tests/cases/banned_bad.v``).
+
+Partition (group-kit-1)
+-----------------------
+
+``make ccm_group_eco`` on group-route-6 swapped no cell: with the updated
+rules every margin of the stage held. The capacitance study on the same
+database (``make whatif-cap``, run whatif-2) and the ECO's own table agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack at SS, ps
+     - frozen, installed kit
+     - updated kit
+     - after the ECO
+     - what-if on group-eco-3
+   * - core_clk setup
+     - +15.5
+     - +8.3
+     - +8.3
+     - +15.2 to +9.8
+   * - deletion loop setup
+     - +18.0
+     - +10.3
+     - +10.3
+     - +23.8 to +12.5
+   * - segment lanes setup
+     - +34.5
+     - +22.3
+     - +22.3
+     - +50.7 to +30.4
+   * - core_clk hold (FF)
+     - +3.6
+     - +4.0
+     - +4.0
+     - 
+   * - mac_clk hold (FF)
+     - +3.1
+     - +2.9
+     - +2.9
+     - 
+
+Its sign-off, ``signoff run signoff/ccm_group_eco.toml --record -j 4``
+(signoff-group-eco-1), is SIGNOFF PASS with 29 checks passed: setup +8.3 ps,
+hold +2.9 ps, clock-pin slew 37.5 ps at TT (36.1 ps frozen), IR drop 0.34%
+on both rails (as frozen), DRC 0, and the ``[frozen]`` table with 0 changes
+of pins, pin order and outline.
+
+Top (top-kit-1)
+---------------
+
+``make ccm_eco`` read top-eco-6 with the ECO partition's views (``make
+ccm_group_eco-views``), found no banned instance, and swapped 225 cells
+between threshold flavours: 92 to SLVT for setup, 196 swaps for slew and 3 to
+RVT for hold, some cells twice. Its table, with the updated rules on both
+sides:
+
+.. code-block:: text
+
+   worst slack (ps)                       before   estimate   change
+   core_clk setup (SS)                     -50.8      -50.8     +0.0
+   core_clk hold (SS)                       -0.7        4.2     +4.9
+   core_clk hold (FF)                       -5.2       -5.2     +0.0
+   mac_clk setup (SS)                     1088.2     1088.2     +0.0
+   pins over 250 ps of slew                  860        362
+   pins over the kit's slew limit             10         10
+   cells                                   26380      26380
+   banned instances                            0          0
+   SLVT share (%)                           0.65       1.28
+
+The update costs the top 39 ps of setup (−11.8 ps frozen, −50.8 ps with the
+updated rules), all of it on the read-data path from u_group0 across the band
+(u_group0/reg_rvalid to u_cfg_decoder.group_rdata[28] and [31]), whose wire
+buffers are SLVT already. The ten pins over the kit's slew limit stayed over it after
+the swaps. Both need cells: the buffered ECO (``ECO_BUFFER_LIMIT`` above zero) placed
+clock buffers ahead of the two read-data registers and hold buffers on a
+trial of top-eco-4, with an estimate of +7.0 ps setup at SS, but its detailed
+route of the whole top was stopped each time for memory, so it has no routed
+figure.
+
+The sign-off run of the top's ECO, signoff-top-eco-1, had not finished at this commit.
+
+What was not done
+-----------------
+
+* The top's ECO is not signed off. Its misses are the setup and slew above
+  and hold at FF.
+* The buffered top ECO has not run to its end.
+* Release 1.0 was not built: ``make signoff`` from a clean checkout was not
+  run in this pass.

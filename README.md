@@ -8,61 +8,75 @@ calendar and sends them out on four 256-bit segment lanes, with every frame's
 start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 `ccm_group` partitions (five two-clock 64x64 SRAMs each) under the `ccm` top.
 
-![Final partition ccm_group: the five SRAMs in a row near the south edge, cells coloured by unit](runs/ccm_group_final.png)
+![The top ccm of top-eco-6: eight partitions in a row above the strip of port buffers, the top's logic in the band above them](runs/ccm_final.png)
 
-The design is **not signed off**. The partition `ccm_group` is SIGNOFF OPEN
-with one open item, the slew at 16 register clock pins at TT (signoff-4, on
-group-eco-3). The clock tree fix for it is in the flow, but the build that
-carries it (group-route-5) stopped in detailed routing with 3 violations, so
-it is not measured on a routed database yet. The top `ccm` was rebuilt with a
-buffer below every south port, a denser grid and a shift-mode hold stage, and
-finished on group-eco-3's final views (top-eco-4). Its sign-off run
-signoff-top-3 passes gate simulation, LVS, the grid and the partition's
-abstract, and leaves IR drop (1.45% VDD and 1.68% VSS against 1.4%), setup
-(−18.9 ps), hold (−5.0 ps func FF, −10.1 ps shift FF), six unbuffered north
-and east ports and one port register's clock skew open. Every open item
-stands in `signoff/pending` with its figure and cause; `runs/route_3.rst`
-records this pass.
+The partition `ccm_group` is **signed off**: SIGNOFF PASS in signoff-6, on
+group-route-6, and its kit-update ECO `ccm_group_eco` is SIGNOFF PASS as well
+(signoff-group-eco-1). The top `ccm` is **not signed off**. Its sign-off run signoff-top-6, on
+top-eco-6, ends SIGNOFF FAIL on two slew pins that had no pending row when
+it started, with slack and clocks open on theirs. It passes the grid, IR drop (1.31% VDD, 1.22% VSS
+against 1.4%), DRC, LVS, gate simulation, the partitions' views and every port
+buffer, and misses setup by 11.8 ps, hold by up to 22.4 ps (shift, SS), the
+kit's slew limit on two pins and the port skew limit on one register. The
+top's kit-update ECO `ccm_eco` is not signed off either (signoff-top-eco-1,
+its run not finished at this commit). Every open item stands in `signoff/pending` with its figure and cause,
+and `runs/route_4.rst` and `runs/kit_update.rst` record this pass. Release
+1.0 has not been built.
 
 ## Targets and results
 
 Figures are from the runs named in the table, which `runs/index.rst` lists.
-The partition's come from group-eco-3 and its sign-off run signoff-4 (flow of
-commit `ef8d5f2`). The top's come from top-eco-4 and signoff-top-3, built by
-the flow of commit `e936006` from the frozen RTL with the assertion guard of
-`5e15b19`; commit `1b4b325` rewrote that guard without a tool switch, which
-leaves the synthesized logic alone, and signoff-top-3 read the RTL of that
-commit. Every figure that depends on the SRAMs rests on their typical-only
-Liberty, so it is an estimate.
+The partition's come from group-route-6 and signoff-6 (flow of commit
+`47d1e46`, RTL of `1b4b325`). The top's come from top-route-5, top-eco-6 and
+signoff-top-6 (flow of commit `1cf158d`, built through routing by `837b1f0`,
+whose stages up to routing are the same). Every
+figure that depends on the SRAMs rests on their typical-only Liberty, so it
+is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +15.2 ps, extracted | signoff-4 |
-| mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +707.2 ps, extracted | group-eco-3 |
-| hold, partition | 10 ps uncertainty, every corner | +0.7 ps at FF, +10.4 ps at SS | signoff-4 |
-| shift mode, partition | 100 MHz | setup +4,173 ps, hold +0.7 ps | signoff-4 |
-| clock-pin slew, partition | 60 ps at TT | 100.7 ps on 16 of 8,309 pins (open) | signoff-4 |
-| core_clk setup, top | 941 ps, SS | −18.9 ps on 2 endpoints (open) | signoff-top-3 |
-| hold, top | 10 ps uncertainty, every corner | −5.0 ps func FF, −10.1 ps shift FF (open); PCS pins +32.7 ps | signoff-top-3, top-eco-4 |
-| PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | signoff-4, signoff-top-3 |
-| port buffers, top | a buffer between each port and logic | every one of the 2,344 south ports; 6 north and east ports open | signoff-top-3 |
-| SLVT share | at most 35% of cells | 0.3% partition, 0.7% top | group-eco-3, top-eco-4 |
+| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +15.5 ps, extracted | signoff-6 |
+| mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +807.6 ps, extracted | group-route-6 |
+| hold, partition | 10 ps uncertainty, every corner | +3.1 ps at FF, +6.4 ps at SS | signoff-6 |
+| shift mode, partition | 100 MHz | setup +4,273 ps, hold +3.1 ps | signoff-6 |
+| clock-pin slew, partition | 60 ps at TT | 36.1 ps, 0 of 8,309 pins over | signoff-6 |
+| port skew, partition | 47.05 ps core_clk, 128 ps mac_clk | 26.2 ps and 38.1 ps at SS | signoff-6 |
+| core_clk setup, top | 941 ps, SS | −11.8 ps on 2 of 6,242 endpoints (open) | signoff-top-6 |
+| hold, top | 10 ps uncertainty, every corner | func −5.1 ps at SS and −3.7 ps at FF; shift −22.4 ps at SS (open) | signoff-top-6 |
+| clock-pin slew, top | 60 ps at TT | 58.9 ps | signoff-top-6 |
+| slew, top | the kit's 320 ps | 401.3 ps on 2 pins of one net (open) | signoff-top-6 |
+| port skew, top | 47.05 ps core_clk | 59.6 ps at SS on one register (open), 43.7 ps at TT | signoff-top-6 |
+| PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | signoff-6, signoff-top-6 |
+| port buffers, top | a buffer between each port and logic | every port: 2,344 south ports under the partitions, 1,289 more at their pins | signoff-top-6 |
+| SLVT share | at most 35% of cells | 0.4% partition, 0.7% top | group-route-6, top-eco-6 |
 | SLVT flip-flops, latches and clock gates | none, ahead of the kit update | 0 at both levels | banned count on the final netlists |
-| partition starting utilization | 53% | 53.06% at the floorplan, 59.3% routed | group-route-1, signoff-4 |
-| plain channels | at most 10 um | 4.32 um, no cells | top-route-4 |
-| band above the partitions | at least 60 um | 143.10 um | top-route-4 |
-| M7 reserved for chip routes | one third | 4,280 of 12,840 tracks | top-route-4 |
-| outline | about 3:1, at most the freeze's area | 821.718 x 273.780 um, 3.00:1 | top-route-4 |
-| logic cells below x1 | 0 | 0 at both levels | group-route-1, top-eco-4 |
-| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | 0.34% partition; top 1.45% VDD and 1.68% VSS (open); sums 1.78% and 2.00%, within 2% | signoff-4, signoff-top-3, make ir-total |
-| DRC and LVS | kit deck clean | 0 violations and LVS pass at both levels | signoff-4, signoff-top-3 |
-| throughput | 800 Gb/s | 800.000 Gb/s | bench workload, signoff-4 |
-| bench, coverage | every run passes, 90% lines and branches | 11 of 11 runs; 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-4, signoff-top-3 |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 18 of 20 (partition, mutants-5), 100% and 85% (top) | mutants-5, signoff-top-3 |
-| gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-3 |
-| scan shift | every chain | 5 chains (partition), 42 chains and 68,287 flops (top) | own check on the previous final netlists |
-| partition cells | about 23,000 | 23,258 synthesized, 29,164 routed | signoff-4 |
-| top cells | about 17,000 | 25,176 placed, without the partitions | top-eco-4 |
+| partition starting utilization | 53% | 53.06% at the floorplan, 59.6% routed | group-route-1, signoff-6 |
+| plain channels | at most 10 um | 4.32 um, no cells | top-route-5 |
+| band above the partitions | at least 60 um | 143.10 um | top-route-5 |
+| M7 reserved for chip routes | one third | 4,280 of 12,840 tracks | top-route-5 |
+| outline | about 3:1, at most the freeze's area | 821.718 x 273.780 um, 3.00:1; partition 96.336 x 117.720 um | signoff-top-6, signoff-6 |
+| logic cells below x1 | 0 | 0 at both levels | banned count on the final netlists |
+| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.34% VDD, 0.32% VSS; top 1.31% VDD, 1.22% VSS | signoff-6, signoff-top-6 |
+| DRC and LVS | kit deck clean | 0 violations and LVS pass at both levels | signoff-6, signoff-top-6 |
+| throughput | 800 Gb/s | 800.000 Gb/s | bench workload, signoff-6 |
+| bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-6, signoff-top-6 |
+| mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control (partition), 100% and 85% (top) | signoff-6, signoff-top-6 |
+| gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-6 |
+| flat timing | the levels agree | func setup −45.7 ps, hold −11.0 ps FF; shift hold −272.3 ps (open) | flat-5 |
+| partition cells | about 23,000 | 23,349 synthesized, 29,464 routed | signoff-6 |
+| top cells | about 17,000 | 11,447 synthesized, 26,380 placed, without the partitions | top-eco-6 |
+| kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 431,137 (top ECO) | group-kit-1, top-kit-1 |
+| kit update, partition | every target | SIGNOFF PASS: setup +8.3 ps, hold +2.9 ps, clock-pin slew 37.5 ps | signoff-group-eco-1 |
+| kit update, top | every target | not signed off: setup −50.8 ps at SS, hold −5.2 ps at FF, 10 pins over the kit's slew limit (open) | top-kit-1, signoff-top-eco-1 |
+| hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 12 files at each of the four levels | this pass |
+
+## Release
+
+Release 1.0 has not been built. It is `make signoff` from a clean checkout at
+the release commit, then `signoff run --release` on `ccm_group`, `ccm`,
+`ccm_group_eco` and `ccm_eco`. The top and its ECO are not signed off, so
+`--release` would fail on their open items, and a clean `make signoff` of
+both levels and both ECO levels has not yet been run and timed.
 
 ## RTL freeze
 
@@ -115,13 +129,26 @@ the four-state reset simulation in Icarus, from unknown flops and from known
 power-up states (`make four-state`), flat timing of both netlists with each
 partition copy's parasitics at every corner and mode (`make flat-timing`),
 the two levels' IR drops added against 2% (`make ir-total`) and the proofs.
+It then builds both ECO levels, counts their banned instances, signs them
+off, and collects the hand-off.
 Each of these checks fails on the bad inputs kept under `tests/cases`
 (`make scan-shift-cases`, `four-state-cases`, `flat-timing-cases`,
-`banned-cases`, `pin-order-cases`). Both levels end their back end with an
-ECO stage (`make ccm_group-eco`, `make ccm-eco`) that swaps cells between
-threshold flavours on the routed database, so no wire moves.
-`make handoff` collects the partition's GDS, LEF, Liberty at each corner,
-netlist, SPEF and SDC in `build/handoff/ccm_group`.
+`banned-cases`, `pin-order-cases`, `handoff-cases`).
+
+Both levels end their back end with threshold swaps on the routed database,
+decided on its extracted wires (`make ccm_group-eco`, `make ccm-eco`). The
+partition takes them in each mode. The top then has a repair stage
+(`flow/ccm/fix.tcl`): a top register that misses setup, or a port register
+clocked far ahead of the others, gets a buffer ahead of its clock pin, and
+every hold endpoint of both modes gets a chain of buffers at its pin. Only the
+new cells are legalized and only their nets are routed again.
+
+`make handoff` collects, for the partition and the top, frozen and ECO, the
+GDS, the abstract LEF, Liberty at SS, TT and FF, the scan-inserted netlist,
+SPEF for each corner and the SDC of each mode into `build/handoff/`, with the
+top's own timing views (`flow/ccm/views.tcl`). Each level can be collected
+alone (`handoff-ccm_group`, `handoff-ccm`, `handoff-ccm_group_eco`,
+`handoff-ccm_eco`).
 
 The kit update of the requirements is taken on the frozen final databases:
 
@@ -129,10 +156,16 @@ The kit update of the requirements is taken on the frozen final databases:
     make whatif-cap                   # the frozen partition timed with the raised capacitance, changing nothing
     make ccm_group_eco                # the partition's ECO into build/ccm_group_eco
     make ccm_group_eco-banned         # the banned-cell count on its netlist
+    make ccm_group_eco-views          # the ECO partition's views, one corner a session
+    make ccm_eco                      # the top's ECO on those views into build/ccm_eco
+    make ccm_eco-banned               # the banned-cell count on the top's ECO netlist
 
-`signoff/ccm_group_eco.toml` signs the partition's ECO off with the updated
-extraction rules at every corner and a `[frozen]` table on the frozen
-database. The top's ECO stage and configuration are not written yet.
+`signoff/ccm_group_eco.toml` and `signoff/ccm_eco.toml` sign the ECO levels
+off with the updated extraction rules at every corner and a `[frozen]` table
+on the frozen databases. The top's ECO swaps cells between threshold flavours
+by default. With `ECO_BUFFER_LIMIT` above zero it also places clock and hold
+buffers and routes their nets, which has not yet run to its end (its detailed
+route needs about 25 GB).
 `make pin-order` writes the pin tables of `doc/pin_order.rst` from the final
 DEFs, and `make pin-order-check` compares them with the layout.
 
