@@ -262,16 +262,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 9,205.5 with fill
    * - top-kit-1
      - ccm_eco, kit update on top-eco-6 with group-kit-1's views, threshold swaps only
-     - final database and GDS, sign-off run signoff-top-eco-1 (its run not finished at this commit)
+     - final database and GDS, sign-off run signoff-top-eco-1 (fails slack, electrical and clocks; DRC and routing not yet read at this commit)
      - −50.8 / −100.6
      - +1,088.2 / 0
      - core −5.2, mac +27.3
      - 0
-     - not yet read
+     - not yet read at this commit
      - 26,380
      - 3,918 cells without partitions
    * - flat-5
-     - flat timing of top-eco-5's and group-route-6's netlists, every copy's SPEF
+     - flat timing of top-eco-5's and group-route-6's netlists, every copy's SPEF; flat-6 on top-eco-6 read the same figures
      - ``make flat-timing``, FAIL (listed)
      - func −45.7 / −304.8
      - +809.9 / 0

@@ -127,7 +127,17 @@ trial of top-eco-4, with an estimate of +7.0 ps setup at SS, but its detailed
 route of the whole top was stopped each time for memory, so it has no routed
 figure.
 
-The sign-off run of the top's ECO, signoff-top-eco-1, had not finished at this commit.
+``signoff run signoff/ccm_eco.toml --record -j 4`` (signoff-top-eco-1)
+passed the frozen table (6 of 6 items), IR drop, LVS, gate simulation and the partition's ECO views,. Its misses, each now on a pending row:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.050841 ns, u_group0/reg_rvalid to u_cfg_decoder.group_rdata[28]
+                      hold/func/FF: -0.005213 ns, reg_valid[5] to u_group5/reg_valid; 8 endpoints
+                      hold/shift/SS: -0.018181 ns, scan_in[9] to u_group1/scan_in[4]
+   FAIL  electrical   slew/func/SS: 10 pins over; worst wire2173/A 0.4298 ns (at most 0.32)
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.059971 ns (at most 0.04705), seg3_data[198]
+                      slew/func/TT: 63.004 ps (at most 60), slot_index[15]$_DFF_P_/CLK
 
 What was not done
 -----------------

@@ -18,8 +18,8 @@ it started, with slack and clocks open on theirs. It passes the grid, IR drop (1
 against 1.4%), DRC, LVS, gate simulation, the partitions' views and every port
 buffer, and misses setup by 11.8 ps, hold by up to 22.4 ps (shift, SS), the
 kit's slew limit on two pins and the port skew limit on one register. The
-top's kit-update ECO `ccm_eco` is not signed off either (signoff-top-eco-1,
-its run not finished at this commit). Every open item stands in `signoff/pending` with its figure and cause,
+top's kit-update ECO `ccm_eco` is not signed off either (signoff-top-eco-1:
+setup, hold, slew, one clock pin's slew and one port skew fail). Every open item stands in `signoff/pending` with its figure and cause,
 and `runs/route_4.rst` and `runs/kit_update.rst` record this pass. Release
 1.0 has not been built.
 
@@ -56,18 +56,18 @@ is an estimate.
 | M7 reserved for chip routes | one third | 4,280 of 12,840 tracks | top-route-5 |
 | outline | about 3:1, at most the freeze's area | 821.718 x 273.780 um, 3.00:1; partition 96.336 x 117.720 um | signoff-top-6, signoff-6 |
 | logic cells below x1 | 0 | 0 at both levels | banned count on the final netlists |
-| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.34% VDD, 0.32% VSS; top 1.31% VDD, 1.22% VSS | signoff-6, signoff-top-6 |
+| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.34% VDD, 0.32% VSS; top 1.31% VDD, 1.22% VSS; sums 1.64% and 1.54% | signoff-6, signoff-top-6, make ir-total |
 | DRC and LVS | kit deck clean | 0 violations and LVS pass at both levels | signoff-6, signoff-top-6 |
 | throughput | 800 Gb/s | 800.000 Gb/s | bench workload, signoff-6 |
 | bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-6, signoff-top-6 |
 | mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control (partition), 100% and 85% (top) | signoff-6, signoff-top-6 |
 | gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-6 |
-| flat timing | the levels agree | func setup −45.7 ps, hold −11.0 ps FF; shift hold −272.3 ps (open) | flat-5 |
+| flat timing | the levels agree | func setup −45.7 ps, hold −11.0 ps FF; shift hold −272.3 ps (open) | flat-5, flat-6 |
 | partition cells | about 23,000 | 23,349 synthesized, 29,464 routed | signoff-6 |
 | top cells | about 17,000 | 11,447 synthesized, 26,380 placed, without the partitions | top-eco-6 |
 | kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 431,137 (top ECO) | group-kit-1, top-kit-1 |
 | kit update, partition | every target | SIGNOFF PASS: setup +8.3 ps, hold +2.9 ps, clock-pin slew 37.5 ps | signoff-group-eco-1 |
-| kit update, top | every target | not signed off: setup −50.8 ps at SS, hold −5.2 ps at FF, 10 pins over the kit's slew limit (open) | top-kit-1, signoff-top-eco-1 |
+| kit update, top | every target | not signed off: setup −50.8 ps at SS, hold −5.2 ps at FF and −18.2 ps in shift, 10 pins over the kit's slew limit, one clock pin at 63.0 ps at TT, one port skew (open) | top-kit-1, signoff-top-eco-1 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 12 files at each of the four levels | this pass |
 
 ## Release
