@@ -262,12 +262,12 @@ clocks. Area is the standard-cell, tap and macro area.
      - 9,205.5 with fill
    * - top-kit-1
      - ccm_eco, kit update on top-eco-6 with group-kit-1's views, threshold swaps only
-     - final database and GDS, sign-off run signoff-top-eco-1 (fails slack, electrical and clocks; DRC and routing not yet read at this commit)
+     - final database and GDS, sign-off run signoff-top-eco-1 (SIGNOFF FAIL: slack, electrical and clocks, and the routing rule check killed for memory)
      - −50.8 / −100.6
      - +1,088.2 / 0
      - core −5.2, mac +27.3
      - 0
-     - not yet read at this commit
+     - 0 (kit deck); router rule check not run (killed)
      - 26,380
      - 3,918 cells without partitions
    * - flat-5

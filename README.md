@@ -18,8 +18,9 @@ it started, with slack and clocks open on theirs. It passes the grid, IR drop (1
 against 1.4%), DRC, LVS, gate simulation, the partitions' views and every port
 buffer, and misses setup by 11.8 ps, hold by up to 22.4 ps (shift, SS), the
 kit's slew limit on two pins and the port skew limit on one register. The
-top's kit-update ECO `ccm_eco` is not signed off either (signoff-top-eco-1:
-setup, hold, slew, one clock pin's slew and one port skew fail). Every open item stands in `signoff/pending` with its figure and cause,
+top's kit-update ECO `ccm_eco` is not signed off either (signoff-top-eco-1,
+SIGNOFF FAIL: setup, hold, slew, one clock pin's slew and one port skew, and
+its routing rule check, which was killed for memory). Every open item stands in `signoff/pending` with its figure and cause,
 and `runs/route_4.rst` and `runs/kit_update.rst` record this pass. Release
 1.0 has not been built.
 
