@@ -128,7 +128,8 @@ route of the whole top was stopped each time for memory, so it has no routed
 figure.
 
 ``signoff run signoff/ccm_eco.toml --record -j 4`` (signoff-top-eco-1)
-passed the frozen table (6 of 6 items), IR drop, LVS, gate simulation and the partition's ECO views,, DRC (3 of 3) and the frozen table, and ended SIGNOFF FAIL. Its routing
+passed the frozen table (6 of 6 items), IR drop, LVS, DRC (3 of 3), gate
+simulation and the partition's ECO views, and ended SIGNOFF FAIL. Its routing
 group's rule check could not run: one tile's openroad was killed (-9) while
 two other sign-off runs and a flat timing run shared the machine's memory, so
 it counts as a failure and must run again. Its misses, each now on a pending
