@@ -32,7 +32,7 @@ foreach name $kit_update_dont_use {
 }
 puts "eco: [llength $kit_update_dont_use] cells banned by the kit update"
 
-source [file join $::env(FLOW_DIR) .. eco banned.tcl]
+source [file join $::env(FLOW_DIR) .. eco shared.tcl]
 
 # Count the banned instances
 proc banned_count {} {
@@ -44,23 +44,6 @@ proc banned_count {} {
     }
   }
   return $count
-}
-
-# Count logic cells and SLVT cells, without taps, fill and partitions
-proc slvt_cells {} {
-  set cells 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-      continue
-    }
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-  return [list $cells $slvt]
 }
 
 # Worst slack of a group of clocks, with the total of the negative ones
@@ -329,31 +312,7 @@ note_figures before
 set result(before,banned) $banned_before
 
 # Hold the SLVT share under 35% of the cells, and leave the port buffers alone
-# swap_vt is wrapped so that no swap to SLVT goes past the share. The count is taken again after each
-# step, since a cell put back by slow_down_cells bypasses the wrapper.
-lassign [slvt_cells] cells slvt_count
-set slvt_limit [expr {int(floor(0.35 * $cells))}]
-rename swap_vt swap_vt_any
-proc swap_vt {inst to} {
-  global slvt_count slvt_limit
-  if {[string match port_buffer_* [$inst getName]]} {
-    return 0
-  }
-  set from [[$inst getMaster] getName]
-  if {$to eq "SL" && $slvt_count >= $slvt_limit} {
-    return 0
-  }
-  if {![swap_vt_any $inst $to]} {
-    return 0
-  }
-  if {$to eq "SL"} {
-    incr slvt_count
-  } elseif {[string match *_SL $from]} {
-    incr slvt_count -1
-  }
-  return 1
-}
-puts "eco: $slvt_count SLVT cells of $cells, at most $slvt_limit"
+limit_slvt_share port_buffer_*
 
 # Margins of the swaps, in ps
 # Threshold swaps keep every cell's outline and pins, so the routed wires stay as they are.
@@ -365,44 +324,7 @@ puts "eco: [speed_up_paths 200 $setup_margin] cells moved to SLVT for setup"
 lassign [slvt_cells] cells slvt_count
 
 # Mend the pins over their slew limit by threshold swaps
-# The driver goes to SLVT where the kit allows it. A flop or clock gate cannot, so its loads go to RVT,
-# whose inputs are the lightest, each only while its outputs keep the setup margin.
-proc slew_violators {} {
-  tee -variable text {report_check_types -max_slew -violators}
-  set pins {}
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin]} {
-      lappend pins $pin
-    } elseif {![llength [get_ports -quiet $name]]} {
-      error "eco: slew report names $name, which is no pin or port"
-    }
-  }
-  return $pins
-}
-set slew_swaps 0
-for {set round 0} {$round < 3} {incr round} {
-  set violators [slew_violators]
-  if {![llength $violators]} {
-    break
-  }
-  foreach pin $violators {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver [driver_of $net]
-    if {$driver ne "" && [swap_vt $driver SL]} {
-      incr slew_swaps
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    incr slew_swaps [slow_down_cells $loads $setup_margin]
-  }
-}
-puts "eco: $slew_swaps cells swapped for slew"
+puts "eco: [swap_for_slew $setup_margin] cells swapped for slew"
 lassign [slvt_cells] cells slvt_count
 
 # Slow down the hold paths by RVT, launching registers too, while setup keeps its margin

@@ -64,7 +64,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set masters [note_masters]
 
-source [file join $::env(FLOW_DIR) .. eco banned.tcl]
+source [file join $::env(FLOW_DIR) .. eco shared.tcl]
 
 # Replace the banned instances
 replace_banned
@@ -92,23 +92,6 @@ proc worst_to {endpoints scene delay} {
     error "eco: no $delay path to [llength $endpoints] endpoints at $scene"
   }
   return [get_property [lindex $paths 0] slack]
-}
-
-# Count logic cells and SLVT cells, without taps, fill and macros
-proc slvt_cells {} {
-  set cells 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-      continue
-    }
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-  return [list $cells $slvt]
 }
 
 # Note the figures of one state of the session
@@ -141,28 +124,7 @@ proc note_figures {label} {
 note_figures before
 
 # Hold the SLVT share under 35% of the cells
-# swap_vt is wrapped so that no swap to SLVT goes past the share. The count is taken again after each
-# step, since a cell put back by slow_down_cells bypasses the wrapper.
-lassign [slvt_cells] cells slvt_count
-set slvt_limit [expr {int(floor(0.35 * $cells))}]
-rename swap_vt swap_vt_any
-proc swap_vt {inst to} {
-  global slvt_count slvt_limit
-  set from [[$inst getMaster] getName]
-  if {$to eq "SL" && $slvt_count >= $slvt_limit} {
-    return 0
-  }
-  if {![swap_vt_any $inst $to]} {
-    return 0
-  }
-  if {$to eq "SL"} {
-    incr slvt_count
-  } elseif {[string match *_SL $from]} {
-    incr slvt_count -1
-  }
-  return 1
-}
-puts "eco: $slvt_count SLVT cells of $cells, at most $slvt_limit"
+limit_slvt_share
 
 # Margins of the repair, in ps
 # Threshold swaps keep every cell's outline and pins, so the routed wires stay as they are.
@@ -202,43 +164,7 @@ puts "eco: [slow_down_cells $hold_cells $setup_margin] cells moved to RVT for ho
 lassign [slvt_cells] cells slvt_count
 
 # Mend the pins over their slew limit by threshold swaps
-# The driver goes to SLVT where the kit allows it. A flop or clock gate cannot, so its loads go to RVT,
-# whose inputs are the lightest, each only while its outputs keep the setup margin.
-proc slew_violators {} {
-  tee -variable text {report_check_types -max_slew -violators}
-  set pins {}
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      error "eco: slew report names $name, which is no pin"
-    }
-    lappend pins $pin
-  }
-  return $pins
-}
-set slew_swaps 0
-for {set round 0} {$round < 3} {incr round} {
-  set violators [slew_violators]
-  if {![llength $violators]} {
-    break
-  }
-  foreach pin $violators {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver [driver_of $net]
-    if {$driver ne "" && [swap_vt $driver SL]} {
-      incr slew_swaps
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    incr slew_swaps [slow_down_cells $loads $setup_margin]
-  }
-}
-puts "eco: $slew_swaps cells swapped for slew"
+puts "eco: [swap_for_slew $setup_margin] cells swapped for slew"
 lassign [slvt_cells] cells slvt_count
 if {$slvt_count > $slvt_limit} {
   error "eco: $slvt_count SLVT cells, over the limit of $slvt_limit"

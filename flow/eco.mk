@@ -50,26 +50,15 @@ ccm_group_eco-banned:
 	python3 scripts/count_banned.py $(ECO_BUILD)/6_final.v
 
 # Views of the partition's ECO database
-# One openroad session for each corner, as for the frozen views. views.tcl reads the SPEF beside the database,
-# which the ECO's final stage extracted with the updated rules.
+# The frozen views' rules serve, one openroad session for each corner. views.tcl reads the SPEF beside the
+# database, which the ECO's final stage extracted with the updated rules.
 .PHONY: ccm_group_eco-views
 ECO_VIEWS ?= $(ECO_BUILD)/views
 ECO_VIEW_FILES = $(call view_files,$(ECO_VIEWS))
 
 ccm_group_eco-views: $(ECO_VIEW_FILES)
 
-$(ECO_VIEWS)/views.stamp: $(ECO_BUILD)/6_final.odb FORCE
-	$(call stamp,$< $(wildcard $(ECO_BUILD)/6_final*.spef) flow/common/kit.tcl flow/ccm_group/views.tcl)
-
-$(ECO_VIEW_FILES) &: $(ECO_VIEWS)/views.stamp
-	@rm -f $(ECO_VIEWS)/ccm_group*
-	for corner in SS TT FF; do \
-	  CORNER=$$corner VIEW_SOURCE=$(abspath $(ECO_BUILD))/6_final.odb VIEW_DIR=$(abspath $(ECO_VIEWS)) \
-	    THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/ccm_group/views.tcl > $(ECO_VIEWS)/logs/views_$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_VIEWS)/logs/views_$$corner.log; exit 1; }; \
-	  echo "views: $(ECO_VIEWS)/ccm_group_$$corner.lib"; \
-	done
-	@test -s $(ECO_VIEWS)/ccm_group.lef
+$(eval $(call view_rules,$(ECO_VIEWS),$(ECO_BUILD)/6_final.odb))
 
 # ccm kit-update ECO on the partition's ECO views
 # The frozen top is only read. The swaps and buffers are decided on it with the updated kit, the swaps

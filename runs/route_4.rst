@@ -34,9 +34,10 @@ middle. In group-route-6 that took 11 nets and 18 buffers.
 
 With short leaves the clock nets no longer need M4 to M6, and group-route-5's
 detailed route had not converged with them there (3 spacing violations on M3
-after 53 iterations). Clock nets are routed on M2 to M6 again. With 25% of
-every layer held back, global route then left 10 overflows on M3 and M5, so
-M4 to M6 hold back 15%. The detailed route now stops after 40 iterations and
+after 53 iterations). Clock nets are routed on M2 to M6 again. A trial of the
+new clock tree stage and global route on group-route-5's placement, with 25%
+of every layer held back, left 10 overflows on M3 and M5, so M4 to M6 hold
+back 15%. The detailed route now stops after 40 iterations and
 routes the nets still in violation once more, which group-route-6 did not
 need.
 

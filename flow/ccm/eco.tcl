@@ -123,14 +123,11 @@ puts "5_2_eco: [slow_down_cells $cells $setup_margin 250] cells moved to RVT for
 # Drive the loads near the kit's slew limit harder by SLVT
 # The stage's own limit of 250 ps leaves hundreds of pins just over it, so only pins over 300 ps, 20 ps
 # under the kit's 320, are taken. A detoured net of 46 fF behind an INVx4 reached 438 ps at SS.
-tee -variable slews {report_check_types -max_slew -violators}
 set slew_swaps 0
-foreach {line pin slew} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $slews] {
-  if {$slew > 300 && [string first / $pin] >= 0} {
-    set driver [driver_of [[sta::sta_to_db_pin [get_pins $pin]] getNet]]
-    if {$driver ne ""} {
-      incr slew_swaps [swap_vt $driver SL]
-    }
+foreach entry [slew_violators 300] {
+  set driver [driver_of [[sta::sta_to_db_pin [lindex $entry 0]] getNet]]
+  if {$driver ne ""} {
+    incr slew_swaps [swap_vt $driver SL]
   }
 }
 puts "5_2_eco: $slew_swaps drivers moved to SLVT for slew"

@@ -147,3 +147,38 @@ proc driver_of {net} {
   }
   return ""
 }
+
+# Count logic cells and SLVT cells, without taps, fill and macros
+proc slvt_cells {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt]
+}
+
+# Pins over their slew limit, with their slew, above a floor in ps
+# Ports in the report are passed over. Any other name that is no pin stops the session.
+proc slew_violators {{floor 0}} {
+  tee -variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      if {$slew > $floor} {
+        lappend pins [list $pin $slew]
+      }
+    } elseif {![llength [get_ports -quiet $name]]} {
+      error "eco: slew report names $name, which is no pin or port"
+    }
+  }
+  return $pins
+}

@@ -1,4 +1,4 @@
-# Kit-update cell replacement
+# Kit-update ECO procedures
 
 # Class of a banned cell, in the kit update's order
 proc banned_class {name} {
@@ -128,4 +128,64 @@ proc replace_banned {} {
   foreach class $classes {
     puts [format "eco: banned %-10s %5d found, %5d replaced" $class $found($class) $replaced($class)]
   }
+}
+
+# Hold the SLVT share under 35% of the cells, leaving the cells that match a pattern alone
+# swap_vt is wrapped so that no swap to SLVT goes past the share. The caller counts again after each
+# step, since a cell put back by slow_down_cells bypasses the wrapper.
+proc limit_slvt_share {{fixed ""}} {
+  global slvt_count slvt_limit fixed_cells
+  lassign [slvt_cells] cells slvt_count
+  set slvt_limit [expr {int(floor(0.35 * $cells))}]
+  set fixed_cells $fixed
+  rename ::swap_vt ::swap_vt_any
+  proc ::swap_vt {inst to} {
+    global slvt_count slvt_limit fixed_cells
+    if {$fixed_cells ne "" && [string match $fixed_cells [$inst getName]]} {
+      return 0
+    }
+    set from [[$inst getMaster] getName]
+    if {$to eq "SL" && $slvt_count >= $slvt_limit} {
+      return 0
+    }
+    if {![swap_vt_any $inst $to]} {
+      return 0
+    }
+    if {$to eq "SL"} {
+      incr slvt_count
+    } elseif {[string match *_SL $from]} {
+      incr slvt_count -1
+    }
+    return 1
+  }
+  puts "eco: $slvt_count SLVT cells of $cells, at most $slvt_limit"
+}
+
+# Mend the pins over their slew limit by threshold swaps, and count them
+# The driver goes to SLVT where the kit allows it. A flop or clock gate cannot, so its loads go to RVT,
+# whose inputs are the lightest, each only while its outputs keep the setup margin.
+proc swap_for_slew {setup_margin} {
+  set swaps 0
+  for {set round 0} {$round < 3} {incr round} {
+    set violators [slew_violators]
+    if {![llength $violators]} {
+      break
+    }
+    foreach entry $violators {
+      set net [[sta::sta_to_db_pin [lindex $entry 0]] getNet]
+      set driver [driver_of $net]
+      if {$driver ne "" && [swap_vt $driver SL]} {
+        incr swaps
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      incr swaps [slow_down_cells $loads $setup_margin]
+    }
+  }
+  return $swaps
 }
