@@ -138,11 +138,10 @@ Each of these checks fails on the bad inputs kept under `tests/cases`
 
 Both levels end their back end with threshold swaps on the routed database,
 decided on its extracted wires (`make ccm_group-eco`, `make ccm-eco`). The
-partition takes them in each mode. The top then has a repair stage
-(`flow/ccm/fix.tcl`): a top register that misses setup, or a port register
-clocked far ahead of the others, gets a buffer ahead of its clock pin, and
-every hold endpoint of both modes gets a chain of buffers at its pin. Only the
-new cells are legalized and only their nets are routed again.
+partition takes them in each mode. The top's swaps also give an SLVT driver
+to every pin over 300 ps of slew, and skip a hold swap that would push a load
+past 250 ps. A repair stage with buffers on the routed top was tried and is
+not in the flow (`runs/route_4.rst`).
 
 `make handoff` collects, for the partition and the top, frozen and ECO, the
 GDS, the abstract LEF, Liberty at SS, TT and FF, the scan-inserted netlist,
