@@ -233,28 +233,78 @@ formal:
 	$(MAKE) -f formal/formal.mk formal
 
 # Sign-off of every level, from a clean checkout to GDS
-# Every check runs even when an earlier one fails, and the target fails at the end if any did.
+# The layout is built first. Each later step is a target of its own that writes its outcome and log under
+# build/signoff/steps and never stops make, so that independent steps run side by side (SIGNOFF_PARALLEL at
+# a time) and every step runs even when another has failed. The target fails at the end if any step failed
+# or left no outcome. A step waits for another where it reads that one's result: the top's run reads the
+# partition's (levels), the top ECO's run the partition ECO's, and the IR sum both frozen runs. The flat run and
+# the top ECO's run, 15 to 20 GB each, wait for the top's run so that no more than two large ones meet.
 # The partition's run goes to the default folder, where the top's levels check reads it.
 -include flow/checks.mk flow/flat.mk flow/kit_update.mk flow/docs.mk flow/eco.mk
-.PHONY: signoff signoff-layout
+.PHONY: signoff signoff-layout signoff-steps
+SIGNOFF_PARALLEL ?= 3
+STEP_DIR := build/signoff/steps
+SIGNOFF_STEPS := group group-eco formal top top-eco group-eco-banned group-eco-signoff top-eco-banned top-eco-signoff \
+  flat ir-total group-check top-check sub-x1 banned scan-shift four-state handoff
 
 signoff-layout:
 	$(MAKE) ccm_group-final
 	$(MAKE) ccm_group-views
 	$(MAKE) ccm-gds LEVEL=ccm
 
+# $(1) step, $(2) command
+run_step = @mkdir -p $(STEP_DIR); echo "signoff: $(1) started"; \
+  if { $(2); } > $(STEP_DIR)/$(1).log 2>&1; then echo pass > $(STEP_DIR)/$(1).status; \
+  else echo fail > $(STEP_DIR)/$(1).status; fi; \
+  echo "signoff: $(1) $$(cat $(STEP_DIR)/$(1).status): $$(grep -v '^ *$$' $(STEP_DIR)/$(1).log | tail -1 | cut -c1-160)"
+
+signoff-step-group:
+	$(call run_step,group,signoff run signoff/ccm_group.toml)
+signoff-step-top: signoff-step-group
+	$(call run_step,top,signoff run signoff/ccm.toml)
+signoff-step-group-check:
+	$(call run_step,group-check,$(MAKE) ccm_group-check CHECK_STAGE=6_final)
+signoff-step-top-check:
+	$(call run_step,top-check,$(MAKE) ccm-check LEVEL=ccm)
+signoff-step-sub-x1:
+	$(call run_step,sub-x1,python3 scripts/count_sub_x1.py $(GROUP_BUILD)/6_final.v $(TOP_BUILD)/6_final.v)
+signoff-step-banned:
+	$(call run_step,banned,$(MAKE) banned-count)
+signoff-step-scan-shift:
+	$(call run_step,scan-shift,$(MAKE) scan-shift)
+signoff-step-four-state:
+	$(call run_step,four-state,$(MAKE) four-state)
+signoff-step-flat: signoff-step-top
+	$(call run_step,flat,$(MAKE) flat-timing)
+signoff-step-ir-total: signoff-step-group signoff-step-top
+	$(call run_step,ir-total,$(MAKE) ir-total)
+signoff-step-formal:
+	$(call run_step,formal,$(MAKE) formal)
+signoff-step-group-eco:
+	$(call run_step,group-eco,$(MAKE) ccm_group_eco)
+signoff-step-group-eco-banned: signoff-step-group-eco
+	$(call run_step,group-eco-banned,$(MAKE) ccm_group_eco-banned)
+signoff-step-group-eco-signoff: signoff-step-group-eco
+	$(call run_step,group-eco-signoff,signoff run signoff/ccm_group_eco.toml)
+signoff-step-top-eco: signoff-step-group-eco
+	$(call run_step,top-eco,$(MAKE) ccm_eco)
+signoff-step-top-eco-banned: signoff-step-top-eco
+	$(call run_step,top-eco-banned,$(MAKE) ccm_eco-banned)
+signoff-step-top-eco-signoff: signoff-step-top-eco signoff-step-group-eco-signoff signoff-step-top
+	$(call run_step,top-eco-signoff,signoff run signoff/ccm_eco.toml)
+signoff-step-handoff: signoff-step-top-eco
+	$(call run_step,handoff,$(MAKE) handoff)
+
+signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
 signoff: signoff-layout
+	@rm -rf $(STEP_DIR)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps
 	@failed=""; \
-	for step in "signoff run signoff/ccm_group.toml" "signoff run signoff/ccm.toml" \
-	  "$(MAKE) ccm_group-check CHECK_STAGE=6_final" "$(MAKE) ccm-check LEVEL=ccm" \
-	  "python3 scripts/count_sub_x1.py $(GROUP_BUILD)/6_final.v $(TOP_BUILD)/6_final.v" "$(MAKE) banned-count" \
-	  "$(MAKE) scan-shift" "$(MAKE) four-state" "$(MAKE) flat-timing" "$(MAKE) ir-total" "$(MAKE) formal" \
-	  "$(MAKE) ccm_group_eco" "$(MAKE) ccm_group_eco-banned" "signoff run signoff/ccm_group_eco.toml" \
-	  "$(MAKE) ccm_eco" "$(MAKE) ccm_eco-banned" "signoff run signoff/ccm_eco.toml" "$(MAKE) handoff"; do \
-	  echo "signoff: $$step"; \
-	  $$step || failed="$$failed\n  $$step"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  [ "$$(cat $(STEP_DIR)/$$step.status 2>/dev/null)" = pass ] || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed (logs in $(STEP_DIR))"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 
 include flow/handoff.mk

@@ -217,9 +217,9 @@ is a correction of the plan's text, the flow already did what the fix asks.
        rebuilt for the final views, so a shift of the partition's insertion
        delay eats the 10 ps hold uncertainty.
      - medium
-     - The top's ECO stage reads the final views and mends the last
-       picoseconds by threshold swaps on the register tree. The clock
-       reports of every stage print both latencies.
+     - Every stage of the top now reads the final views; the shift hold
+       miss of signoff-top-6 (22 ps at SS) came from the global-route
+       views. The clock reports of every stage print both latencies.
      - the top's ECO stage report, the top's sign-off run
    * - R23
      - The strip below the partitions could lack M6 straps, leaving its M5

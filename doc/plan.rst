@@ -611,11 +611,21 @@ against the clock edge at the port, a whole partition tree ahead of the
 chain's first flop. A clock tree stage in shift mode repairs that hold at the
 top, since the functional mode sets the scan ports false.
 
-The top is built through detailed routing on the views of the partition's
-global-route database, so that it routes while the partition does. Its ECO and
-final stages read the views of the partition's final database. The partition's
-abstract is obstructed whole on M1 to M6 and carries no implant layers, so it
-is the same for both databases.
+Every stage of the top reads the views of the partition's final database, so
+the top starts once the partition is finished. The partition's abstract is
+obstructed whole on M1 to M6 and carries no implant layers, so an early view
+(CI starts the top from the partition's global placement) has the same
+outline and pins.
+
+The top's wire estimate is correlated with extraction: M2 to M7 take 1.35
+times the kit's resistance and 1.11 times its capacitance, which brought the
+estimate of the worst endpoints within 5 ps of the extracted wires on average
+(run rc-correlation-1). The band's longest paths, from a far partition's
+read response to the configuration decoder, run about 400 um through a dozen
+SLVT buffers and miss by about 55 ps with every buffer sized; their capture
+registers are clocked later by BUFx2 cells ahead of their clock pins (useful
+skew), after timing repair in the clock tree and global-route stages, to a
+target of 45 ps of setup slack.
 
 Every SRAM input pin has 50 ps of hold against its clock. The registers that
 drive ``waddr_in``, ``wdata_in``, ``wmask_in`` and ``wen_in`` are on mac_clk with

@@ -1,7 +1,7 @@
 # ccm top and the partition's hand-off views
 
 .PHONY: views ccm-synth ccm-floorplan ccm-gplace ccm-place ccm-cts ccm-groute ccm-route ccm-eco ccm-final ccm-gds ccm-check \
-  ccm-early ccm-clean ccm_group-views
+  ccm-early ccm-clean ccm_group-views ccm-rc-correlation
 
 views: $(LEVEL)-views
 
@@ -12,13 +12,14 @@ TOP_TCL := flow/ccm/setup.tcl
 TOP_OPENROAD := openroad -exit -no_init -threads 4
 
 # Partition views
-# The top is built through detailed routing on views of the partition's global-route database, so that it
-# routes while the partition does, and its ECO and final stages read the views of the final database. The
-# abstract is written alike from both. CI starts the top from the partition's global placement instead.
+# Every stage of the top reads the views of the partition's final database. Built on the views of its
+# global-route database instead, the top repaired its shift hold against a partition that the final
+# database does not match, and missed it by 22 ps at SS (signoff-top-6). EARLY_VIEWS and EARLY_SOURCE
+# still let a run start the top from another stage: CI starts it from the partition's global placement.
 GROUP_VIEWS ?= $(GROUP_BUILD)/views
 VIEW_SOURCE ?= $(GROUP_BUILD)/6_final.odb
-EARLY_VIEWS ?= $(GROUP_BUILD)/views_early
-EARLY_SOURCE ?= $(GROUP_BUILD)/5_1_groute.odb
+EARLY_VIEWS ?= $(GROUP_VIEWS)
+EARLY_SOURCE ?= $(VIEW_SOURCE)
 view_files = $(1)/ccm_group.lef $(1)/ccm_group_SS.lib $(1)/ccm_group_TT.lib $(1)/ccm_group_FF.lib
 view_env = GROUP_LEF=$(CURDIR)/$(1)/ccm_group.lef GROUP_LIB_SLOW=$(CURDIR)/$(1)/ccm_group_SS.lib \
   GROUP_LIB_FAST=$(CURDIR)/$(1)/ccm_group_FF.lib
@@ -185,3 +186,11 @@ ccm-clean:
 	rm -rf $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_floorplan.* $(TOP_BUILD)/3_* $(TOP_BUILD)/4_* $(TOP_BUILD)/5_* \
 	  $(TOP_BUILD)/6_* $(TOP_BUILD)/*.stamp $(TOP_BUILD)/reports \
 	  $(TOP_BUILD)/logs
+
+# Wire estimate against extraction on a routed top (see flow/ccm/setup.tcl, correlate_wire_rc)
+RC_SOURCE ?= $(TOP_BUILD)/5_1_groute.odb
+RC_SPEF ?= $(TOP_BUILD)/5_2_eco_before.spef
+RC_SETTINGS ?= {1 1} {1 1.11} {1.35 1.11} {1.5 1.11}
+ccm-rc-correlation:
+	$(FINAL_ENV) RC_SOURCE=$(CURDIR)/$(RC_SOURCE) RC_SPEF=$(CURDIR)/$(RC_SPEF) RC_SETTINGS="$(RC_SETTINGS)" \
+	  $(TOP_OPENROAD) flow/ccm/rc_correlation.tcl 2>&1 | tee $(TOP_BUILD)/logs/rc_correlation.log | { grep -E "^rc:|ERROR" || true; }

@@ -125,8 +125,9 @@ set_propagated_clock [all_clocks]
 report_top_stage 4_1_cts_tree
 report_partition_clocks 4_1_cts_tree
 
-# Repair setup at the slow corner, then hold at the fast one
+# Repair setup at the slow corner, clock what is left short of it later, then repair hold
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 60
+skew_short_setup_ends 30 -placement
 repair_timing -hold -hold_margin 5 -max_utilization 60
 detailed_placement
 optimize_mirroring

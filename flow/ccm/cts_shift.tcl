@@ -10,6 +10,7 @@ use_shift_libs [file normalize $build/../kit/shift_ccm]
 read_top
 read_db $build/4_1_cts.odb
 setup_design $shift_sdc
+correlate_wire_rc
 set_max_transition 250 [current_design]
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
@@ -23,7 +24,7 @@ keep_south_nets
 # The top has no mac_clk registers, so each partition's mac_clk chain takes its scan input against the
 # clock edge at the port, a whole partition tree ahead of the chain's first flop. Functional mode sets
 # the scan ports false, so only this mode sees that hold.
-repair_timing -hold -hold_margin 5 -max_utilization 60 -verbose
+repair_timing -hold -hold_margin 15 -max_utilization 60 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

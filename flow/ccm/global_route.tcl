@@ -36,15 +36,27 @@ set_propagated_clock [all_clocks]
 report_top_stage 5_1_groute_unrepaired
 report_partition_clocks 5_1_groute_unrepaired
 
+# Clock the port registers far ahead of the rest later
+delay_early_port_registers 40 -global_routing
+
 # Repair slew and capacitance, then timing, rerouting what moved
-repair_design -slew_margin 10 -cap_margin 10
+# With margins of 10%, one inverter drove a 46 fF net that detailed routing detoured, to 401 ps of slew
+# against 320 (signoff-top-6): the margins are 25% and 20%.
+repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
+# Setup with a margin, then useful skew for what is left short of it, then hold
+# The useful skew aims at 45 ps: the correlated estimate still spreads by about 35 ps either way against
+# extraction (rc-correlation-1), and the kit update's 8% more wire capacitance cost the band's longest
+# path 39 ps at SS (top-kit-1), where every buffer is SLVT already and threshold swaps cannot mend it.
+# With a hold margin of 5 ps the routed top missed hold by up to 5.1 ps (signoff-top-6); flat timing reads
+# hold inside a partition a few ps worse again, so the margin is 15 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization 60
-repair_timing -hold -hold_margin 5 -max_utilization 60
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 60
+skew_short_setup_ends 45 -global_routing
+repair_timing -hold -hold_margin 15 -max_utilization 60
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/5_1_congestion_timing.rpt

@@ -18,11 +18,40 @@ proc read_top {} {
 # pins, which have no slew limit of their own, are held to 250 ps, under the kit's 320. The top routes on M7 too.
 proc setup_top {} {
   setup_design $::env(SDC_FILE)
+  correlate_wire_rc
   unset_case_analysis [get_ports scan_en]
   set_max_transition 250 [current_design]
   set_wire_rc -clock -layer M5
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal M2-M7 -clock M2-M7
+  }
+}
+
+# Correlate the wire estimate with extraction
+# The kit's layer values were correlated on small, dense blocks. The top's band wires run long and in
+# parallel, and on top-route-5's global-route database the 269 endpoints within 60 ps of failing on the
+# extracted wires read 95.2 ps more slack from the estimate (make ccm-rc-correlation, run
+# rc-correlation-1). Long nets carried about 11% more capacitance in the extraction. With M2 to M7 at
+# 1.35 times the resistance and 1.11 times the capacitance of the values in use (the updated kit's
+# included), the estimate was 4.7 ps kinder on average, 42 ps kinder to 30 ps harsher from the tenth to
+# the ninetieth percentile.
+proc correlate_wire_rc {{resistance_factor 1.35} {capacitance_factor 1.11}} {
+  set file $::kit_dir/setRC.tcl
+  if {[info exists ::env(ECO_KIT_DIR)]} {
+    set file $::env(ECO_KIT_DIR)/setRC.tcl
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set layers 0
+  foreach {line layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $text] {
+    set_layer_rc -layer $layer -resistance [expr {$resistance_factor * $resistance}] \
+      -capacitance [expr {$capacitance_factor * $capacitance}]
+    incr layers
+  }
+  if {$layers != 6} {
+    error "rc: $layers of 6 layers M2 to M7 found in $file"
   }
 }
 
@@ -156,6 +185,121 @@ proc balance_register_tree {estimate} {
     estimate_parasitics $estimate
   }
   return $gap
+}
+
+# Clock chosen registers later by BUFx2 cells ahead of their clock pins
+# $delays maps a register to its buffer count. Each insert_buffer takes the pin off its leaf net onto a
+# new net, so a chain grows from the pin back towards the leaf. After global routing, what changed is
+# routed again incrementally.
+proc delay_register_clocks {delays prefix estimate} {
+  if {![dict size $delays]} {
+    return 0
+  }
+  if {$estimate eq "-global_routing"} {
+    global_route -start_incremental
+  }
+  set count 0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {register buffers} $delays {
+    set pin [get_pins $register/CLK]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    for {set index 0} {$index < $buffers} {incr index} {
+      incr count
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    }
+  }
+  detailed_placement
+  if {$estimate eq "-global_routing"} {
+    global_route -end_incremental -resistance_aware
+  }
+  estimate_parasitics $estimate
+  return $count
+}
+
+# Worst setup slack of a register's outputs, and the hold slack at its data input, in ps
+# A later clock also takes hold slack from the scan input's short hop from the chain's previous flop,
+# which hold repair mends afterwards on a path with nanoseconds of setup slack. A hold buffer on the data
+# input would slow the very path that the later clock is for, so that input must keep its hold slack.
+proc register_margins {register} {
+  set outputs [get_pins -of_objects [get_cells $register] -filter "direction == output"]
+  set setup [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+  return [list $setup [get_property [get_pins $register/D] slack_min]]
+}
+
+# Clock the top's registers that end short setup paths later (useful skew)
+# The far partitions' read responses reach the configuration decoder's read-data registers over about
+# 350 um of band wire through a dozen buffers that are all SLVT. With the correlated wire estimate they
+# missed setup by 55 ps after the tree and its timing repair (top-route-6), which sizing cannot mend.
+# Each register whose data or scan input has under $margin of setup slack gets one BUFx2 (about 18 ps
+# at SS and 8 at FF) ahead of its clock pin for each 18 ps that it lacks, where its own outputs keep
+# $margin beyond 20 ps a buffer and its data input 10 ps a buffer of hold slack beyond 5 ps. Partition
+# pins and ports are left. The tree stage and the global-route stage each run it after setup repair.
+proc skew_short_setup_ends {margin estimate} {
+  # Read every end before any other query, which leaves the path ends invalid
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    lappend ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
+  }
+  set delays {}
+  foreach end $ends {
+    lassign $end name slack
+    if {[string match u_group* $name] || ![regexp {^(.*)/(D|SI)$} $name -> register data_pin]} {
+      puts [format "skew: %s setup %.1f ps, not a top register, left" $name $slack]
+      continue
+    }
+    set buffers [expr {int(ceil(($margin - $slack) / 18.0))}]
+    lassign [register_margins $register] out_setup in_hold
+    if {$out_setup < 20 * $buffers + $margin || $in_hold < 10 * $buffers + 5} {
+      puts [format "skew: %s setup %.1f ps, outputs %.1f ps, hold %.1f ps, left" $name $slack $out_setup $in_hold]
+      continue
+    }
+    if {![dict exists $delays $register] || [dict get $delays $register] < $buffers} {
+      dict set delays $register $buffers
+    }
+  }
+  set count [delay_register_clocks $delays setup_skew $estimate]
+  puts "skew: $count clock buffers for [dict size $delays] registers of [llength $ends] setup ends under $margin ps"
+}
+
+# Clock the port registers that run far ahead of the others later
+# Port skew is each port register's core_clk arrival against the mean of them all, held to 47.05 ps at
+# SS. One port register stood 59.6 ps ahead at SS after routing (signoff-top-6), 15 ps beyond the rest.
+# Each register more than $limit ahead of the mean at SS gets one BUFx2 ahead of its clock pin, where its
+# outputs keep 25 ps and its data input 15 ps of slack. Port registers carry their port's name.
+proc delay_early_port_registers {limit estimate} {
+  set port_names [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]
+  set arrivals {}
+  worst_slack -max
+  foreach register [all_registers -edge_triggered -cells] {
+    set name [get_full_name $register]
+    if {[regexp {^(.*)\$_} $name -> base] && [lsearch -exact $port_names [string map {\\ {}} $base]] >= 0} {
+      dict set arrivals $name [lindex [clock_arrival $name/CLK slow] 1]
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "skew: no port registers found"
+  }
+  set mean [mean [dict values $arrivals]]
+  set delays {}
+  dict for {register arrival} $arrivals {
+    if {$arrival > $mean - $limit} {
+      continue
+    }
+    lassign [register_margins $register] out_setup in_hold
+    if {$out_setup < 25 || $in_hold < 15} {
+      puts [format "skew: %s clocked %.1f ps ahead of the port registers' mean, outputs %.1f ps, hold %.1f ps, left" \
+        $register [expr {$mean - $arrival}] $out_setup $in_hold]
+      continue
+    }
+    dict set delays $register 1
+  }
+  set count [delay_register_clocks $delays port_skew $estimate]
+  puts [format "skew: %d of %d port registers more than %.0f ps ahead of their mean (%.1f ps) clocked later" \
+    $count [dict size $arrivals] $limit $mean]
 }
 
 # Compare each partition's core_clk pin with the top's own registers

@@ -116,12 +116,10 @@ The layout, level by level, and the whole sign-off:
     make signoff                      # all of the above, both sign-off runs and the own checks
     make formal                       # the partition's control proofs, outside CI
 
-The top is placed, its trees built and routed on views of the partition's
-global-route database (`build/ccm_group/views_early`), so it can route while
-the partition does. Its ECO and final stages read the views of the
-partition's final database (`build/ccm_group/views`). The partition's
-abstract is the same from both databases: whole metal obstructions and the
-pins, without implant layers.
+Every stage of the top reads the views of the partition's final database
+(`build/ccm_group/views`), so the top starts once the partition is finished.
+`make ccm-rc-correlation` compares the top's wire estimate with extraction on
+a routed top; the flow's factors come from its run rc-correlation-1.
 
 `make signoff` runs `signoff run` on both levels, then the project's own
 checks: the floorplan and scan checks, the sub-x1 count on the final
@@ -130,8 +128,14 @@ the four-state reset simulation in Icarus, from unknown flops and from known
 power-up states (`make four-state`), flat timing of both netlists with each
 partition copy's parasitics at every corner and mode (`make flat-timing`),
 the two levels' IR drops added against 2% (`make ir-total`) and the proofs.
-It then builds both ECO levels, counts their banned instances, signs them
-off, and collects the hand-off.
+It also builds both ECO levels, counts their banned instances, signs them
+off, and collects the hand-off. After the layout, each of these steps is a
+make target of its own, and `make signoff` runs three at a time
+(`SIGNOFF_PARALLEL`); every step runs even when another fails, each writes its
+outcome and log to `build/signoff/steps`, and the target fails at the end if
+any step did. The top's run waits for the partition's, whose result its
+`levels` check reads, and the flat run and the top ECO's run wait for the
+top's, for memory.
 Each of these checks fails on the bad inputs kept under `tests/cases`
 (`make scan-shift-cases`, `four-state-cases`, `flat-timing-cases`,
 `banned-cases`, `pin-order-cases`, `handoff-cases`).
