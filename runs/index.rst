@@ -290,6 +290,47 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - signoff-7
+     - ccm_group, group-route-6's database after its ECO stage ran again from the committed scripts (the same three swaps)
+     - sign-off run (``signoff run signoff/ccm_group.toml``), SIGNOFF PASS, 28 checks
+     - +15.5 / 0
+     - +807.6 / 0
+     - core +3.6, mac +3.1
+     - 0
+     - 0 (kit deck)
+     - 29,464
+     - 9,205.5 with fill
+   * - group-kit-2
+     - ccm_group_eco, ``make ccm_group_eco`` on signoff-7's database (no banned cell, no swap), sign-off run signoff-group-eco-2
+     - final database and GDS, SIGNOFF PASS
+     - +8.3 / 0
+     - +801.0 / 0
+     - core +4.0, mac +2.9
+     - 0
+     - 0 (kit deck)
+     - 29,464
+     - 9,205.5 with fill
+   * - rc-correlation-1
+     - ``make ccm-rc-correlation TOP_BUILD=build/ccm``: top-route-5's global-route estimate against the SPEF of its routed copy, 269 endpoints within 60 ps
+     - timing only
+     - extracted less estimated: -95.2 ps mean at the kit's values, -4.7 ps at 1.35x resistance and 1.11x capacitance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-route-6
+     - ccm on group-route-6's final views, correlated wire estimate, useful skew after the tree
+     - global route, stopped by a fault of the new skew step (signal 11 reading an invalidated path end)
+     - -55.4 / -106.4 after the tree
+     - +1,091.8 / 0
+     - core +4.6
+     - 
+     - 
+     - 26,255 after the tree
+     - 
+
 Function runs
 -------------
 

@@ -34,9 +34,42 @@ if {!$placed} {
   set_propagated_clock [all_clocks]
 }
 
+# Data inputs at the transition that the top guarantees
+# The model's setup and hold arcs are scalars, taken at the input transition set here. Taken at an ideal
+# edge, they read a partition input that the top drove at 137 ps about 55 ps kinder than the flat run of
+# both netlists did (flat-6: calendar_entry[0] to u_regs.request_wdata_q[0], +9.2 ps on the views,
+# -45.7 ps flat). Every data input is taken at 40 ps, and each input pin of the model carries a
+# max_transition of 40 ps, which the top's repair then meets at the pin.
+set view_transition 40
+set_input_transition $view_transition [all_inputs -no_clocks]
+
 # Write the timing model, and the abstract once
 set lib $views/ccm_group_$corner.lib
 write_timing_model -library_name ccm_group_$corner -cell_name ccm_group $lib
+
+# Put the transition limit on every data input pin
+set file [open $lib]
+set lines [split [read $file] \n]
+close $file
+set kept {}
+set pin ""
+set limited 0
+foreach line $lines {
+  lappend kept $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {[string trim $line] eq "direction : input;" && $pin ni {"" core_clk mac_clk}} {
+    lappend kept "      max_transition : $view_transition;"
+    incr limited
+  }
+}
+if {!$limited} {
+  error "views: no input pin found in [file tail $lib]"
+}
+set file [open $lib w]
+puts -nonewline $file [join $kept \n]
+close $file
+puts "views: $limited input pins limited to $view_transition ps in [file tail $lib]"
 
 # Drop the clock tree path arcs of a view taken before the clock tree
 # The model's arcs are then taken with ideal clocks, but its clock tree paths run through unbuffered gates
