@@ -249,3 +249,41 @@ is a correction of the plan's text, the flow already did what the fix asks.
      - low
      - The shares are stated in percent of the supply.
      - the ir checks of both levels
+
+Closure pass 3
+--------------
+
+These findings came up while the bench was extended against the mutants
+(mutants-6) and while the partition's views were compared with the flat run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R27
+     - In 4x25G, channel 3 deletes in two slots in a row, the second sending
+       a start, and another channel asks for a refill in the cycle after the
+       first deletion while the turn favours it or it holds one word or less.
+       That channel gets the refill, and channel 3 finds no head at its third
+       slot with words still in its FIFO: an idle block goes out inside a
+       frame and the decision's assertion (occupancy 3 or more must give a
+       head) fails. Every input is within the interface specification.
+     - high
+     - Open. The frozen RTL is not changed in this pass. A refill rule that
+       ranks a channel by its next slot rather than by its occupancy alone
+       would remove the case; it needs an RTL change with its own proof.
+     - not yet: the bench's refill_turn phase steers around it, and the case
+       is described in the bench record (mutants-6)
+   * - R28
+     - The partition's timing views hold scalar setup and hold arcs, taken
+       at 40 ps of input transition. A data pin that the top drives sharper
+       reads hold up to about 14 ps kinder than it is at SS.
+     - medium
+     - Each data pin of the views carries a 40 ps transition limit, and the
+       top keeps a 15 ps hold margin.
+     - ``make flat-timing``

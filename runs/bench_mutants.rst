@@ -169,3 +169,168 @@ Three remain open:
   acknowledge falling and the new one rising. The core side then leaves the
   flush on the old acknowledge while the mac side clears a write pointer that
   has just moved. No run of the bench aims a core reset at that window.
+
+Runs mutants-6 and mutants-top-6
+--------------------------------
+
+This round answers the three open survivors of mutants-5 with two new bench
+phases, one at the end of the prefetch run and one at the end of the resets
+run. The bench keeps its eleven runs and the RTL is unchanged. Both levels were
+run with ``signoff run signoff/ccm_group.toml --only
+design,bench,coverage,mutants -j 4`` and the same command on
+``signoff/ccm.toml``.
+
+While each phase was written, it was simulated with the mutant applied by hand
+to a copy of the RTL (the partition's in ``u_group0``, the top's in
+``u_group5``) and with the RTL as it is, over eight to twelve values of
+``+verilator+seed``. Signoff's own mutant runs use seed 1.
+
+Refill turn
+~~~~~~~~~~~
+
+With ``turn_q`` never advanced (partition, 93), ties for the refill go to
+channels 0, 1, 2 and 3 in that order. A tie costs channel 3 a slot only when it
+deletes in two slots in a row, the second sending a start, and another channel
+asks for a refill in the cycle after the first deletion. The third slot of
+channel 3 then needs the refill of that cycle, and the original grants it to
+channel 3 only when the turn has moved past channel 0.
+
+The new phase ``refill_turn`` runs group 0 alone in 4x25G, with five calendar
+entries six positions apart: channel 2, channel 3 three times, channel 0.
+Channels 0 and 2 carry idle words only. Channel 2 holds six words or more, so
+its slot is followed by a refill that sets the turn to channel 3. Channel 0
+holds two or three words, all in its prefetch, so each of its words asks for a
+refill as soon as its write pointer is seen, without being urgent. Every gap of
+channel 3 has 15 idle blocks, so it always holds three whole idle words ahead
+of the start, and channel 3's marks swing every 30 cycles between 9/20/24 and
+3/5/6. The five entries move one position at a time over all 32 positions, so
+that channel 0's words meet every phase of the slots. The scoreboard's check
+for idle blocks inside a frame catches the mutant:
+
+.. code-block:: text
+
+   [14898] BENCH ERROR group 0 channel 3: idle block on lane 2 inside a frame (segment 1833)
+
+The phase also requires at least 150 deletions of channel 3 (199 to 212 were
+seen). The prefetch run grows from 11,427 to 25,633 cycles, and its watchdog
+from 25,000 to 40,000 cycles. In the hand-applied simulations the mutant
+failed the run for 11 of 12 seeds, and the original passed for all of them.
+
+A first form of the phase served channels 1 and 0 after channel 3's slots,
+fed them one word in eight each and swung every channel's marks. It made the
+original fail too, on the scoreboard and, with the RTL's assertions in force,
+on the decision's own assertion that a slot finds a head whenever the
+occupancy is 3 or more:
+
+.. code-block:: text
+
+   [13076] BENCH ERROR group 0 channel 3: idle block on lane 3 inside a frame (segment 1337)
+   %Error: ccm_decision.sv:162: Assertion failed in ccm_tb.dut.u_group0.u_decision
+
+There, a word of channel 1 asked in the cycle after channel 3's first deletion
+while the turn stood at channel 1, after a refill of channel 0, so channel 1
+got the refill, and channel 3
+was empty at its third slot with words in its FIFO. The same happens whenever
+the turn favours the other channel, or the other channel holds one word or
+less and is urgent. The calendar keeps the spacing rule, the marks are ordered
+and every input is within its bounds, so this is an underflow that the
+interface specification does not allow. It is a weakness of the RTL (four
+prefetch entries, with only a channel at one entry or less treated as
+urgent), not of the phase, and it is not fixed here. The phase as kept avoids
+it by giving channel 2 a refill ahead of channel 3's slots and keeping channel
+0 at two words or more.
+
+Settle count after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new phase ``reset_in_ack_dip`` runs group 5 alone with frames of 9 to 40
+blocks. It flushes the group 200 times, each time with a core reset 3 to 9
+cycles after the write's response, the flush write placed at a new phase of the
+68-cycle pattern of the two clocks. After each reset the group must restart
+without stale words and without overflows. Hand-applied, the mutant shows in
+the window described above: the core side takes the acknowledge from before its
+reset, sees the dip that the mac side answered as the end of the handshake and
+leaves the flush, while the mac side acknowledges again and clears a write
+pointer that has just moved. The prefetch then holds words read from stale
+SRAM entries:
+
+.. code-block:: text
+
+   [17715] BENCH ERROR group 5 channel 0: block 304200000253a5fb/01 on lane 0 after the flush of cycle 17577 was never sent
+
+The window is narrow. A sweep of 816 resets at the nominal clock rate hit it
+for 4 of 8 seeds and missed it for the others. Group 5's mac_clk therefore runs
+100 ppm slow for the first 100 resets and 100 ppm fast for the rest, which
+moves the phase between the clocks across the window, and is within the
+specified tolerance. With that, the mutant failed the run for 7 of 8 seeds
+(seed 2 was missed), and the original passed for all 8. The resets run grows
+from 3,583 to 32,001 cycles, and its watchdog from 16,000 to 50,000 cycles.
+
+Patches that apply both mutants to every group are kept with the test cases
+(``tests/cases/bench``). With seed 1, the first fails the prefetch run on the
+decision's assertion in the new phase, and the second fails the resets run with
+the error above.
+
+Prefetch select at reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset value of the prefetch select (top, 103) changes ``seg_data`` and
+``seg_ctrl`` only while ``seg_valid`` is low, from the reset to the group's
+first segment. The interface specification (Ports and registers, section Slot
+and segment timing) states that while ``seg_valid`` is low the other
+``seg_*`` fields carry no meaning, and the same for ``seg<k>_*`` at the top.
+The bench therefore does not check them, and the mutant stays listed as a
+survivor. Signoff counts an output in every cycle, so it is not equivalent in
+its sense either.
+
+Results
+~~~~~~~
+
+Bench, coverage and mutants passed at both levels, and so did the design check.
+The partition caught its mutant 93 in the prefetch run and the top its mutant
+95 in the resets run:
+
+.. code-block:: text
+
+   93,control,caught,test=prefetch,"rtl/ccm_prefetch.sv:140: u_prefetch.granted stuck at 0 as the condition of 'turn_q <= grant_channel + 2'd1;' ..."
+   95,control,caught,test=resets,"rtl/ccm_flush_ctrl.sv:28: u_group5.u_flush_ctrl.settle_q[0] stuck at 1 ..."
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before, all / control
+     - after, all / control
+   * - ccm_group (mutants-6)
+     - 30 of 30 / 18 of 20
+     - 30 of 30 / 18 of 20
+   * - ccm (mutants-top-6)
+     - 30 of 30 / 17 of 20
+     - 30 of 30 / 18 of 20
+
+The partition's control figure does not move although 93 is caught, because
+the aligner's ``room`` mutant (97) counts as a survivor again: signoff's
+analysis did not finish, as in the first run of mutants-5. Coverage is
+unchanged, 98.92 % of lines and 99.38 % of branches for the partition and
+99.27 % and 99.60 % for the top. The runs together took 18.7 s of simulation
+in the partition's check and 17.1 s in the top's, and the longest run is now
+the resets run at 32,001 cycles.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+- ``ram_read_enable`` stuck at 1 (partition, 96) and its reset value inverted
+  (top, 107, in ``u_group2``), for the reasons given under mutants-5.
+- The aligner's ``room`` (partition, 97), for the reasons given under
+  mutants-5.
+- The prefetch select's reset value (top, 103), which the specification leaves
+  unchecked, as described above.
+
+Two progress messages and two comments of the bench were reworded while the
+partition's run was under way. A run of the partition's design and bench
+checks on the final text passed (``--only design,bench``), and the top's run
+started after the change.
+
+The catch of 95 depends on the phase of the clocks and was missed for one seed
+of eight, and the underflow that the first form of the refill phase found in
+the RTL remains open.

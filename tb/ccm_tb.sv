@@ -1681,6 +1681,55 @@ module ccm_tb;
       wait_cycles(4 * CALENDAR_PERIOD);
       note("every group restarted after core reset");
       finish_run();
+      reset_in_ack_dip(5);
+      finish_run();
+    endtask
+
+    // Flush group g and reset the core side a few cycles after the response, so
+    // that the reset can end the request's drop after a cycle or two. The mac side
+    // may take that dip, drop its acknowledge for one mac cycle, write a word and
+    // acknowledge again. The core side must not take the acknowledge from before
+    // the reset as the answer to its new request, or it leaves the flush while the
+    // mac side clears the write pointer that has just moved, and reads stale words.
+    // The window is a narrow range of the phase between the two clocks, so group
+    // g's mac_clk runs 100 ppm slow and then 100 ppm fast while the flush writes
+    // step through the 68-cycle pattern of the two clocks.
+    task reset_in_ack_dip(int g);
+      real nominal_half;
+      nominal_half = mac_half[g];
+      note($sformatf("group %0d: 200 core resets 3 to 9 cycles after a flush's response", g));
+      set_policy(g, 9, 40, 8, 16);
+      for (int c = 0; c < CHANNELS; c++) stream_init(g, c, 1'b0, 1'b0);
+      gen_stop[g] = 1'b0;
+      gen_on[g] = 1'b1;
+      wait_cycles(100);
+
+      for (int trial = 0; trial < 200; trial++) begin
+        int id;
+        int delay;
+        if (trial == 0) mac_half[g] = nominal_half * (1.0 + 100.0e-6);
+        if (trial == 100) mac_half[g] = nominal_half / (1.0 + 100.0e-6);
+        delay = 3 + trial % 7;
+
+        // Flush the group at a set phase of the clock pattern, then reset the core side
+        while (cycle % 68 != trial % 68) @(posedge core_clk);
+        sb_flush_group(g, cycle);
+        id = cfg_post(OP_WRITE, group_addr(g, REG_FLUSH), 32'd1, 2);
+        cfg_wait(id);
+        wait_cycles(delay);
+        core_reset_request = 4;
+        wait_cycles(2);
+        while (core_reset_left > 0 || core_reset_request > 0) @(posedge core_clk);
+        wait_flush_done(g);
+        for (int other = 0; other < GROUPS; other++) chan_limit[other] = 1;
+
+        // Stale words leave within a few slots; a write pointer out of step shows as overflows
+        wait_cycles(60);
+        post_check(count_addr(g, 0, COUNT_OVERFLOW), 32'd0, $sformatf("group %0d overflows after reset %0d", g, trial));
+        wait_checks();
+      end
+      mac_half[g] = nominal_half;
+      note($sformatf("group %0d: no stale word after any of the resets", g));
     endtask
 
     // Run 6: resets at their minimum length over the phase of the clocks
@@ -2254,6 +2303,7 @@ module ccm_tb;
         if (counter_value[g][c][COUNT_DELETED] < ((modes[g] == 0) ? 20 : 10)) fail($sformatf("group %0d channel %0d deleted only %0d words", g, c, counter_value[g][c][COUNT_DELETED]));
       end
       refill_order();
+      refill_turn();
     endtask
 
     // Every group in 4x25G with three entries of channel 3 six positions apart and
@@ -2301,6 +2351,83 @@ module ccm_tb;
         note($sformatf("group %0d channel 3 deleted %0d words in three close slots", g, deleted));
         if (deleted < 5) fail($sformatf("group %0d channel 3 deleted only %0d words in three close slots", g, deleted));
       end
+    endtask
+
+    // Group 0 alone in 4x25G. Its calendar entries, six positions apart, serve
+    // channel 2, then channel 3 three times, then channel 0, and the group takes one
+    // word of channel 2, two of channel 3 and one of channel 0 in every four. Channels
+    // 0 and 2 carry idle words only. Channel 2 keeps six words or more, so each of
+    // its slots is followed by a refill, while channel 0 keeps two or three, all in
+    // its prefetch, so each of its words is fetched as soon as it is seen. Every gap
+    // of channel 3 holds three whole idle words, so channel 3 can delete in its first
+    // two slots, the second sending a start. Its third slot then needs the refill
+    // asked for in the cycle after the first, when a word of channel 0 can ask too.
+    // After channel 2's refill the turn gives that refill to channel 3; a fixed order
+    // would give it to channel 0, and the third slot would find channel 3 empty
+    // inside a frame. The entries move one position at a time, so that channel 0's
+    // words meet every phase of the slots.
+    task refill_turn();
+      int order [5] = '{2, 3, 3, 3, 0};
+      logic [31:0] deleted_before;
+      logic [31:0] deleted;
+      logic [31:0] fill;
+      logic [31:0] low;
+      fill = wmark_value(9, 20, 24);
+      low = wmark_value(3, 5, 6);
+      note("group 0 alone, channel 3 in three slots two cycles apart between channel 2 and channel 0");
+      deleted_before = counter_value[0][3][COUNT_DELETED];
+      set_policy(0, 9, 12, 15, 15);
+      chan_seq[0] = '{3, 2, 3, 0};
+      for (int i = 0; i < 32; i++) begin
+        cal_entry[i] = (i % 6 == 0 && i < 30) ? {1'b1, 3'd0, 2'(order[i / 6])} : 6'd0;
+        cfg_write(ADDR_CAL + 16'(i), 32'(cal_entry[i]));
+      end
+      reg_write(0, REG_WMARK + 0, wmark_value(3, 20, 24));
+      reg_write(0, REG_WMARK + 2, wmark_value(6, 20, 24));
+      reg_write(0, REG_WMARK + 3, fill);
+
+      // Start group 0 only, with idle words on channels 0 and 2
+      for (int c = 0; c < CHANNELS; c++) stream_init(0, c, 1'b0, 1'b0);
+      plan_push(0, 0, PLAN_GAP, 1 << 20, 0);
+      plan_push(0, 2, PLAN_GAP, 1 << 20, 0);
+      gen_stop[0] = 1'b0;
+      gen_on[0] = 1'b1;
+      cfg_write(ADDR_CONTROL, 32'd1);
+      wait_cycles(300);
+
+      for (int offset = 0; offset < 32; offset++) begin
+        // Move the entries with channel 3 held off deleting, and let channels 0 and 2
+        // shed the words of the slots lost meanwhile. An entry is cleared before its
+        // neighbour is set, so that the group's entries stay six positions apart.
+        if (offset > 0) begin
+          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 3), fill, 2));
+          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 0), wmark_value(1, 2, 3), 2));
+          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 2), wmark_value(6, 7, 8), 2));
+          for (int k = 4; k >= 0; k--) begin
+            int from;
+            int to;
+            from = (offset - 1 + 6 * k) % 32;
+            to = (offset + 6 * k) % 32;
+            cal_entry[from] = 6'd0;
+            cfg_write(ADDR_CAL + 16'(from), 32'd0);
+            cal_entry[to] = {1'b1, 3'd0, 2'(order[k])};
+            cfg_write(ADDR_CAL + 16'(to), 32'(cal_entry[to]));
+          end
+          wait_cycles(40);
+          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 0), wmark_value(3, 20, 24), 2));
+          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 2), wmark_value(6, 20, 24), 2));
+        end
+
+        // Swing channel 3's marks so that it deletes down from its fill level
+        for (int phase = 0; phase < 8; phase++) begin
+          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 3), (phase % 2 == 0) ? low : fill, 2));
+          wait_cycles(30);
+        end
+      end
+      finish_run();
+      deleted = counter_value[0][3][COUNT_DELETED] - deleted_before;
+      note($sformatf("group 0 channel 3 deleted %0d words", deleted));
+      if (deleted < 150) fail($sformatf("group 0 channel 3 deleted only %0d words", deleted));
     endtask
 
     // Run 11: configuration
@@ -2812,7 +2939,8 @@ module ccm_tb;
     case (test_name)
       "workload": watchdog_limit = 25000;
       "reset_sweep": watchdog_limit = 40000;
-      "prefetch": watchdog_limit = 25000;
+      "prefetch": watchdog_limit = 40000;
+      "resets": watchdog_limit = 50000;
       "config": watchdog_limit = 20000;
       "mode_change": watchdog_limit = 50000;
       default: watchdog_limit = 16000;
