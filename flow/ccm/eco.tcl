@@ -103,17 +103,21 @@ puts [format "5_2_eco: %d register tree cells in RVT, top registers %.1f ps (SS)
 puts "5_2_eco: [speed_up_paths 200 $setup_margin] cells moved to SLVT for setup"
 
 # Slow down the hold paths by RVT, launching registers too, while setup keeps its margin
+# Both corners are searched. A scan hop from an ungated register to one behind a clock gate missed hold by
+# 4.9 ps at SS alone (signoff-top-7), where the gated branch runs furthest behind.
 set cells {}
-foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1 \
-  -slack_max 2] {
-  set pins [[$path_end path] pins]
-  lappend cells {*}[path_cells $path_end]
-  foreach pin [lrange $pins 1 end] {
-    if {[string first / [get_full_name $pin]] >= 0} {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[regexp {^SDF} [[$inst getMaster] getName]] && [lsearch -exact $cells $inst] < 0} {
-        lappend cells $inst
-        break
+foreach scene {fast slow} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max 2] {
+    set pins [[$path_end path] pins]
+    lappend cells {*}[path_cells $path_end]
+    foreach pin [lrange $pins 1 end] {
+      if {[string first / [get_full_name $pin]] >= 0} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[regexp {^SDF} [[$inst getMaster] getName]] && [lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+          break
+        }
       }
     }
   }
