@@ -155,3 +155,40 @@ partition pins):
    cells 29135, 4196.4 um2, SLVT 1.2%
    skew: 1 of 1232 port registers more than 40 ps ahead of their mean (622.1 ps) clocked later
    skew: 110 clock buffers for 85 registers of 110 setup ends under 45 ps
+
+Detailed routing took 92 minutes on 6 threads and ended with 0 violations
+after 8 iterations (18,778, 3,477, 2,419, 40, 2, 1, 1, 0), against 69 minutes
+and 7 iterations for top-route-5. The swap stage (top-eco-8) read setup
+-39.5 ps and hold -7.8 ps (FF) on the extracted wires before its swaps and
++8.4 ps and +1.5 ps after them (36 swaps: 9 register-tree cells to RVT, 12
+cells to SLVT for setup, 15 to RVT for hold).
+
+signoff-top-7
+-------------
+
+``signoff run signoff/ccm.toml --record -j 6`` on top-eco-8: SIGNOFF FAIL on
+slack and clocks, with every other check passed. Setup passes at every
+corner in both modes.
+
+.. code-block:: text
+
+   FAIL  slack        28 of 30 items passed, 454 s
+         fail hold/func/SS: -0.00491 ns (at least 0), beat_valid$_SDFF_PN0_/QN to beat_data[31]$_DFF_P_/SI; 1 of 6225 endpoints miss
+         fail hold/shift/SS: -0.00491 ns (at least 0), beat_valid$_SDFF_PN0_/QN to beat_data[31]$_DFF_P_/SI; 1 of 6267 endpoints miss
+   FAIL  clocks       8 of 10 items passed, 875 s
+         fail port_skew/func/SS/core_clk: 0.067824 ns (at most 0.04705), seg1_err[0]$_DFF_P_/CLK at 0.6798, mean 0.612; 9 of 1326 port registers over
+         fail port_skew/func/TT/core_clk: 0.050979 ns (at most 0.04705), seg0_ctrl[21]$_DFF_P_/CLK at 0.4924, mean 0.4414; 2 of 1326 port registers over
+
+The hold miss is a scan hop from ``beat_valid``, on the ungated register
+tree, to ``beat_data[31]``, behind the skid's clock gate, whose branch runs
+about 95 ps later at SS. The swap stage searched hold paths at FF alone. It
+now searches both corners, and on top-route-8's database it also moves
+``beat_valid`` to RVT (37 swaps, run top-eco-9 in a copy of the build folder,
+not signed off in this pass).
+
+The port skew misses are output registers that the useful-skew step clocked
+later for their setup: in top-eco-9, seg1_err[0] sits behind three
+BUFx2 cells and seg0_ctrl[21] behind two, and both have over 150 ps of setup
+slack at their data input after routing. Threshold swaps cannot take those
+buffers out. The skew step now leaves port registers to the port skew limit;
+that flow has not been built yet.

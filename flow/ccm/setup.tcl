@@ -244,11 +244,20 @@ proc skew_short_setup_ends {margin estimate} {
       -slack_max $margin] {
     lappend ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
   }
+  set port_names [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]
   set delays {}
   foreach end $ends {
     lassign $end name slack
     if {[string match u_group* $name] || ![regexp {^(.*)/(D|SI)$} $name -> register data_pin]} {
       puts [format "skew: %s setup %.1f ps, not a top register, left" $name $slack]
+      continue
+    }
+
+    # Leave the port registers to the port skew limit
+    # Clocked later for their setup, nine output registers ended over 47.05 ps after the port registers'
+    # mean at SS, seg1_err[0] by 67.8 ps (signoff-top-7).
+    if {[regexp {^(.*)\$_} $register -> base] && [lsearch -exact $port_names [string map {\\ {}} $base]] >= 0} {
+      puts [format "skew: %s setup %.1f ps, a port register, left" $name $slack]
       continue
     }
     set buffers [expr {int(ceil(($margin - $slack) / 18.0))}]
