@@ -237,8 +237,9 @@ formal:
 # build/signoff/steps and never stops make, so that independent steps run side by side (SIGNOFF_PARALLEL at
 # a time) and every step runs even when another has failed. The target fails at the end if any step failed
 # or left no outcome. A step waits for another where it reads that one's result: the top's run reads the
-# partition's (levels), the top ECO's run the partition ECO's, and the IR sum both frozen runs. The flat run and
-# the top ECO's run, 15 to 20 GB each, wait for the top's run so that no more than two large ones meet.
+# partition's (levels), the top ECO's run the partition ECO's, and the IR sum both frozen runs. The top's run,
+# the flat run (two sessions of 19 GB) and the top ECO's run take turns: a top ECO run beside the top's was
+# killed for memory on this 47 GB machine.
 # The partition's run goes to the default folder, where the top's levels check reads it.
 -include flow/checks.mk flow/flat.mk flow/kit_update.mk flow/docs.mk flow/eco.mk
 .PHONY: signoff signoff-layout signoff-steps
@@ -290,7 +291,7 @@ signoff-step-top-eco: signoff-step-group-eco
 	$(call run_step,top-eco,$(MAKE) ccm_eco)
 signoff-step-top-eco-banned: signoff-step-top-eco
 	$(call run_step,top-eco-banned,$(MAKE) ccm_eco-banned)
-signoff-step-top-eco-signoff: signoff-step-top-eco signoff-step-group-eco-signoff signoff-step-top
+signoff-step-top-eco-signoff: signoff-step-top-eco signoff-step-group-eco-signoff signoff-step-top signoff-step-flat
 	$(call run_step,top-eco-signoff,signoff run signoff/ccm_eco.toml)
 signoff-step-handoff: signoff-step-top-eco
 	$(call run_step,handoff,$(MAKE) handoff)

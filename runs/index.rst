@@ -330,6 +330,56 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 26,255 after the tree
      - 
+   * - top-route-7
+     - top-route-6's flow with the skew step mended, useful skew to 45 ps at global route, margins widened
+     - detailed route, stopped in its second iteration (19,439 violations after the first) for top-route-8
+     - +12.4 / 0 at global route
+     - +1,090.4 / 0
+     - core +15.1
+     - 0
+     - not finished
+     - 28,697
+     - 4,177.0 cells without partitions
+   * - top-route-8
+     - top-route-7's flow on the partition's views taken at 40 ps with a 40 ps limit on each data pin
+     - detailed route, 0 violations after 8 iterations, 92 min on 6 threads
+     - +10.1 / 0 at global route
+     - +1,076.3 / 0
+     - core +15.1
+     - 0
+     - 0 (router)
+     - 29,135
+     - 4,196.4 cells without partitions
+   * - top-eco-8
+     - ccm, threshold swaps on top-route-8 (36), final database and GDS
+     - sign-off run signoff-top-7 (SIGNOFF FAIL: hold -4.9 ps at SS on one scan hop, port skew on nine output registers)
+     - +8.4 / 0
+     - +1,078.1 / 0
+     - core +1.5, mac +40.2
+     - 0
+     - 0 (router and kit deck)
+     - 29,135
+     - 4,196.4 cells without partitions
+   * - top-eco-9
+     - top-eco-8's stage with hold searched at both corners (37 swaps, beat_valid to RVT), in a copy of the build folder
+     - final database and GDS, not signed off
+     - +8.4 / 0
+     - +1,078.1 / 0
+     - core +1.5 (FF)
+     - 0
+     - 
+     - 29,135
+     - 4,196.4 cells without partitions
+   * - top-kit-2
+     - ccm_eco, kit update on top-eco-8 with group-kit-2's views, threshold swaps only (67)
+     - final database and GDS, sign-off run signoff-top-eco-2
+     - +6.5 / 0
+     - +1,074.1 / 0
+     - core +4.7 (FF), +7.9 (SS)
+     - 0
+     - 
+     - 29,135
+     - 4,196.4 cells without partitions
 
 Function runs
 -------------

@@ -8,76 +8,83 @@ calendar and sends them out on four 256-bit segment lanes, with every frame's
 start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 `ccm_group` partitions (five two-clock 64x64 SRAMs each) under the `ccm` top.
 
-![The top ccm of top-eco-6: eight partitions in a row above the strip of port buffers, the top's logic in the band above them](runs/ccm_final.png)
+![The top ccm of top-eco-8: eight partitions in a row above the strip of port buffers, the top's logic in the band above them](runs/ccm_final.png)
 
-The partition `ccm_group` is **signed off**: SIGNOFF PASS in signoff-6, on
+The partition `ccm_group` is **signed off**: SIGNOFF PASS in signoff-7 on
 group-route-6, and its kit-update ECO `ccm_group_eco` is SIGNOFF PASS as well
-(signoff-group-eco-1). The top `ccm` is **not signed off**. Its sign-off run signoff-top-6, on
-top-eco-6, ends SIGNOFF FAIL on two slew pins that had no pending row when
-it started, with slack and clocks open on theirs. It passes the grid, IR drop (1.31% VDD, 1.22% VSS
-against 1.4%), DRC, LVS, gate simulation, the partitions' views and every port
-buffer, and misses setup by 11.8 ps, hold by up to 22.4 ps (shift, SS), the
-kit's slew limit on two pins and the port skew limit on one register. The
-top's kit-update ECO `ccm_eco` is not signed off either (signoff-top-eco-1,
-SIGNOFF FAIL: setup, hold, slew, one clock pin's slew and one port skew, and
-its routing rule check, which was killed for memory). Every open item stands in `signoff/pending` with its figure and cause,
-and `runs/route_4.rst` and `runs/kit_update.rst` record this pass. Release
-1.0 has not been built.
+(signoff-group-eco-2 on group-kit-2). The top `ccm` is **not signed off**.
+This pass rebuilt it on the partition's final views, with its wire estimate
+correlated to extraction, useful skew on the band's read-data registers and
+the partition's views taken at a 40 ps input transition (top-route-8,
+top-eco-8). Its run signoff-top-7 ends SIGNOFF FAIL on two items: hold by
+4.9 ps at SS on one scan hop, and port skew on nine output registers that the
+useful-skew step had clocked later (67.8 ps against 47.05 ps at SS). Setup
+passes at every corner in both modes, as do slew, clock-pin slew, IR drop,
+LVS, gate simulation, the bench and the mutants. The flow now mends both
+misses (hold searched at both corners in the swap stage, port registers left
+out of the skew step). The hold part is built (top-eco-9) but not signed off,
+and the port skew part needs a build from the tree stage. The top's
+kit-update ECO `ccm_eco` is given in the table below. Every open item stands in
+`signoff/pending` with its figure and cause, and `runs/route_5.rst` records
+this pass. Release 1.0 has not been built.
 
 ## Targets and results
 
 Figures are from the runs named in the table, which `runs/index.rst` lists.
-The partition's come from group-route-6 and signoff-6 (flow of commit
-`47d1e46`, RTL of `1b4b325`). The top's come from top-route-5, top-eco-6 and
-signoff-top-6 (flow of commit `1cf158d`, built through routing by `837b1f0`,
-whose stages up to routing are the same). Every
+The partition's come from group-route-6 and signoff-7 (flow of commit
+`47d1e46`, RTL of `1b4b325`, its ECO stage run again at `bcdf569` with the same
+swaps). The top's come from top-route-8, top-eco-8 and signoff-top-7 (flow of
+commit `0e5d637` without its hold search at SS, which top-eco-9 has). Every
 figure that depends on the SRAMs rests on their typical-only Liberty, so it
 is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +15.5 ps, extracted | signoff-6 |
+| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +15.5 ps, extracted | signoff-7 |
 | mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +807.6 ps, extracted | group-route-6 |
-| hold, partition | 10 ps uncertainty, every corner | +3.1 ps at FF, +6.4 ps at SS | signoff-6 |
+| hold, partition | 10 ps uncertainty, every corner | +3.1 ps at FF, +6.4 ps at SS | signoff-7 |
 | shift mode, partition | 100 MHz | setup +4,273 ps, hold +3.1 ps | signoff-6 |
 | clock-pin slew, partition | 60 ps at TT | 36.1 ps, 0 of 8,309 pins over | signoff-6 |
 | port skew, partition | 47.05 ps core_clk, 128 ps mac_clk | 26.2 ps and 38.1 ps at SS | signoff-6 |
-| core_clk setup, top | 941 ps, SS | −11.8 ps on 2 of 6,242 endpoints (open) | signoff-top-6 |
-| hold, top | 10 ps uncertainty, every corner | func −5.1 ps at SS and −3.7 ps at FF; shift −22.4 ps at SS (open) | signoff-top-6 |
-| clock-pin slew, top | 60 ps at TT | 58.9 ps | signoff-top-6 |
-| slew, top | the kit's 320 ps | 401.3 ps on 2 pins of one net (open) | signoff-top-6 |
-| port skew, top | 47.05 ps core_clk | 59.6 ps at SS on one register (open), 43.7 ps at TT | signoff-top-6 |
-| PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | signoff-6, signoff-top-6 |
-| port buffers, top | a buffer between each port and logic | every port: 2,344 south ports under the partitions, 1,289 more at their pins | signoff-top-6 |
-| SLVT share | at most 35% of cells | 0.4% partition, 0.7% top | group-route-6, top-eco-6 |
+| core_clk setup, top | 941 ps, SS | +8.4 ps (calendar_index[1] to u_group7), +196.5 ps at TT | signoff-top-7 |
+| hold, top | 10 ps uncertainty, every corner | −4.9 ps at SS on one scan hop in both modes (open); +0.5 ps at TT, +1.5 ps at FF | signoff-top-7 |
+| clock-pin slew, top | 60 ps at TT | 48.3 ps | signoff-top-7 |
+| slew, top | the kit's 320 ps, 40 ps at partition inputs | 0 pins over; worst 33.5 ps at a partition input | signoff-top-7 |
+| port skew, top | 47.05 ps core_clk | 67.8 ps at SS on 9 of 1,326 registers and 51.0 ps at TT on 2 (open); 42.9 ps at FF | signoff-top-7 |
+| PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | signoff-7, signoff-top-7 |
+| port buffers, top | a buffer between each port and logic | every port: 2,344 south ports under the partitions, 1,289 more at their pins | signoff-top-7 |
+| SLVT share | at most 35% of cells | 0.4% partition, 1.2% top | group-route-6, top-eco-8 |
 | SLVT flip-flops, latches and clock gates | none, ahead of the kit update | 0 at both levels | banned count on the final netlists |
 | partition starting utilization | 53% | 53.06% at the floorplan, 59.6% routed | group-route-1, signoff-6 |
 | plain channels | at most 10 um | 4.32 um, no cells | top-route-5 |
 | band above the partitions | at least 60 um | 143.10 um | top-route-5 |
 | M7 reserved for chip routes | one third | 4,280 of 12,840 tracks | top-route-5 |
-| outline | about 3:1, at most the freeze's area | 821.718 x 273.780 um, 3.00:1; partition 96.336 x 117.720 um | signoff-top-6, signoff-6 |
+| outline | about 3:1, at most the freeze's area | 821.718 x 273.780 um, 3.00:1; partition 96.336 x 117.720 um | signoff-top-7, signoff-7 |
 | logic cells below x1 | 0 | 0 at both levels | banned count on the final netlists |
-| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.34% VDD, 0.32% VSS; top 1.31% VDD, 1.22% VSS; sums 1.64% and 1.54% | signoff-6, signoff-top-6, make ir-total |
-| DRC and LVS | kit deck clean | 0 violations and LVS pass at both levels | signoff-6, signoff-top-6 |
+| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.34% VDD, 0.32% VSS; top 1.31% VDD, 1.22% VSS; sums 1.64% and 1.54% | signoff-7, signoff-top-7, make ir-total |
+| DRC and LVS | kit deck clean | 0 violations and LVS pass at both levels | signoff-7, signoff-top-7 |
 | throughput | 800 Gb/s | 800.000 Gb/s | bench workload, signoff-6 |
-| bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-6, signoff-top-6 |
-| mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control (partition), 100% and 85% (top) | signoff-6, signoff-top-6 |
-| gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-6 |
+| bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-7, signoff-top-7 |
+| mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control (partition, mutants-6), 100% and 90% (top) | mutants-6, signoff-top-7 |
+| gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-7 |
 | flat timing | the levels agree | func setup −45.7 ps, hold −11.0 ps FF; shift hold −272.3 ps (open) | flat-5, flat-6 |
 | partition cells | about 23,000 | 23,349 synthesized, 29,464 routed | signoff-6 |
-| top cells | about 17,000 | 11,447 synthesized, 26,380 placed, without the partitions | top-eco-6 |
-| kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 431,137 (top ECO) | group-kit-1, top-kit-1 |
-| kit update, partition | every target | SIGNOFF PASS: setup +8.3 ps, hold +2.9 ps, clock-pin slew 37.5 ps | signoff-group-eco-1 |
-| kit update, top | every target | not signed off: setup −50.8 ps at SS, hold −5.2 ps at FF and −18.2 ps in shift, 10 pins over the kit's slew limit, one clock pin at 63.0 ps at TT, one port skew (open) | top-kit-1, signoff-top-eco-1 |
+| top cells | about 17,000 | 11,447 synthesized, 29,135 routed, without the partitions | top-eco-8 |
+| kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 435,765 (top ECO) | group-kit-2, top-kit-2 |
+| kit update, partition | every target | SIGNOFF PASS: setup +8.3 ps, hold +2.9 ps, clock-pin slew 37.5 ps | signoff-group-eco-2 |
+| kit update, top | every target | 67 threshold swaps: setup +6.5 ps at SS, hold +7.9 ps at SS and +4.7 ps at FF, 0 pins over the kit's slew limit in the ECO stage's own extracted timing; its sign-off run was killed for memory (not signed off) | top-kit-2 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 12 files at each of the four levels | this pass |
 
 ## Release
 
 Release 1.0 has not been built. It is `make signoff` from a clean checkout at
 the release commit, then `signoff run --release` on `ccm_group`, `ccm`,
-`ccm_group_eco` and `ccm_eco`. The top and its ECO are not signed off, so
-`--release` would fail on their open items, and a clean `make signoff` of
-both levels and both ECO levels has not yet been run and timed.
+`ccm_group_eco` and `ccm_eco`. On this machine the layout alone takes about
+four hours (about two for the partition, whose detailed route takes an hour,
+and 92 minutes for the top's detailed route in top-route-8), and the top's
+sign-off run took 72 minutes in signoff-top-7, so the release needs a session
+of its own. The top and its ECO are not signed off, so `--release` would fail
+on them.
 
 ## RTL freeze
 
@@ -134,8 +141,8 @@ make target of its own, and `make signoff` runs three at a time
 (`SIGNOFF_PARALLEL`); every step runs even when another fails, each writes its
 outcome and log to `build/signoff/steps`, and the target fails at the end if
 any step did. The top's run waits for the partition's, whose result its
-`levels` check reads, and the flat run and the top ECO's run wait for the
-top's, for memory.
+`levels` check reads, and the top's run, the flat run and the top ECO's run
+take turns, for memory.
 Each of these checks fails on the bad inputs kept under `tests/cases`
 (`make scan-shift-cases`, `four-state-cases`, `flat-timing-cases`,
 `banned-cases`, `pin-order-cases`, `handoff-cases`).
