@@ -380,6 +380,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 29,135
      - 4,196.4 cells without partitions
+   * - flat-7
+     - flat timing of top-eco-8's and group-route-6's netlists, every copy's SPEF
+     - ``make flat-timing``, FAIL (listed)
+     - func -1.6 / -2.0
+     - +809.9 / 0
+     - func -11.1 (boundary -4.2), shift -231.2 (SS -279.6)
+     - 
+     - 
+     - 
+     - 
 
 Function runs
 -------------

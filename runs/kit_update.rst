@@ -152,3 +152,35 @@ What was not done
 * The buffered top ECO has not run to its end.
 * Release 1.0 was not built: ``make signoff`` from a clean checkout was not
   run in this pass.
+
+The ECO on the rebuilt top
+--------------------------
+
+The top was rebuilt in closure pass 3 (top-route-8, top-eco-8). The partition's
+ECO ran again on signoff-7's database (group-kit-2: no banned cell, no swap,
+the same figures as group-kit-1) and signed off again (signoff-group-eco-2,
+SIGNOFF PASS, 29 checks). Its views were written again with the partition's
+new view script. ``make ccm_eco`` then took the kit update on top-eco-8
+(top-kit-2), with swaps only (67). The ECO stage's own table, on the wires
+extracted with the updated rules:
+
+.. code-block:: text
+
+   worst slack (ps)                       before      final   change
+   core_clk setup (SS)                     -11.7        6.5    +18.3
+   core_clk hold (SS)                        0.2        7.9     +7.7
+   core_clk hold (FF)                        4.7        4.7     +0.0
+   pins over the kit's slew limit              0          0
+   banned instances                            0          0
+   SLVT share (%)                           1.19       1.41
+
+``make ccm_eco-banned``: 0 of 435,765 instances banned. The useful skew that
+the rebuilt top carries on the band's read-data registers leaves the kit
+update's 8% more capacitance within reach of threshold swaps, where top-kit-1
+ended at -50.8 ps.
+
+Its first sign-off run (signoff-top-eco-2) was killed by the kernel's
+out-of-memory handler (18 GB) while signoff-top-7 ran beside it, after 15
+checks had passed, slack and electrical among them. It was started again
+alone (signoff-top-eco-3). The frozen top's port skew miss is carried into
+the ECO level, which moves no clock buffer.

@@ -192,3 +192,20 @@ BUFx2 cells and seg0_ctrl[21] behind two, and both have over 150 ps of setup
 slack at their data input after routing. Threshold swaps cannot take those
 buffers out. The skew step now leaves port registers to the port skew limit;
 that flow has not been built yet.
+
+flat-7
+------
+
+``make flat-timing`` on top-eco-8's and the partition's netlists:
+
+.. code-block:: text
+
+   flat: func slow FAIL setup WNS -1.6 TNS -2.0, boundary setup -1.6, hold WNS -4.9 TNS -4.9, boundary hold 6.2 ps, 657 s
+   flat: shift slow FAIL setup WNS 224.4 TNS 0.0, boundary setup 224.4, hold WNS -279.6 TNS -70398.0, boundary hold 6.2 ps, 290 s
+   flat: func fast FAIL hold WNS -11.1 TNS -628.4, boundary hold -4.2 ps, 543 s
+   flat: shift fast FAIL hold WNS -231.2 TNS -58477.6, boundary hold -4.2 ps, 252 s
+
+The worst setup path is of the class that flat-6 missed by 45.7 ps, now at
+-1.6 ps flat against +8.4 ps on the views. Hold at FF is worse inside the
+partitions than the partition's own run reads (+3.1 ps); the shift misses
+are unchanged in kind. All are listed.

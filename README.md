@@ -67,7 +67,7 @@ is an estimate.
 | bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-7, signoff-top-7 |
 | mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control (partition, mutants-6), 100% and 90% (top) | mutants-6, signoff-top-7 |
 | gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-7 |
-| flat timing | the levels agree | func setup −45.7 ps, hold −11.0 ps FF; shift hold −272.3 ps (open) | flat-5, flat-6 |
+| flat timing | the levels agree | func setup −1.6 ps (views +8.4 ps), hold −11.1 ps FF inside the partitions; shift hold −279.6 ps on deselected scan-flop data inputs (open) | flat-7 |
 | partition cells | about 23,000 | 23,349 synthesized, 29,464 routed | signoff-6 |
 | top cells | about 17,000 | 11,447 synthesized, 29,135 routed, without the partitions | top-eco-8 |
 | kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 435,765 (top ECO) | group-kit-2, top-kit-2 |
