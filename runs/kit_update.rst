@@ -182,5 +182,17 @@ ended at -50.8 ps.
 Its first sign-off run (signoff-top-eco-2) was killed by the kernel's
 out-of-memory handler (18 GB) while signoff-top-7 ran beside it, after 15
 checks had passed, slack and electrical among them. It was started again
-alone (signoff-top-eco-3). The frozen top's port skew miss is carried into
-the ECO level, which moves no clock buffer.
+alone (signoff-top-eco-3, ``signoff run signoff/ccm_eco.toml --record -j 4``).
+Every check that reported passed except clocks: slack (setup and hold at
+every corner in both modes), electrical, frozen, IR, LVS, routing, gate
+simulation, the bench and the mutants. The frozen top's port skew miss is
+carried into the ECO level, which moves no clock buffer:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 936 s
+         fail port_skew/func/SS/core_clk: 0.069189 ns (at most 0.04705), seg1_err[0]$_DFF_P_/CLK at 0.6877, mean 0.6185; 9 of 1326 port registers over
+         fail port_skew/func/TT/core_clk: 0.052756 ns (at most 0.04705), seg0_ctrl[21]$_DFF_P_/CLK at 0.4988, mean 0.4461; 4 of 1326 port registers over
+
+Its DRC check was still running after 87 minutes when the session stopped,
+so the run has no verdict and DRC of top-kit-2 is unchecked.

@@ -209,3 +209,35 @@ The worst setup path is of the class that flat-6 missed by 45.7 ps, now at
 -1.6 ps flat against +8.4 ps on the views. Hold at FF is worse inside the
 partitions than the partition's own run reads (+3.1 ps); the shift misses
 are unchanged in kind. All are listed.
+
+Top scan shift
+--------------
+
+``make scan-shift-ccm`` on top-eco-8's netlist, with the partition's for its
+eight copies, flushed every chain (42 of 42 outputs known after 1,888 cycles)
+but failed on the top's own two chains:
+
+.. code-block:: text
+
+   chain  length  traced inversions known at  result
+      40     905     907        907      905  simulated length 905 differs from the traced 907
+      41     893     908        908      893  simulated length 893 differs from the traced 908
+   scan: chain lengths add up to 68270, the netlist has 68287 scan flops
+   scan: FAIL, ccm: 3 problems
+
+Every partition chain shifted at its traced length. The cause is not traced.
+The first suspect is the useful-skew buffers: a register behind one to three
+more clock buffers than its chain neighbour, in a simulation whose cells have
+no delay, can take its neighbour's new value in the same edge.
+
+What failed or went unchecked
+-----------------------------
+
+- The top is not signed off: hold -4.9 ps at SS on one scan hop and port
+  skew on nine output registers (signoff-top-7). Both have a committed fix;
+  the hold fix is built (top-eco-9) and not signed off, and the port skew fix
+  has not been built.
+- Flat timing, the top's scan shift, the formal proofs and the four-state run
+  from unknown flops fail, each on a pending row.
+- The hand-off was not written again for the new builds.
+- Release 1.0 was not built.

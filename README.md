@@ -24,7 +24,7 @@ LVS, gate simulation, the bench and the mutants. The flow now mends both
 misses (hold searched at both corners in the swap stage, port registers left
 out of the skew step). The hold part is built (top-eco-9) but not signed off,
 and the port skew part needs a build from the tree stage. The top's
-kit-update ECO `ccm_eco` is given in the table below. Every open item stands in
+kit-update ECO `ccm_eco` (top-kit-2) passes setup and hold at every corner and fails the same port skew (signoff-top-eco-3). The top's scan shift run fails on its own two chains. Every open item stands in
 `signoff/pending` with its figure and cause, and `runs/route_5.rst` records
 this pass. Release 1.0 has not been built.
 
@@ -72,7 +72,7 @@ is an estimate.
 | top cells | about 17,000 | 11,447 synthesized, 29,135 routed, without the partitions | top-eco-8 |
 | kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 435,765 (top ECO) | group-kit-2, top-kit-2 |
 | kit update, partition | every target | SIGNOFF PASS: setup +8.3 ps, hold +2.9 ps, clock-pin slew 37.5 ps | signoff-group-eco-2 |
-| kit update, top | every target | 67 threshold swaps: setup +6.5 ps at SS, hold +7.9 ps at SS and +4.7 ps at FF, 0 pins over the kit's slew limit in the ECO stage's own extracted timing; its sign-off run was killed for memory (not signed off) | top-kit-2 |
+| kit update, top | every target | 67 threshold swaps: setup +6.5 ps at SS, hold +7.9 ps at SS and +4.7 ps at FF, 0 pins over the kit's slew limit in the ECO stage's own extracted timing; not signed off: port skew 69.2 ps at SS on nine registers (open), DRC unfinished | top-kit-2, signoff-top-eco-3 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 12 files at each of the four levels | this pass |
 
 ## Release
