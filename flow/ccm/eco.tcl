@@ -11,14 +11,8 @@ keep_south_nets
 set block [ord::get_db_block]
 
 # Rename the nets that share a name with a cell
-# insert_buffer numbers the delay chain's buffers and their output nets alike, and the SPEF reader then
-# looks for the nodes of such a net on the cell, so the chain's wires went unannotated. The final stage
-# renames them the same way in the database it writes.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
+# Left alone, the delay chain's wires went unannotated. The final stage renames them the same way.
+rename_nets_apart_from_cells
 
 # Extract the routed wires, and read the constraints again on the extracted tree
 define_process_corner -ext_model_index 0 X

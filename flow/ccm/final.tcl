@@ -8,17 +8,7 @@ setup_top
 set_propagated_clock [all_clocks]
 
 # Rename the nets that share a name with a cell
-# insert_buffer numbers the delay chain's buffers and their output nets alike (register_clk_delay10407),
-# which Verilog forbids and which sent the SPEF reader to a cell for the net's nodes.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "6_final: $renamed nets renamed apart from their cells"
+puts "6_final: [rename_nets_apart_from_cells] nets renamed apart from their cells"
 
 # Write the database and DEF first
 # Extraction drops the router's patches, so nothing is written after it.

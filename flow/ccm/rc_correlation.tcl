@@ -34,12 +34,7 @@ foreach setting $settings {
 }
 
 # The extracted wires, read as the ECO stage reads them
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
+rename_nets_apart_from_cells
 read_spef -corner slow $::env(RC_SPEF)
 read_spef -corner fast $::env(RC_SPEF)
 set extracted [lmap name $ends {get_property [get_pins $name] slack_max}]

@@ -187,6 +187,30 @@ proc balance_register_tree {estimate} {
   return $gap
 }
 
+# Names of the design's ports, and whether a register is a port's own (it carries the port's name)
+proc port_names {} {
+  return [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]
+}
+
+proc is_port_register {register ports} {
+  return [expr {[regexp {^(.*)\$_} $register -> base] && [lsearch -exact $ports [string map {\\ {}} $base]] >= 0}]
+}
+
+# Rename the nets that share a name with a cell, and return their count
+# insert_buffer numbers the delay chain's buffers and their output nets alike (register_clk_delay10407),
+# which Verilog forbids and which sends the SPEF reader to the cell for the net's nodes.
+proc rename_nets_apart_from_cells {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
 # Clock chosen registers later by BUFx2 cells ahead of their clock pins
 # $delays maps a register to its buffer count. Each insert_buffer takes the pin off its leaf net onto a
 # new net, so a chain grows from the pin back towards the leaf. After global routing, what changed is
@@ -244,7 +268,7 @@ proc skew_short_setup_ends {margin estimate} {
       -slack_max $margin] {
     lappend ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
   }
-  set port_names [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]
+  set ports [port_names]
   set delays {}
   foreach end $ends {
     lassign $end name slack
@@ -256,7 +280,7 @@ proc skew_short_setup_ends {margin estimate} {
     # Leave the port registers to the port skew limit
     # Clocked later for their setup, nine output registers ended over 47.05 ps after the port registers'
     # mean at SS, seg1_err[0] by 67.8 ps (signoff-top-7).
-    if {[regexp {^(.*)\$_} $register -> base] && [lsearch -exact $port_names [string map {\\ {}} $base]] >= 0} {
+    if {[is_port_register $register $ports]} {
       puts [format "skew: %s setup %.1f ps, a port register, left" $name $slack]
       continue
     }
@@ -280,12 +304,12 @@ proc skew_short_setup_ends {margin estimate} {
 # Each register more than $limit ahead of the mean at SS gets one BUFx2 ahead of its clock pin, where its
 # outputs keep 25 ps and its data input 15 ps of slack. Port registers carry their port's name.
 proc delay_early_port_registers {limit estimate} {
-  set port_names [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]
+  set ports [port_names]
   set arrivals {}
   worst_slack -max
   foreach register [all_registers -edge_triggered -cells] {
     set name [get_full_name $register]
-    if {[regexp {^(.*)\$_} $name -> base] && [lsearch -exact $port_names [string map {\\ {}} $base]] >= 0} {
+    if {[is_port_register $name $ports]} {
       dict set arrivals $name [lindex [clock_arrival $name/CLK slow] 1]
     }
   }

@@ -34,7 +34,7 @@ Figures are from the runs named in the table, which `runs/index.rst` lists.
 The partition's come from group-route-6 and signoff-7 (flow of commit
 `47d1e46`, RTL of `1b4b325`, its ECO stage run again at `bcdf569` with the same
 swaps). The top's come from top-route-8, top-eco-8 and signoff-top-7 (flow of
-commit `0e5d637` without its hold search at SS, which top-eco-9 has). Every
+commit `250ad64`; top-eco-9 adds the hold search of `0e5d637`). Every
 figure that depends on the SRAMs rests on their typical-only Liberty, so it
 is an estimate.
 
