@@ -372,7 +372,7 @@ clocks. Area is the standard-cell, tap and macro area.
      - 4,196.4 cells without partitions
    * - top-kit-2
      - ccm_eco, kit update on top-eco-8 with group-kit-2's views, threshold swaps only (67)
-     - final database and GDS; signoff-top-eco-2 killed for memory, signoff-top-eco-3 failed clocks (port skew) with DRC unfinished at the stop
+     - final database and GDS; signoff-top-eco-2 killed for memory, signoff-top-eco-3 SIGNOFF FAIL, 29 passed, clocks failed (port skew)
      - +6.5 / 0
      - +1,074.1 / 0
      - core +4.7 (FF), +7.9 (SS)

@@ -72,7 +72,7 @@ is an estimate.
 | top cells | about 17,000 | 11,447 synthesized, 29,135 routed, without the partitions | top-eco-8 |
 | kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 435,765 (top ECO) | group-kit-2, top-kit-2 |
 | kit update, partition | every target | SIGNOFF PASS: setup +8.3 ps, hold +2.9 ps, clock-pin slew 37.5 ps | signoff-group-eco-2 |
-| kit update, top | every target | 67 threshold swaps: setup +6.5 ps at SS, hold +7.9 ps at SS and +4.7 ps at FF, 0 pins over the kit's slew limit in the ECO stage's own extracted timing; not signed off: port skew 69.2 ps at SS on nine registers (open), DRC unfinished | top-kit-2, signoff-top-eco-3 |
+| kit update, top | every target | 67 threshold swaps: setup +6.5 ps at SS, hold +7.9 ps at SS and +4.7 ps at FF, 0 pins over the kit's slew limit in the ECO stage's own extracted timing; not signed off: SIGNOFF FAIL on clocks alone, port skew 69.2 ps at SS on nine registers (open); DRC, LVS, IR and slack pass | top-kit-2, signoff-top-eco-3 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 12 files at each of the four levels | this pass |
 
 ## Release
