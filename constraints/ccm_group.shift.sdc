@@ -44,3 +44,27 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 5000 $north_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $north_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max 5000 $north_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $north_outputs
+
+# Clock domain crossings
+# Every mac_clk to core_clk path and back ends on the D pin of a synchronizer's first stage or of the
+# channel mode register, which scan_en holds on its scan input in shift, so no shift captures it. The
+# clocks are in phase here only for the chains, and core_clk reaches these flops through the top's tree
+# a few hundred ps after mac_clk does, so each crossing keeps the functional bound and no hold check.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_pins {u_write_gray_sync.meta_q*/D}]
+set_false_path -hold -from [get_clocks mac_clk] -to [get_pins {u_write_gray_sync.meta_q*/D}]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_read_gray_sync.meta_q*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_read_gray_sync.meta_q*/D}]
+
+# Flush handshake and overflow toggles
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_flush_request_sync.meta_q*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_flush_request_sync.meta_q*/D}]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_pins {u_flush_ack_sync.meta_q*/D}]
+set_false_path -hold -from [get_clocks mac_clk] -to [get_pins {u_flush_ack_sync.meta_q*/D}]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_pins {u_mac_request_sync.meta_q*/D}]
+set_false_path -hold -from [get_clocks mac_clk] -to [get_pins {u_mac_request_sync.meta_q*/D}]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_pins {u_overflow_sync.meta_q*/D}]
+set_false_path -hold -from [get_clocks mac_clk] -to [get_pins {u_overflow_sync.meta_q*/D}]
+
+# Channel mode
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_write_side.mode_q*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_write_side.mode_q*/D}]
