@@ -287,3 +287,80 @@ These findings came up while the bench was extended against the mutants
      - Each data pin of the views carries a 40 ps transition limit, and the
        top keeps a 15 ps hold margin.
      - ``make flat-timing``
+
+The capture scheme of the plan (section Clocks and modes) was reviewed again
+by a reviewer who had no part in it and was given only the requirements and
+the changed plan. R29 to R36 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R29
+     - The plan named only the reset as an input of the clock gates. A
+       gated register whose enable is off in shift would miss shift edges
+       and drop bits from its chain.
+     - high
+     - Already in the RTL and the netlists: ``scan_en`` drives the test
+       enable (SE) of every clock gate. The plan now says so.
+     - ``make scan-shift``, whose chains run through the gated registers
+   * - R30
+     - The SRAMs are a crossing too (written on mac_clk, read on core_clk).
+       Shift writes unknown data into them, so their read data, and the
+       logic that only that data drives, is unknown in capture.
+     - medium
+     - The plan and the integration guide name the SRAMs as black boxes
+       whose read data ATPG treats as unknown. No test bypass is added, and
+       the coverage loss is not measured (no ATPG is run in this project).
+     - not yet: needs an ATPG run with the mask list
+   * - R31
+     - A hold exception written per clock pair would also hide a scan hop
+       from a mac_clk flop to a core_clk flop. A flow stage that reads shift
+       constraints without the exception adds hold buffers on every crossing.
+     - medium
+     - The exception names only the D pins of the synchronizers' first
+       stages and the mode register, in the shift constraints that every
+       stage, the sign-off and the flat run read. No chain mixes clocks.
+     - ``make flat-timing`` (shift sessions) and ``make scan-shift``; the
+       hold buffer count on the crossings needs the next partition build
+   * - R32
+     - The margins list bounds the pointer and flush crossings but not the
+       mode register's, and clock groups would drop the bound.
+     - low
+     - Every crossing, the mode register's included, has
+       ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``
+       in both modes. No clock groups are used.
+     - ``signoff run`` (constrained and exceptions checks)
+   * - R33
+     - ``scan_en`` is a constant in both modes, so its own transition is
+       never timed, and launch on shift is not ruled out.
+     - low
+     - The plan allows launch on capture only. The tester lets ``scan_en``
+       settle for one shift period before the capture pulse.
+     - not run: no timing mode with ``scan_en`` switching
+   * - R34
+     - The reset synchronizers' role in test is not stated.
+     - low
+     - They are scan flops in the chains like every other register. Every
+       reset is synchronous and reaches its flops only through their D pins,
+       so the reset ports do not disturb shift. Capture tests the reset logic
+       like any other logic.
+     - ``make scan-shift``
+   * - R35
+     - The chip team needs the capture rules, the mask list and the shift
+       exceptions, and the chain table.
+     - low
+     - The integration guide (section Scan) gives the chains, the capture
+       rules, the mask list and the exceptions to keep.
+     - read of the integration guide
+   * - R36
+     - The plan quoted the flat shift miss at SS only, and as a miss on
+       every crossing, where only mac_clk to core_clk crossings miss.
+     - low
+     - The plan quotes SS and FF and names the direction.
+     - ``make flat-timing``

@@ -248,6 +248,15 @@ all 42 at once. The longest chain takes 1,887 shift cycles to load. In shift
 the constraints give each scan input and output 5 ns of the period. In
 functional mode ``scan_en`` must be 0, and the scan paths are not timed.
 
+Capture one clock domain at a time (core_clk, or the mac_clk ports) with
+launch on capture. Mask as unknown the captured value of every synchronizer's
+first stage (``*_sync.meta_q*``) and of the channel mode register
+(``u_write_side.mode_q*``), and treat the 40 SRAMs as black boxes whose read
+data is unknown. The shift constraints of both levels time these crossings
+like the functional mode, with a bound and no hold check. Keep those lines in
+the chip's own shift constraints, or a flat run reads the crossings as hold
+misses of a few hundred picoseconds.
+
 In signoff-top-1 the scan input of group 0's mac_clk chain (``scan_in[4]``)
 missed hold in shift by 63.0 ps at SS. A shift-mode clock tree stage at the
 top now repairs hold on the partitions' mac_clk scan inputs. In signoff-top-3

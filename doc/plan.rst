@@ -72,16 +72,21 @@ synchronous to its own domain after a two-flop reset synchronizer, because no
 ASAP7 scan flop has an asynchronous reset.
 
 A test capture pulses one clock domain at a time: core_clk, or the mac_clk
-ports, never both in one capture. Data crosses between the domains only into
-the first stage of a synchronizer or into the channel mode register, and ATPG
-must treat the value that such a flop captures as unknown. Capture is timed
-in func, with ``scan_en`` at 0 and the crossings bounded as there. In shift
-every scan flop takes its scan input, so a crossing's D pin captures nothing.
-The shift constraints time the chains with the clocks in phase, and give the
-crossings the functional bound with no hold check. At the top, core_clk
-reaches the partitions' flops through the H-tree a few hundred picoseconds
-after each mac_clk does, which would otherwise read as a hold miss on every
-crossing (-279.6 ps at SS in run flat-7).
+ports, never both in one capture, and only launch on capture is used. Data
+crosses between the domains only into the first stage of a synchronizer, into
+the channel mode register and through the SRAMs, which are written on mac_clk
+and read on core_clk. ATPG must treat the value that a synchronizer's first
+stage or the mode register captures as unknown, and the SRAMs as black boxes
+whose read data is unknown. Capture is timed in func, with ``scan_en`` at 0 and
+the crossings bounded as there. In shift, ``scan_en`` drives the test enable
+of every clock gate and the select of every scan flop, so every flop takes its
+scan input. A crossing's D pin then captures nothing. The shift constraints
+time the chains with the clocks in phase, and give the crossings' D pins the
+functional bound with no hold check. No chain crosses between domains, so
+every scan hop keeps its hold check. At the top, core_clk reaches the
+partitions' flops through the H-tree a few hundred picoseconds after each
+mac_clk does, which would otherwise read as a hold miss on every mac_clk to
+core_clk crossing (-279.6 ps at SS and -231.2 ps at FF in run flat-7).
 
 Partition ``ccm_group``
 -----------------------
