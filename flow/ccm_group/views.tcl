@@ -71,6 +71,85 @@ puts -nonewline $file [join $kept \n]
 close $file
 puts "views: $limited input pins limited to $view_transition ps in [file tail $lib]"
 
+# Add the partition's on-chip variation to the input checks
+# write_timing_model ignores derates, and the top derates the model's delay arcs but never its check arcs,
+# so the partition's own clock and data paths behind an input pin went underated. That read request pins
+# 12 ps kinder in hold at FF and 19 ps kinder in setup at SS than the partition's constraints do. Each
+# check arc takes the slack that the derates cost on the pin's worst path to its related clock.
+proc input_slacks {checked} {
+  set slacks {}
+  foreach {port clock} $checked {
+    foreach delay {min max} {
+      set paths [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay \
+        -group_path_count 1]
+      if {[llength $paths]} {
+        dict set slacks $port $clock $delay [get_property [lindex $paths 0] slack]
+      }
+    }
+  }
+  return $slacks
+}
+
+# List each input pin with its related clocks
+set file [open $lib]
+set lines [split [read $file] \n]
+close $file
+set checked {}
+set pin ""
+set input 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+    set input 0
+  } elseif {[string trim $line] eq "direction : input;"} {
+    set input [expr {$pin ni {core_clk mac_clk}}]
+  } elseif {$input && [regexp {related_pin : "(\w+)"} $line -> clock] && [list $pin $clock] ni $checked} {
+    lappend checked [list $pin $clock]
+  }
+}
+set checked [concat {*}$checked]
+foreach {port clock} $checked {
+  set_input_delay 0 -clock $clock -add_delay [get_ports $port]
+}
+
+# Time them without and with the partition's derates
+set plain [input_slacks $checked]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set derated [input_slacks $checked]
+
+# Raise each setup and hold value by the slack lost
+set kept {}
+set pin ""
+set check ""
+set worst {hold 0.0 setup 0.0}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {related_pin : "(\w+)"} $line -> clock]} {
+    set check ""
+  } elseif {[regexp {timing_type : (hold|setup)_} $line -> found]} {
+    set check $found
+  } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
+    set delay [expr {$check eq "hold" ? "min" : "max"}]
+    if {[dict exists $plain $pin $clock $delay] && [dict exists $derated $pin $clock $delay]} {
+      set loss [expr {max(0.0, [dict get $plain $pin $clock $delay] - [dict get $derated $pin $clock $delay])}]
+      set line [format "%s%.5f%s" $head [expr {$value + $loss}] $tail]
+      dict set worst $check [expr {max([dict get $worst $check], $loss)}]
+    }
+  }
+  lappend kept $line
+}
+set file [open $lib w]
+puts -nonewline $file [join $kept \n]
+close $file
+puts [format "views: the input checks of %d pins take the derates, up to %.1f ps of hold and %.1f ps of setup" \
+  [expr {[llength $checked] / 2}] [dict get $worst hold] [dict get $worst setup]]
+
 # Drop the clock tree path arcs of a view taken before the clock tree
 # The model's arcs are then taken with ideal clocks, but its clock tree paths run through unbuffered gates
 # and come to nanoseconds. The top subtracts them from the arcs while its own clocks are ideal, which made
