@@ -65,6 +65,6 @@ set_false_path -hold -from [get_clocks mac_clk] -to [get_pins {u_mac_request_syn
 set_max_delay 800 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_pins {u_overflow_sync.meta_q*/D}]
 set_false_path -hold -from [get_clocks mac_clk] -to [get_pins {u_overflow_sync.meta_q*/D}]
 
-# Channel mode
+# The channel mode register loads only on the synchronized flush request
 set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_write_side.mode_q*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_write_side.mode_q*/D}]
