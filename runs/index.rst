@@ -390,6 +390,26 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - flat-8s
+     - flat timing of the same netlists in shift mode only, with the shift constraints' crossing exceptions (commit 2527b36)
+     - ``make flat-timing FLAT_SESSIONS="shift_slow shift_fast"``, FAIL (listed)
+     - shift setup +224.4 / 0
+     - 
+     - shift -4.2 (boundary, slot_index[5] to u_group2); inside the copies +5.1 (SS +6.2)
+     - 
+     - 
+     - 
+     - 
+   * - signoff-8
+     - ccm_group, signoff-7's database, sign-off with the shift mode's crossing exceptions (flow of 19147b7, constraints of a8ba6a0)
+     - sign-off run (``signoff run signoff/ccm_group.toml --record -j 4``), SIGNOFF PASS, 28 checks, 32 min
+     - +15.5 / 0
+     - +807.6 / 0
+     - core +3.1 (SS +6.4, shift as func)
+     - 0
+     - 0 (kit deck)
+     - 29,464
+     - 9,205.5 with fill
 
 Function runs
 -------------

@@ -34,8 +34,8 @@ ccm_group,bench_throughput_gbps,800
 ccm_group,cell_area_um2,5280.83
 ccm_group,core_area_um2,10883
 ccm_group,die_area_um2,11340.7
-ccm_group,excepted_endpoints,134
-ccm_group,exceptions,20
+ccm_group,excepted_endpoints,264
+ccm_group,exceptions,34
 ccm_group,hold_slack_ns,0.003099
 ccm_group,max_delays_ns,0.8
 ccm_group,period_ns,0.941
