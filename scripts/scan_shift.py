@@ -18,6 +18,14 @@ PATTERN = 64
 BUFFERS = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTERS = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SCAN_FLOPS = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
+STATE_CELLS = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_\w+$")
+STATE_OUTPUT = re.compile(r"^\tbuf (\(QN?, int_fwire_IQN?\);)$", re.M)
+
+# Flops and latches drive their outputs 50 ps after the clock, and every other model keeps zero delay.
+# A zero-delay flop behind a deeper clock tree (a clock gate's branch, useful-skew buffers) sees its edge
+# a few delta cycles after its chain neighbour has already changed, and takes the new value. Clock gates
+# get no delay, because a gated clock delayed by the same 50 ps would race its flops again.
+CLOCK_TO_OUTPUT = "0.05"
 VERDICT = {"folder": None, "line": None}
 
 
@@ -28,6 +36,10 @@ def say(message):
 
 
 class ChainError(Exception):
+    pass
+
+
+class ModelError(Exception):
     pass
 
 
@@ -149,6 +161,9 @@ def apply_fault(design, fault_file, netlist_path, out_path):
             new = re.sub(r"\.SI\s*\([^)]*\)", lambda _: f".SI({source})", statement)
             flop = following
             say(f"case: {flops[position - 1].name} (chain {chain}, flop {position}) taken out of the chain")
+        elif kind == "falling_edge":
+            new = re.sub(r"^SDFH", "SDFL", statement)
+            say(f"case: {flop.name} (chain {chain}, flop {position}) clocked on the falling edge")
         else:
             raise SystemExit(f"scan: unknown fault '{kind}' in {fault_file}")
         if new == statement:
@@ -158,6 +173,48 @@ def apply_fault(design, fault_file, netlist_path, out_path):
         text = text[:start] + new + text[end:]
     Path(out_path).write_text(text)
     return out_path
+
+
+def shift_models(models, out_path):
+    """Copy the cell models for shifting: no timing checks, and a delay on every flop and latch output."""
+    text = models.read_text()
+    if "#" in text:
+        raise ModelError(f"{models} already carries delays, so the clock trees may no longer arrive at once")
+    chunks = re.split(r"(?=^module )", text, flags=re.M)
+    delayed = 0
+    for index, chunk in enumerate(chunks):
+        name = re.match(r"module (\w+) \(([^)]*)\)", chunk)
+        if not name:
+            continue
+        cell = name.group(1)
+        pins = {pin.strip() for pin in name.group(2).split(",")}
+
+        # Drop the timing checks and the gates that only feed their conditions
+        # iverilog ignores the specify block but still builds and runs those gates, which on the top cost
+        # memory and time and check nothing. The checks' delayed pins are wired straight to the pins instead.
+        if "// Timing" not in chunk or "endspecify" not in chunk:
+            raise ModelError(f"{cell} has no timing section where one was expected")
+        function, timing = chunk.split("// Timing", 1)
+        tail = timing[timing.index("endspecify") + len("endspecify"):]
+        header = function.split("// Function", 1)[0]
+        links = []
+        for pin in dict.fromkeys(re.findall(r"\bdelayed_(\w+)", header)):
+            if pin not in pins:
+                raise ModelError(f"{cell} delays {pin}, which is not one of its pins")
+            links.append(f"\tassign delayed_{pin} = {pin};\n")
+        chunk = function + "".join(links) + tail
+
+        # Delay the output of each flop and latch
+        if STATE_CELLS.match(cell):
+            chunk, count = STATE_OUTPUT.subn(lambda match: f"\tbuf #({CLOCK_TO_OUTPUT}) {match.group(1)}", chunk)
+            if count != 1:
+                raise ModelError(f"{cell} has {count} output buffers where one was expected")
+            delayed += 1
+        chunks[index] = chunk
+    if not delayed:
+        raise ModelError(f"no flop or latch found in {models}")
+    out_path.write_text("".join(chunks))
+    return delayed
 
 
 def dut_include(module, path):
@@ -253,7 +310,13 @@ def check():
     rows = ["1" * chains] + ["".join(rng.choice("01") for _ in range(chains)) for _ in range(PATTERN - 1)]
     (out / "pattern.mem").write_text("\n".join(rows) + "\n")
     dut_include(top, out / "scan_shift_dut.svh")
-    models = cell_models(flow_home, out.parent / "cells")
+    models = out / "asap7_cells_shift.v"
+    try:
+        delayed = shift_models(cell_models(flow_home, out.parent / "cells"), models)
+    except ModelError as error:
+        say(f"FAIL, {error}")
+        return 1
+    say(f"{delayed} flop and latch models switch {float(CLOCK_TO_OUTPUT) * 1000:.0f} ps after their clock")
 
     # Compile
     binary = out / "scan_shift.vvp"
