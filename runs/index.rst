@@ -410,6 +410,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0 (kit deck)
      - 29,464
      - 9,205.5 with fill
+   * - signoff-group-eco-3
+     - ccm_group_eco, group-kit-2's database, sign-off with the shift mode's crossing exceptions
+     - sign-off run (``signoff run signoff/ccm_group_eco.toml --record -j 4``), SIGNOFF PASS, 29 checks
+     - +8.3 / 0
+     - 
+     - core +2.9 (shift SS +9.4)
+     - 0
+     - 0 (kit deck)
+     - 29,466
+     - 
 
 Function runs
 -------------

@@ -49,8 +49,8 @@ ccm_group_eco,bench_throughput_gbps,800
 ccm_group_eco,cell_area_um2,5280.83
 ccm_group_eco,core_area_um2,10883
 ccm_group_eco,die_area_um2,11340.7
-ccm_group_eco,excepted_endpoints,134
-ccm_group_eco,exceptions,20
+ccm_group_eco,excepted_endpoints,264
+ccm_group_eco,exceptions,34
 ccm_group_eco,hold_slack_ns,0.002927
 ccm_group_eco,max_delays_ns,0.8
 ccm_group_eco,period_ns,0.941
