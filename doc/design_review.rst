@@ -287,6 +287,18 @@ These findings came up while the bench was extended against the mutants
      - Each data pin of the views carries a 40 ps transition limit, and the
        top keeps a 15 ps hold margin.
      - ``make flat-timing``
+   * - R37
+     - The views' setup and hold arcs at input pins carry none of the
+       partition's on-chip variation, because the timing model is written
+       without derates and the top derates only its delay arcs. The top read
+       ``slot_index[1]`` 12 ps kinder in hold at FF and 19 ps kinder in setup
+       at SS than the partition's own constraints do, and up to 37 ps on the
+       PCS inputs.
+     - medium
+     - Each check arc of the views takes the slack that the partition's
+       derates cost on the pin's worst path to its related clock.
+     - ``make flat-timing`` on a top built on such views (not yet run); the
+       top closed global route on them in top-route-10
 
 The capture scheme of the plan (section Clocks and modes) was reviewed again
 by a reviewer who had no part in it and was given only the requirements and

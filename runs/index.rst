@@ -400,6 +400,56 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - top-route-9
+     - ccm from synthesis with the flow of 19147b7 (port registers out of the useful-skew step, hold searched at both corners in the swap stage), on the partition's final views
+     - detailed route, 0 violations after 8 iterations, 102 min on 6 threads, 27.2 GB peak
+     - +10.5 / 0 at global route
+     - +1,076.3 / 0
+     - core +14.6
+     - 0
+     - 0 (router)
+     - 28,962
+     - 4,182.3 cells without partitions
+   * - top-eco-10
+     - ccm, threshold swaps on top-route-9 (85), final database and GDS
+     - sign-off run signoff-top-8
+     - +5.2 / 0
+     - +1,078.1 / 0
+     - core +0.8, mac +40.2
+     - 0
+     - 0 (router)
+     - 28,962
+     - 4,182.3 cells without partitions
+   * - top-route-10
+     - top-route-9's flow on views that carry the partition's on-chip variation in their input checks (``flow/ccm_group/views.tcl`` of f34c25e), to judge that change
+     - global route, stopped there by design
+     - +10.9 / 0 at global route (-25.1 before its repair)
+     - 
+     - core +14.7
+     - 0
+     - 
+     - 28,947
+     - 4,182.3 cells without partitions
+   * - top-kit-3
+     - ccm_eco, kit update on top-eco-10 with group-kit-2's views, threshold swaps only (49: 44 to SLVT for setup, 5 for slew)
+     - final database and GDS, 0 banned of 435,435; sign-off run signoff-top-eco-4
+     - +9.8 / 0 (-3.0 before)
+     - +1,074.1 / 0
+     - core +2.7 (FF), +7.5 (SS)
+     - 0
+     - 
+     - 28,962
+     - 
+   * - flat-8
+     - flat timing of top-eco-10's and the partition's netlists, every copy's SPEF
+     - ``make flat-timing``, FAIL (listed): func setup and func hold on the top's output ports; shift passes
+     - func -5.4 / -5.4 (calendar_index[1] to u_group7)
+     - +809.9 / 0
+     - func -6.5 on 64 output ports (boundary +3.3, inside the copies +3.1), shift +0.2 (SS +3.1)
+     - 
+     - 
+     - 
+     - 
    * - signoff-8
      - ccm_group, signoff-7's database, sign-off with the shift mode's crossing exceptions (flow of 19147b7, constraints of a8ba6a0)
      - sign-off run (``signoff run signoff/ccm_group.toml --record -j 4``), SIGNOFF PASS, 28 checks, 32 min
