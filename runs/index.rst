@@ -412,7 +412,7 @@ clocks. Area is the standard-cell, tap and macro area.
      - 4,182.3 cells without partitions
    * - top-eco-10
      - ccm, threshold swaps on top-route-9 (85), final database and GDS
-     - sign-off run signoff-top-8
+     - sign-off run signoff-top-8 (``signoff run signoff/ccm.toml --record -j 6``), SIGNOFF PASS, 29 checks, 81 min
      - +5.2 / 0
      - +1,078.1 / 0
      - core +0.8, mac +40.2

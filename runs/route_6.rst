@@ -120,3 +120,85 @@ carry delays), and a new case clocks one partition flop on the falling edge.
 The simulation says nothing about hold. Static timing of the 17 hops on
 top-eco-8 read them within hold at FF (+1.5 to +26.9 ps) and at SS except
 ``beat_valid`` to ``beat_data[31]`` (-4.9 ps, the miss of signoff-top-7).
+
+top-route-9 and top-eco-10
+--------------------------
+
+The top from synthesis with the flow of ``19147b7``, on the partition's final
+views as closure pass 3 left them. The skew step now leaves port registers to
+the port skew limit: after the tree it clocked 4 registers later by 12
+buffers and left 14 port registers, and after global route 9 registers by 12
+buffers and left 86 (top-route-8: 85 registers by 110 buffers).
+
+.. code-block:: text
+
+   4_cts:       core_clk setup +3.4 ps, hold +4.6 ps; 524 hold buffers, 779 more in shift mode
+   5_1_groute:  core_clk setup +10.5 ps, hold +14.6 ps; cells 28962, 4182.3 um2, SLVT 1.1%
+   route:       0 violations after 8 iterations (19,037, 3,559, 2,683, 31, 6, 2, 1, 1, 0),
+                102 min on 6 threads, 27.2 GB peak
+   5_2_eco:     before -26.8 / -6.3 ps, after +5.2 / +0.8 ps; 85 swaps
+                (9 register-tree cells to RVT, 60 cells to SLVT for setup, 16 to RVT for hold)
+
+The detailed route ran beside the partition's two sign-off runs and took 10
+minutes longer than top-route-8's. ``make scan-shift`` on top-eco-10 passes:
+42 chains at their traced lengths (compile 60 s, simulation 1,362 s).
+
+flat-8
+------
+
+``make flat-timing`` on top-eco-10's and the partition's netlists:
+
+.. code-block:: text
+
+   flat: func slow FAIL setup WNS -5.4 TNS -5.4, boundary setup -5.4, hold WNS 2.2 TNS 0.0, boundary hold 3.1 ps, 851 s
+   flat: shift slow PASS setup WNS 213.3 TNS 0.0, boundary setup 213.3, hold WNS 3.1 TNS 0.0, boundary hold 3.1 ps, 468 s
+   flat: func fast FAIL hold WNS -6.5 TNS -148.4, boundary hold 3.3 ps, 742 s
+   flat: shift fast PASS hold WNS 0.2 TNS 0.0, boundary hold 3.3 ps, 376 s
+
+Shift passes at both corners. The setup miss is ``calendar_index[1]`` to
+``u_group7/counter_index[1]``, the request path that the views read kinder
+for lack of the partition's on-chip variation. The 64 hold misses at FF are
+the top's output ports (``seg2_data[164]`` the worst). The flat run reads the
+top's port budgets against the mean clock arrival of every register in the
+chip, which the partitions' registers dominate (390 to 408 ps at FF, against
+a mean of 369 ps for the top's own registers), where the top's sign-off
+takes the top's own registers. They are not misses of the top's constraints,
+but the check cannot yet take the top's reference, so it stays failing and
+listed.
+
+signoff-top-8
+-------------
+
+``signoff run signoff/ccm.toml --record -j 6`` on top-eco-10: SIGNOFF PASS,
+29 checks, in 81 minutes (beside the ECO level's own sign-off for its last 50).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-top-7 (top-eco-8)
+     - signoff-top-8 (top-eco-10)
+   * - setup, SS / TT / FF
+     - +8.4 / +196.5 / +274.5 ps
+     - +5.2 / +202.6 / +266.9 ps
+   * - hold, SS / TT / FF (both modes)
+     - -4.9 / +0.5 / +1.5 ps
+     - +2.2 / +4.2 / +0.5 ps
+   * - port skew, core_clk
+     - 67.8 ps at SS, 9 of 1,326 registers over 47.05
+     - 44.1 ps
+   * - clock-pin slew at TT
+     - 48.3 ps
+     - 58.6 ps (limit 60)
+   * - IR drop, VDD / VSS
+     - 1.307% / 1.223%
+     - 1.307% / 1.223%
+   * - verdict
+     - SIGNOFF FAIL (slack, clocks)
+     - SIGNOFF PASS
+
+``make ir-total`` on signoff-8 and signoff-top-8: VDD 1.643%, VSS 1.544%,
+PASS. Hold at FF (+0.5 ps) and the clock-pin slew (58.6 ps against 60) leave
+little margin. The slew rose with the 12 skew buffers that replaced the
+earlier 110, which changed the register tree's leaves. Both are the first
+places the next build must watch.

@@ -1,19 +1,19 @@
 name,figure,value
 ccm,bench_cycles,8662
 ccm,bench_throughput_gbps,800
-ccm,cell_area_um2,4196.44
+ccm,cell_area_um2,4182.32
 ccm,core_area_um2,215833
 ccm,die_area_um2,224970
 ccm,excepted_endpoints,152
 ccm,exceptions,8
-ccm,hold_slack_ns,-0.00491
+ccm,hold_slack_ns,0.000516
 ccm,max_delays_ns,0.941
 ccm,period_ns,0.941
-ccm,power_mw,294.056
-ccm,setup_slack_ns,0.00838
+ccm,power_mw,293.894
+ccm,setup_slack_ns,0.005184
 ccm,synth_cells,11447
 ccm,timed_endpoints,15032
-ccm,wire_length_um,1.09236e+06
+ccm,wire_length_um,1.0915e+06
 ccm_eco,bench_cycles,8662
 ccm_eco,bench_throughput_gbps,800
 ccm_eco,cell_area_um2,4196.44

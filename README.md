@@ -8,70 +8,72 @@ calendar and sends them out on four 256-bit segment lanes, with every frame's
 start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 `ccm_group` partitions (five two-clock 64x64 SRAMs each) under the `ccm` top.
 
-![The top ccm of top-eco-8: eight partitions in a row above the strip of port buffers, the top's logic in the band above them](runs/ccm_final.png)
+![The top ccm of top-eco-10 from its GDS, M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_final.png)
 
-The partition `ccm_group` is **signed off**: SIGNOFF PASS in signoff-7 on
-group-route-6, and its kit-update ECO `ccm_group_eco` is SIGNOFF PASS as well
-(signoff-group-eco-2 on group-kit-2). The top `ccm` is **not signed off**.
-This pass rebuilt it on the partition's final views, with its wire estimate
-correlated to extraction, useful skew on the band's read-data registers and
-the partition's views taken at a 40 ps input transition (top-route-8,
-top-eco-8). Its run signoff-top-7 ends SIGNOFF FAIL on two items: hold by
-4.9 ps at SS on one scan hop, and port skew on nine output registers that the
-useful-skew step had clocked later (67.8 ps against 47.05 ps at SS). Setup
-passes at every corner in both modes, as do slew, clock-pin slew, IR drop,
-LVS, gate simulation, the bench and the mutants. The flow now mends both
-misses (hold searched at both corners in the swap stage, port registers left
-out of the skew step). The hold part is built (top-eco-9) but not signed off,
-and the port skew part needs a build from the tree stage. The top's
-kit-update ECO `ccm_eco` (top-kit-2) passes setup and hold at every corner and fails the same port skew (signoff-top-eco-3). The top's scan shift run fails on its own two chains. Every open item stands in
-`signoff/pending` with its figure and cause, and `runs/route_5.rst` records
-this pass. Release 1.0 has not been built.
+Both levels are **signed off**. The partition `ccm_group` is SIGNOFF PASS in
+signoff-8 (group-route-6's database, with the shift constraints of this
+pass), and the top `ccm` is SIGNOFF PASS in signoff-top-8 on top-eco-10: 29
+checks, setup +5.2 ps and hold +0.5 ps at the worst corner, port skew 44.1 ps
+against 47.05 ps. The top was built again from synthesis with port registers
+left out of the useful-skew step and hold searched at both corners in its
+swap stage (top-route-9). The partition's kit-update ECO `ccm_group_eco` is
+SIGNOFF PASS (signoff-group-eco-3). The top's kit-update ECO `ccm_eco`
+(top-kit-3) is under sign-off as signoff-top-eco-4; see the table.
+
+Three of the project's own checks stay open, each on a row of
+`signoff/pending` with its figure and cause. The flat timing run misses setup
+by 5.4 ps on one request path, which the partition's views read kinder for
+lack of the partition's own on-chip variation (the view script now adds it,
+for the next build), and reads 64 top output ports against a reference that
+the top's sign-off does not use. Four of the twelve control proofs stay
+undecided, and the netlist run from unknown flops fails on one flop's reset
+logic. Release 1.0 has not been built. `runs/route_6.rst` records this pass.
 
 ## Targets and results
 
 Figures are from the runs named in the table, which `runs/index.rst` lists.
-The partition's come from group-route-6 and signoff-7 (flow of commit
+The partition's come from group-route-6 and signoff-8 (flow of commit
 `47d1e46`, RTL of `1b4b325`, its ECO stage run again at `bcdf569` with the same
-swaps). The top's come from top-route-8, top-eco-8 and signoff-top-7 (flow of
-commit `250ad64`; top-eco-9 adds the hold search of `0e5d637`). Every
-figure that depends on the SRAMs rests on their typical-only Liberty, so it
-is an estimate.
+swaps; signed off with the constraints of `a8ba6a0`). The top's come from
+top-route-9, top-eco-10 and signoff-top-8 (flow of commit `19147b7`, on the
+partition views that commit writes). Every figure that depends on the SRAMs
+rests on their typical-only Liberty, so it is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +15.5 ps, extracted | signoff-7 |
+| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +15.5 ps, extracted | signoff-8 |
 | mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +807.6 ps, extracted | group-route-6 |
-| hold, partition | 10 ps uncertainty, every corner | +3.1 ps at FF, +6.4 ps at SS | signoff-7 |
-| shift mode, partition | 100 MHz | setup +4,273 ps, hold +3.1 ps | signoff-6 |
+| hold, partition | 10 ps uncertainty, every corner | +3.1 ps at FF, +6.4 ps at SS | signoff-8 |
+| shift mode, partition | 100 MHz | setup +465.7 ps against the crossings' 800 ps bound, hold +3.1 ps | signoff-8 |
 | clock-pin slew, partition | 60 ps at TT | 36.1 ps, 0 of 8,309 pins over | signoff-6 |
 | port skew, partition | 47.05 ps core_clk, 128 ps mac_clk | 26.2 ps and 38.1 ps at SS | signoff-6 |
-| core_clk setup, top | 941 ps, SS | +8.4 ps (calendar_index[1] to u_group7), +196.5 ps at TT | signoff-top-7 |
-| hold, top | 10 ps uncertainty, every corner | −4.9 ps at SS on one scan hop in both modes (open); +0.5 ps at TT, +1.5 ps at FF | signoff-top-7 |
-| clock-pin slew, top | 60 ps at TT | 48.3 ps | signoff-top-7 |
-| slew, top | the kit's 320 ps, 40 ps at partition inputs | 0 pins over; worst 33.5 ps at a partition input | signoff-top-7 |
-| port skew, top | 47.05 ps core_clk | 67.8 ps at SS on 9 of 1,326 registers and 51.0 ps at TT on 2 (open); 42.9 ps at FF | signoff-top-7 |
-| PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | signoff-7, signoff-top-7 |
-| port buffers, top | a buffer between each port and logic | every port: 2,344 south ports under the partitions, 1,289 more at their pins | signoff-top-7 |
-| SLVT share | at most 35% of cells | 0.4% partition, 1.2% top | group-route-6, top-eco-8 |
+| core_clk setup, top | 941 ps, SS | +5.2 ps, +202.6 ps at TT, +266.9 ps at FF | signoff-top-8 |
+| hold, top | 10 ps uncertainty, every corner | +0.5 ps at FF, +2.2 ps at SS, +4.2 ps at TT, in both modes | signoff-top-8 |
+| clock-pin slew, top | 60 ps at TT | 58.6 ps | signoff-top-8 |
+| slew, top | the kit's 320 ps, 40 ps at partition inputs | 0 pins over | signoff-top-8 |
+| port skew, top | 47.05 ps core_clk | 44.1 ps | signoff-top-8 |
+| PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | signoff-8, signoff-top-8 |
+| port buffers, top | a buffer between each port and logic | every port: 2,344 south ports under the partitions, 1,289 more at their pins | signoff-top-8 |
+| SLVT share | at most 35% of cells | 0.4% partition, 1.3% top | group-route-6, top-eco-10 |
 | SLVT flip-flops, latches and clock gates | none, ahead of the kit update | 0 at both levels | banned count on the final netlists |
 | partition starting utilization | 53% | 53.06% at the floorplan, 59.6% routed | group-route-1, signoff-6 |
 | plain channels | at most 10 um | 4.32 um, no cells | top-route-5 |
 | band above the partitions | at least 60 um | 143.10 um | top-route-5 |
 | M7 reserved for chip routes | one third | 4,280 of 12,840 tracks | top-route-5 |
-| outline | about 3:1, at most the freeze's area | 821.718 x 273.780 um, 3.00:1; partition 96.336 x 117.720 um | signoff-top-7, signoff-7 |
+| outline | about 3:1, at most the freeze's area | 821.718 x 273.780 um, 3.00:1; partition 96.336 x 117.720 um | signoff-top-8, signoff-8 |
 | logic cells below x1 | 0 | 0 at both levels | banned count on the final netlists |
-| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.34% VDD, 0.32% VSS; top 1.31% VDD, 1.22% VSS; sums 1.64% and 1.54% | signoff-7, signoff-top-7, make ir-total |
-| DRC and LVS | kit deck clean | 0 violations and LVS pass at both levels | signoff-7, signoff-top-7 |
+| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.34% VDD, 0.32% VSS; top 1.31% VDD, 1.22% VSS; sums 1.64% and 1.54% | signoff-8, signoff-top-8, make ir-total |
+| DRC and LVS | kit deck clean | 0 violations and LVS pass at both levels | signoff-8, signoff-top-8 |
 | throughput | 800 Gb/s | 800.000 Gb/s | bench workload, signoff-6 |
-| bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-7, signoff-top-7 |
-| mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control (partition, mutants-6), 100% and 90% (top) | mutants-6, signoff-top-7 |
-| gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-7 |
-| flat timing | the levels agree | func setup −1.6 ps (views +8.4 ps), hold −11.1 ps FF inside the partitions; shift hold −279.6 ps on deselected scan-flop data inputs (open) | flat-7 |
+| bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-8, signoff-top-8 |
+| mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control (partition, mutants-6), 100% and 90% (top) | mutants-6, signoff-top-8 |
+| gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-8 |
+| scan shift | every chain shifts | 42 chains of the top and 5 of the partition at their traced lengths, 68,287 flops | make scan-shift on top-eco-10 |
+| flat timing | the levels agree | shift passes (hold +0.2 ps FF); func setup −5.4 ps on one request path (views +5.2 ps), func hold −6.5 ps FF on 64 top output ports read against every register's mean; inside and across the partitions hold passes (open) | flat-8 |
 | partition cells | about 23,000 | 23,349 synthesized, 29,464 routed | signoff-6 |
-| top cells | about 17,000 | 11,447 synthesized, 29,135 routed, without the partitions | top-eco-8 |
-| kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 435,765 (top ECO) | group-kit-2, top-kit-2 |
-| kit update, partition | every target | SIGNOFF PASS: setup +8.3 ps, hold +2.9 ps, clock-pin slew 37.5 ps | signoff-group-eco-2 |
+| top cells | about 17,000 | 11,447 synthesized, 28,962 routed, without the partitions | top-eco-10 |
+| kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 435,435 (top ECO) | group-kit-2, top-kit-3 |
+| kit update, partition | every target | SIGNOFF PASS: setup +8.3 ps, hold +2.9 ps, clock-pin slew 37.5 ps | signoff-group-eco-3 |
 | kit update, top | every target | 67 threshold swaps: setup +6.5 ps at SS, hold +7.9 ps at SS and +4.7 ps at FF, 0 pins over the kit's slew limit in the ECO stage's own extracted timing; not signed off: SIGNOFF FAIL on clocks alone, port skew 69.2 ps at SS on nine registers (open); DRC, LVS, IR and slack pass | top-kit-2, signoff-top-eco-3 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 12 files at each of the four levels | this pass |
 
@@ -81,10 +83,13 @@ Release 1.0 has not been built. It is `make signoff` from a clean checkout at
 the release commit, then `signoff run --release` on `ccm_group`, `ccm`,
 `ccm_group_eco` and `ccm_eco`. On this machine the layout alone takes about
 four hours (about two for the partition, whose detailed route takes an hour,
-and 92 minutes for the top's detailed route in top-route-8), and the top's
-sign-off run took 72 minutes in signoff-top-7, so the release needs a session
-of its own. The top and its ECO are not signed off, so `--release` would fail
-on them.
+and 102 minutes for the top's detailed route in top-route-9), and the top's
+sign-off run took 81 minutes in signoff-top-8, so the release needs a session
+of its own. A clean checkout now builds the partition with the shift
+constraints of this pass and the top on views that carry the partition's
+on-chip variation, so its figures will differ from those above. How `--release` treats the
+open rows of `signoff/pending` (flat timing, proofs, four-state), which are
+the project's own checks, has not been tried.
 
 ## RTL freeze
 
