@@ -186,10 +186,10 @@ signoff-top-8
      - +2.2 / +4.2 / +0.5 ps
    * - port skew, core_clk
      - 67.8 ps at SS, 9 of 1,326 registers over 47.05
-     - 44.1 ps
+     - 39.6 ps at SS (seg3_data[198]), 0 of 1,326 over
    * - clock-pin slew at TT
      - 48.3 ps
-     - 58.6 ps (limit 60)
+     - 58.6 ps at slot_index[15] (limit 60)
    * - IR drop, VDD / VSS
      - 1.307% / 1.223%
      - 1.307% / 1.223%
@@ -199,6 +199,5 @@ signoff-top-8
 
 ``make ir-total`` on signoff-8 and signoff-top-8: VDD 1.643%, VSS 1.544%,
 PASS. Hold at FF (+0.5 ps) and the clock-pin slew (58.6 ps against 60) leave
-little margin. The slew rose with the 12 skew buffers that replaced the
-earlier 110, which changed the register tree's leaves. Both are the first
-places the next build must watch.
+little margin, and why the slew rose from 48.3 ps has not been traced. Both
+are the first places the next build must watch.

@@ -13,7 +13,7 @@ start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 Both levels are **signed off**. The partition `ccm_group` is SIGNOFF PASS in
 signoff-8 (group-route-6's database, with the shift constraints of this
 pass), and the top `ccm` is SIGNOFF PASS in signoff-top-8 on top-eco-10: 29
-checks, setup +5.2 ps and hold +0.5 ps at the worst corner, port skew 44.1 ps
+checks, setup +5.2 ps and hold +0.5 ps at the worst corner, port skew 39.6 ps
 against 47.05 ps. The top was built again from synthesis with port registers
 left out of the useful-skew step and hold searched at both corners in its
 swap stage (top-route-9). The partition's kit-update ECO `ccm_group_eco` is
@@ -49,9 +49,9 @@ rests on their typical-only Liberty, so it is an estimate.
 | port skew, partition | 47.05 ps core_clk, 128 ps mac_clk | 26.2 ps and 38.1 ps at SS | signoff-6 |
 | core_clk setup, top | 941 ps, SS | +5.2 ps, +202.6 ps at TT, +266.9 ps at FF | signoff-top-8 |
 | hold, top | 10 ps uncertainty, every corner | +0.5 ps at FF, +2.2 ps at SS, +4.2 ps at TT, in both modes | signoff-top-8 |
-| clock-pin slew, top | 60 ps at TT | 58.6 ps | signoff-top-8 |
+| clock-pin slew, top | 60 ps at TT | 58.6 ps (slot_index[15]) | signoff-top-8 |
 | slew, top | the kit's 320 ps, 40 ps at partition inputs | 0 pins over | signoff-top-8 |
-| port skew, top | 47.05 ps core_clk | 44.1 ps | signoff-top-8 |
+| port skew, top | 47.05 ps core_clk | 39.6 ps at SS, 29.5 ps at TT, 24.2 ps at FF | signoff-top-8 |
 | PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | signoff-8, signoff-top-8 |
 | port buffers, top | a buffer between each port and logic | every port: 2,344 south ports under the partitions, 1,289 more at their pins | signoff-top-8 |
 | SLVT share | at most 35% of cells | 0.4% partition, 1.3% top | group-route-6, top-eco-10 |
