@@ -186,14 +186,17 @@ figures below do not hold. The drop ahead of the bumps is yours.
      - static IR drop
      - run
    * - partition
-     - 0.34% (2.35 mV)
-     - signoff-4 on group-eco-3
-   * - top, grid of top-eco-2
+     - 0.34% on VDD (2.35 mV), 0.32% on VSS
+     - signoff-8 on group-route-6
+   * - top
+     - 1.31% on VDD (9.15 mV), 1.22% on VSS
+     - signoff-top-8 on top-eco-10
+   * - both, added (``make ir-total``)
+     - 1.64% on VDD, 1.54% on VSS, against 2%
+     - signoff-8 and signoff-top-8
+   * - top, grid of top-eco-2 (superseded)
      - 3.77% on VDD, 31.0% on VSS
      - signoff-top-1 on top-eco-2
-   * - top, denser grid of top-eco-4
-     - 1.45% on VDD, 1.68% on VSS (open against 1.4%)
-     - signoff-top-3 on top-eco-4
 
 The top's grid in top-eco-2 kept the full 2.16 um halo off the partitions'
 north and south edges, so the rows next to each partition reached the grid
@@ -239,8 +242,8 @@ Scan
      - 1,815 together
 
 The flop counts come from ``make scan-shift`` on the final netlists of
-group-eco-3 and top-eco-4, which shifted every chain of both levels (68,287
-scan flops in all).
+the partition and top-eco-10, which shifted every chain of both levels
+(68,287 scan flops in all).
 
 Shift with ``scan_en`` at 1 and every clock pin at 10 ns (100 MHz). A chain
 never mixes clocks, so the chains have no lockup latches and you can shift
@@ -257,11 +260,11 @@ like the functional mode, with a bound and no hold check. Keep those lines in
 the chip's own shift constraints, or a flat run reads the crossings as hold
 misses of a few hundred picoseconds.
 
-In signoff-top-1 the scan input of group 0's mac_clk chain (``scan_in[4]``)
-missed hold in shift by 63.0 ps at SS. A shift-mode clock tree stage at the
-top now repairs hold on the partitions' mac_clk scan inputs. In signoff-top-3
-that input still misses by 10.1 ps at FF, because the top was finished on
-other partition views than those it was repaired against.
+Each partition's mac_clk chain takes its scan input against the clock edge
+at the top's mac_clk port, a whole partition tree ahead of its first flop,
+so a shift-mode clock tree stage at the top repairs that hold. In
+signoff-top-8 every path meets hold in shift mode, the worst with 0.5 ps to
+spare at FF.
 
 SRAM model
 ----------
@@ -356,12 +359,14 @@ on partition views that were written from another database than the one it
 hands off. ``make handoff-ccm_group``, ``handoff-ccm``,
 ``handoff-ccm_group_eco`` and ``handoff-ccm_eco`` hand off one level each, and
 ``make handoff-cases`` shows the hand-off stopping on the broken inputs under
-``tests/cases/handoff``. The top's ECO build is not written yet, so
-``make handoff-ccm_eco`` stops on its missing files.
+``tests/cases/handoff``.
 
-Neither level is signed off. Run signoff-4 left the partition SIGNOFF OPEN on
-clock-pin slew, and signoff-top-2 left the top SIGNOFF OPEN. Every open item
-stands with its figure in the sign-off pending list.
+Both frozen levels are signed off (signoff-8, signoff-top-8), as is the
+partition's ECO level (signoff-group-eco-3). The partition views handed off
+with this build take the partition's on-chip variation into their delay arcs
+only. The view script now also adds it to each input's setup and hold arcs
+(up to 19 ps of setup on a request pin at SS), and views written by it are
+the ones to balance and time against from the next build on.
 
 Pin order
 ---------
