@@ -319,6 +319,21 @@ limit_slvt_share port_buffer_*
 set setup_margin 5
 set hold_margin 2
 
+# Drive the slowest clock leaves harder by SLVT
+# Sign-off reads clock-pin slew at the typical corner (60 ps), which this session does not load. On
+# top-kit-3's leaves the typical slew was 0.79 to 0.82 of the slow one, and the update's capacitance took
+# slot_index[15] to 62.7 ps (79.4 ps slow). A register leaf over 72 ps at the slow corner gets an SLVT driver.
+set clock_repair_slew 72
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > $clock_repair_slew} {
+    dict incr slow_leaves [$iterm getNet]
+  }
+}
+puts "eco: [drive_by_slvt [dict keys $slow_leaves]] clock buffers moved to SLVT on [dict size $slow_leaves] leaves over\
+  $clock_repair_slew ps (slow)"
+
 # Speed up the failing setup paths by SLVT
 puts "eco: [speed_up_paths 200 $setup_margin] cells moved to SLVT for setup"
 lassign [slvt_cells] cells slvt_count

@@ -133,22 +133,8 @@ set setup_margin 5
 set hold_margin 2
 
 # Drive the slow clock nets harder by SLVT
-# The leaf's driver goes to SLVT, and so does the buffer ahead of it. Clock gates stay as they are, since
-# the kit update bans SLVT gates.
 lassign [slow_clock_nets $clock_repair_slew] worst slow_nets
-set clock_swaps 0
-dict for {net pins} $slow_nets {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    continue
-  }
-  incr clock_swaps [swap_vt $driver SL]
-  set input [$driver findITerm A]
-  if {$input ne "NULL" && [$input getNet] ne "NULL" && [set upstream [driver_of [$input getNet]]] ne ""} {
-    incr clock_swaps [swap_vt $upstream SL]
-  }
-}
-puts "eco: $clock_swaps clock buffers moved to SLVT"
+puts "eco: [drive_by_slvt [dict keys $slow_nets]] clock buffers moved to SLVT"
 
 # Speed up the failing setup paths by SLVT
 puts "eco: [speed_up_paths 100 $setup_margin] cells moved to SLVT for setup"

@@ -148,6 +148,24 @@ proc driver_of {net} {
   return ""
 }
 
+# Move the drivers of clock nets to SLVT, with the buffer ahead of each, and count the swaps
+# Clock gates stay as they are, since the kit update bans SLVT gates.
+proc drive_by_slvt {nets} {
+  set swaps 0
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    incr swaps [swap_vt $driver SL]
+    set input [$driver findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && [set upstream [driver_of [$input getNet]]] ne ""} {
+      incr swaps [swap_vt $upstream SL]
+    }
+  }
+  return $swaps
+}
+
 # Count logic cells and SLVT cells, without taps, fill and macros
 proc slvt_cells {} {
   set cells 0
