@@ -432,10 +432,20 @@ clocks. Area is the standard-cell, tap and macro area.
      - 4,182.3 cells without partitions
    * - top-kit-3
      - ccm_eco, kit update on top-eco-10 with group-kit-2's views, threshold swaps only (49: 44 to SLVT for setup, 5 for slew)
-     - final database and GDS, 0 banned of 435,435; sign-off run signoff-top-eco-4
+     - final database and GDS, 0 banned of 435,435; sign-off run signoff-top-eco-4 (FAIL on clock-pin slew alone, 62.7 ps at TT on one pin)
      - +9.8 / 0 (-3.0 before)
      - +1,074.1 / 0
      - core +2.7 (FF), +7.5 (SS)
+     - 0
+     - 
+     - 28,962
+     - 
+   * - top-kit-4
+     - ccm_eco, top-kit-3 with the ECO stage's clock-leaf step (``eco/ccm_eco.tcl`` of 8759c14): 50 swaps, one clock buffer among them
+     - final database and GDS; ``signoff run --only clocks,slack``: both pass (clock-pin slew 59.6 ps at TT), no full sign-off
+     - +9.8 / 0
+     - +1,074.1 / 0
+     - core +2.6 (FF), +7.5 (SS)
      - 0
      - 
      - 28,962

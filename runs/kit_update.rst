@@ -196,3 +196,57 @@ carried into the ECO level, which moves no clock buffer:
 
 Its DRC passed too, and the run ended SIGNOFF FAIL with 29 checks passed and
 clocks failed, setup +6.5 ps and hold +2.3 ps in its figures.
+
+The ECO on top-eco-10
+---------------------
+
+The top was rebuilt in closure pass 4 (top-route-9, top-eco-10, signed off in
+signoff-top-8). ``make ccm_eco`` took the kit update on it with group-kit-2's
+views (top-kit-3), with swaps only (49). The ECO stage's own table:
+
+.. code-block:: text
+
+   worst slack (ps)                       before      final   change
+   core_clk setup (SS)                      -3.0        9.8    +12.8
+   core_clk hold (SS)                        7.5        7.5     +0.0
+   core_clk hold (FF)                        2.7        2.7     +0.0
+   pins over the kit's slew limit              0          0
+   banned instances                            0          0
+   SLVT share (%)                           1.34       1.51
+
+``count_banned.py`` on its netlist: 0 of 435,435 instances banned. The
+partition's ECO level was signed off again under the new shift constraints
+(signoff-group-eco-3, SIGNOFF PASS, 29 checks).
+
+signoff-top-eco-4 (``signoff run signoff/ccm_eco.toml --record -j 4``) on
+top-kit-3 passed slack at every corner in both modes and the port skew that
+failed signoff-top-eco-3, and failed clock-pin slew on one pin:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 1226 s
+         fail slew/func/TT: 62.698 ps (at most 60), slot_index[15]$_DFF_P_/CLK; 1 of 1815 pins over
+         fail slew/shift/TT: 62.698 ps (at most 60), slot_index[15]$_DFF_P_/CLK; 1 of 1815 pins over
+
+The frozen top reads that pin at 58.6 ps. It ends a leaf of five port
+registers with 32.2 fF of wire behind a BUFx8, and the update's 8% more
+capacitance takes it over the limit. A scratch timing of that leaf in sta on
+top-kit-3's netlist and SPEF read the same 62.7 ps at TT (79.4 ps at SS), and
+with the driver changed:
+
+.. code-block:: text
+
+   BUFx8_ASAP7_75t_L      62.7 ps   (as built)
+   BUFx8_ASAP7_75t_SL     59.6 ps   (same layout)
+   BUFx12f_ASAP7_75t_L    54.0 ps   (another outline, needs placement and routing)
+   BUFx16f_ASAP7_75t_L    51.1 ps
+
+The ECO stage now moves the driver of every register leaf over 72 ps at the
+slow corner, and the buffer ahead of it, to SLVT (the session has no typical
+corner; on top-kit-3's leaves the typical slew was 0.79 to 0.82 of the slow
+one). top-kit-4, the same ECO with that step, moved one clock buffer and made
+50 swaps, with the same table otherwise. ``signoff run signoff/ccm_eco.toml
+--only clocks,slack -D eco=build/ccm_eco_v4`` on it passed both: the pin at
+59.6 ps, port skew 39.8 ps at SS, setup +9.8 ps, hold +2.6 ps. That run is no
+sign-off, and the full run on top-kit-4 has not been made, so the ECO level
+stays open on this item.
