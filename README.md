@@ -17,8 +17,10 @@ checks, setup +5.2 ps and hold +0.5 ps at the worst corner, port skew 39.6 ps
 against 47.05 ps. The top was built again from synthesis with port registers
 left out of the useful-skew step and hold searched at both corners in its
 swap stage (top-route-9). The partition's kit-update ECO `ccm_group_eco` is
-SIGNOFF PASS (signoff-group-eco-3). The top's kit-update ECO `ccm_eco`
-(top-kit-3) is under sign-off as signoff-top-eco-4; see the table.
+SIGNOFF PASS (signoff-group-eco-3). The top's kit-update ECO `ccm_eco` is
+not signed off: signoff-top-eco-4 on top-kit-3 failed clock-pin slew on one
+pin (62.7 ps against 60 at TT), which the ECO stage now mends (top-kit-4,
+59.6 ps in a partial run) without a full sign-off run yet.
 
 Three of the project's own checks stay open, each on a row of
 `signoff/pending` with its figure and cause. The flat timing run misses setup
@@ -74,8 +76,8 @@ rests on their typical-only Liberty, so it is an estimate.
 | top cells | about 17,000 | 11,447 synthesized, 28,962 routed, without the partitions | top-eco-10 |
 | kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 435,435 (top ECO) | group-kit-2, top-kit-3 |
 | kit update, partition | every target | SIGNOFF PASS: setup +8.3 ps, hold +2.9 ps, clock-pin slew 37.5 ps | signoff-group-eco-3 |
-| kit update, top | every target | 67 threshold swaps: setup +6.5 ps at SS, hold +7.9 ps at SS and +4.7 ps at FF, 0 pins over the kit's slew limit in the ECO stage's own extracted timing; not signed off: SIGNOFF FAIL on clocks alone, port skew 69.2 ps at SS on nine registers (open); DRC, LVS, IR and slack pass | top-kit-2, signoff-top-eco-3 |
-| hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 12 files at each of the four levels | this pass |
+| kit update, top | every target | 49 threshold swaps (top-kit-3): setup +9.8 ps at SS, hold +7.5 ps at SS and +2.7 ps at FF, 0 banned; signoff-top-eco-4 passes slack and port skew and fails clock-pin slew on one pin, 62.7 ps at TT (open); top-kit-4 adds one SLVT clock buffer, and a partial run passes clocks (59.6 ps) and slack, with no full sign-off yet | top-kit-3, signoff-top-eco-4, top-kit-4 |
+| hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 12 files at each of the four levels, from signoff-8's partition, top-eco-10, group-kit-2 and top-kit-3 | this pass |
 
 ## Release
 
