@@ -228,7 +228,10 @@ failed signoff-top-eco-3, and failed clock-pin slew on one pin:
          fail slew/func/TT: 62.698 ps (at most 60), slot_index[15]$_DFF_P_/CLK; 1 of 1815 pins over
          fail slew/shift/TT: 62.698 ps (at most 60), slot_index[15]$_DFF_P_/CLK; 1 of 1815 pins over
 
-The frozen top reads that pin at 58.6 ps. It ends a leaf of five port
+Every other check passed, DRC (109 minutes) and IR (1.311%) among them, so
+the run ended SIGNOFF FAIL with 29 checks passed and clocks failed (setup
++9.8 ps, hold +2.3 ps in its figures). The frozen top reads that pin at
+58.6 ps. It ends a leaf of five port
 registers with 32.2 fF of wire behind a BUFx8, and the update's 8% more
 capacitance takes it over the limit. A scratch timing of that leaf in sta on
 top-kit-3's netlist and SPEF read the same 62.7 ps at TT (79.4 ps at SS), and

@@ -16,19 +16,19 @@ ccm,timed_endpoints,15032
 ccm,wire_length_um,1.0915e+06
 ccm_eco,bench_cycles,8662
 ccm_eco,bench_throughput_gbps,800
-ccm_eco,cell_area_um2,4196.44
+ccm_eco,cell_area_um2,4182.32
 ccm_eco,core_area_um2,215833
 ccm_eco,die_area_um2,224970
 ccm_eco,excepted_endpoints,152
 ccm_eco,exceptions,8
-ccm_eco,hold_slack_ns,0.0023
+ccm_eco,hold_slack_ns,0.002306
 ccm_eco,max_delays_ns,0.941
 ccm_eco,period_ns,0.941
-ccm_eco,power_mw,295.568
-ccm_eco,setup_slack_ns,0.006528
+ccm_eco,power_mw,295.407
+ccm_eco,setup_slack_ns,0.009762
 ccm_eco,synth_cells,11447
 ccm_eco,timed_endpoints,15032
-ccm_eco,wire_length_um,1.09236e+06
+ccm_eco,wire_length_um,1.0915e+06
 ccm_group,bench_cycles,8662
 ccm_group,bench_throughput_gbps,800
 ccm_group,cell_area_um2,5280.83
