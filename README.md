@@ -10,7 +10,7 @@ start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 
 ![The top ccm of top-eco-10 from its GDS, M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_final.png)
 
-Both levels are **signed off**. The partition `ccm_group` is SIGNOFF PASS in
+Both frozen levels are **signed off** by the sign-off command. The partition `ccm_group` is SIGNOFF PASS in
 signoff-8 (group-route-6's database, with the shift constraints of this
 pass), and the top `ccm` is SIGNOFF PASS in signoff-top-8 on top-eco-10: 29
 checks, setup +5.2 ps and hold +0.5 ps at the worst corner, port skew 39.6 ps
