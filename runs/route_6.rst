@@ -41,7 +41,17 @@ chain mixes clocks, so every scan hop keeps its hold check.
 
 The partition's sign-off passed again with the new constraints (signoff-8,
 SIGNOFF PASS, 28 checks; its first try failed the exceptions check on a
-two-word reason, since mended). The changed plan was reviewed once more by a
+two-word reason, since mended).
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed, 717 s
+         fail reasons: 2 of 34 exceptions have no reason (...): set_max_delay at constraints/ccm_group.shift.sdc:69, set_false_path at constraints/ccm_group.shift.sdc:70
+   SIGNOFF PASS ccm_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The shift constraints repeat the functional mode's crossing lines rather than
+sourcing a shared file, because the flat run reads each partition SDC in an
+interpreter of its own that passes over ``source``. The changed plan was reviewed once more by a
 reviewer given only the requirements and the plan: R29 to R36 in the design
 review.
 
@@ -171,6 +181,14 @@ signoff-top-8
 
 ``signoff run signoff/ccm.toml --record -j 6`` on top-eco-10: SIGNOFF PASS,
 29 checks, in 81 minutes (beside the ECO level's own sign-off for its last 50).
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 375 s
+   PASS  clocks       10 of 10 items passed, 1042 s
+   PASS  ir           2 of 2 items passed, 1720 s
+   PASS  drc          3 of 3 items passed, 4847 s
+   SIGNOFF PASS ccm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1

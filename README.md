@@ -38,8 +38,10 @@ The partition's come from group-route-6 and signoff-8 (flow of commit
 `47d1e46`, RTL of `1b4b325`, its ECO stage run again at `bcdf569` with the same
 swaps; signed off with the constraints of `a8ba6a0`). The top's come from
 top-route-9, top-eco-10 and signoff-top-8 (flow of commit `19147b7`, on the
-partition views that commit writes). Every figure that depends on the SRAMs
-rests on their typical-only Liberty, so it is an estimate.
+partition views that commit writes). flat-8 and the scan shift run used the
+checks of `8cf56cb`, top-kit-3 the ECO scripts of `19147b7` and top-kit-4
+those of `8759c14`. Every figure that depends on the SRAMs rests on their
+typical-only Liberty, so it is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
