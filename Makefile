@@ -92,8 +92,8 @@ $(GROUP_BUILD)/3_place.odb: $(GROUP_BUILD)/place.stamp
 	@test -s $@
 
 # Partition back end
-# Clock tree, routing and the final database run on 8 threads. Each stage adds its wall time to logs/times.log.
-BACKEND_THREADS ?= 8
+# Clock tree, routing and the final database run on 12 threads. Each stage adds its wall time to logs/times.log.
+BACKEND_THREADS ?= 12
 BACKEND_OPENROAD := openroad -exit -no_init -threads $(BACKEND_THREADS)
 GROUP_SHIFT_SDC := constraints/ccm_group.shift.sdc
 BACKEND_ENV := $(GROUP_ENV) THREADS=$(BACKEND_THREADS) SHIFT_SDC_FILE=$(CURDIR)/$(GROUP_SHIFT_SDC)
@@ -233,73 +233,92 @@ formal:
 	$(MAKE) -f formal/formal.mk formal
 
 # Sign-off of every level, from a clean checkout to GDS
-# The layout is built first. Each later step is a target of its own that writes its outcome and log under
-# build/signoff/steps and never stops make, so that independent steps run side by side (SIGNOFF_PARALLEL at
-# a time) and every step runs even when another has failed. The target fails at the end if any step failed
-# or left no outcome. A step waits for another where it reads that one's result: the top's run reads the
-# partition's (levels), the top ECO's run the partition ECO's, and the IR sum both frozen runs. The top's run,
-# the flat run (two sessions of 19 GB) and the top ECO's run take turns: a top ECO run beside the top's was
-# killed for memory on this 47 GB machine.
+# Each step is a target of its own that writes its outcome and log under build/signoff/steps and never stops
+# make, so that independent steps run side by side (SIGNOFF_PARALLEL at a time) and every step runs even when
+# another has failed. The target fails at the end if any step failed or left no outcome. The partition's
+# steps start as soon as its layout and views are built, beside the top's layout, which is a step of its own.
+# A step waits for another where it reads that one's result: the top's run reads the partition's (levels),
+# the top ECO's run the partition ECO's, and the IR sum both frozen runs. The top's run, the top ECO's run
+# and the flat run (two sessions of 19 GB) take turns: a top ECO run beside the top's was killed for memory
+# on this 47 GB machine.
 # The partition's run goes to the default folder, where the top's levels check reads it.
+# SIGNOFF_KEEP_PASSED = 1 keeps the outcome of every step that passed in an earlier call in the same build,
+# so that a call cut short (a session's end) goes on from the steps that had not passed. The layout's stages
+# are redone only where their inputs changed, as always.
 -include flow/checks.mk flow/flat.mk flow/kit_update.mk flow/docs.mk flow/eco.mk
-.PHONY: signoff signoff-layout signoff-steps
-SIGNOFF_PARALLEL ?= 3
+.PHONY: signoff signoff-layout signoff-layout-group signoff-layout-top signoff-steps release
+SIGNOFF_PARALLEL ?= 4
+SIGNOFF_KEEP_PASSED ?= 0
 STEP_DIR := build/signoff/steps
-SIGNOFF_STEPS := group group-eco formal top top-eco group-eco-banned group-eco-signoff top-eco-banned top-eco-signoff \
-  flat ir-total group-check top-check sub-x1 banned scan-shift four-state handoff
+SIGNOFF_STEPS := layout-top group group-eco formal four-state group-check top top-eco group-eco-banned \
+  group-eco-signoff top-eco-banned top-eco-signoff flat ir-total top-check sub-x1 banned scan-shift handoff
 
-signoff-layout:
+# Cores for each sign-off run: the partition's beside other steps, the top's alone among the runs
+GROUP_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 8
+# The release bars: 'make release' is 'make signoff' whose four sign-off runs carry --release, and record
+# their figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
+signoff-layout-group:
 	$(MAKE) ccm_group-final
 	$(MAKE) ccm_group-views
+
+signoff-layout: signoff-layout-group
 	$(MAKE) ccm-gds LEVEL=ccm
 
 # $(1) step, $(2) command
-run_step = @mkdir -p $(STEP_DIR); echo "signoff: $(1) started"; \
+run_step = @mkdir -p $(STEP_DIR); \
+  if [ "$(SIGNOFF_KEEP_PASSED)" = 1 ] && [ "$$(cat $(STEP_DIR)/$(1).status 2>/dev/null)" = pass ]; then \
+    echo "signoff: $(1) kept: passed in an earlier call"; exit 0; fi; \
+  rm -f $(STEP_DIR)/$(1).status; echo "signoff: $(1) started $$(date -u +%H:%M)"; \
   if { $(2); } > $(STEP_DIR)/$(1).log 2>&1; then echo pass > $(STEP_DIR)/$(1).status; \
   else echo fail > $(STEP_DIR)/$(1).status; fi; \
-  echo "signoff: $(1) $$(cat $(STEP_DIR)/$(1).status): $$(grep -v '^ *$$' $(STEP_DIR)/$(1).log | tail -1 | cut -c1-160)"
+  echo "signoff: $(1) $$(cat $(STEP_DIR)/$(1).status) $$(date -u +%H:%M): $$(grep -v '^ *$$' $(STEP_DIR)/$(1).log | tail -1 | cut -c1-160)"
 
-signoff-step-group:
-	$(call run_step,group,signoff run signoff/ccm_group.toml)
-signoff-step-top: signoff-step-group
-	$(call run_step,top,signoff run signoff/ccm.toml)
-signoff-step-group-check:
+signoff-step-layout-top: signoff-layout-group
+	$(call run_step,layout-top,$(MAKE) ccm-gds LEVEL=ccm)
+signoff-step-group: signoff-layout-group
+	$(call run_step,group,signoff run signoff/ccm_group.toml -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+signoff-step-top: signoff-step-layout-top signoff-step-group
+	$(call run_step,top,signoff run signoff/ccm.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+signoff-step-group-check: signoff-layout-group
 	$(call run_step,group-check,$(MAKE) ccm_group-check CHECK_STAGE=6_final)
-signoff-step-top-check:
+signoff-step-top-check: signoff-step-layout-top
 	$(call run_step,top-check,$(MAKE) ccm-check LEVEL=ccm)
-signoff-step-sub-x1:
+signoff-step-sub-x1: signoff-step-layout-top
 	$(call run_step,sub-x1,python3 scripts/count_sub_x1.py $(GROUP_BUILD)/6_final.v $(TOP_BUILD)/6_final.v)
-signoff-step-banned:
+signoff-step-banned: signoff-step-layout-top
 	$(call run_step,banned,$(MAKE) banned-count)
-signoff-step-scan-shift:
+signoff-step-scan-shift: signoff-step-layout-top
 	$(call run_step,scan-shift,$(MAKE) scan-shift)
-signoff-step-four-state:
+signoff-step-four-state: signoff-layout-group
 	$(call run_step,four-state,$(MAKE) four-state)
-signoff-step-flat: signoff-step-top
+signoff-step-flat: signoff-step-top signoff-step-top-eco-signoff
 	$(call run_step,flat,$(MAKE) flat-timing)
 signoff-step-ir-total: signoff-step-group signoff-step-top
 	$(call run_step,ir-total,$(MAKE) ir-total)
 signoff-step-formal:
 	$(call run_step,formal,$(MAKE) formal)
-signoff-step-group-eco:
+signoff-step-group-eco: signoff-layout-group
 	$(call run_step,group-eco,$(MAKE) ccm_group_eco)
 signoff-step-group-eco-banned: signoff-step-group-eco
 	$(call run_step,group-eco-banned,$(MAKE) ccm_group_eco-banned)
 signoff-step-group-eco-signoff: signoff-step-group-eco
-	$(call run_step,group-eco-signoff,signoff run signoff/ccm_group_eco.toml)
-signoff-step-top-eco: signoff-step-group-eco
+	$(call run_step,group-eco-signoff,signoff run signoff/ccm_group_eco.toml -j $(GROUP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+signoff-step-top-eco: signoff-step-group-eco signoff-step-layout-top
 	$(call run_step,top-eco,$(MAKE) ccm_eco)
 signoff-step-top-eco-banned: signoff-step-top-eco
 	$(call run_step,top-eco-banned,$(MAKE) ccm_eco-banned)
-signoff-step-top-eco-signoff: signoff-step-top-eco signoff-step-group-eco-signoff signoff-step-top signoff-step-flat
-	$(call run_step,top-eco-signoff,signoff run signoff/ccm_eco.toml)
+signoff-step-top-eco-signoff: signoff-step-top-eco signoff-step-group-eco-signoff signoff-step-top
+	$(call run_step,top-eco-signoff,signoff run signoff/ccm_eco.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 signoff-step-handoff: signoff-step-top-eco
 	$(call run_step,handoff,$(MAKE) handoff)
 
 signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
-signoff: signoff-layout
-	@rm -rf $(STEP_DIR)
+signoff:
+	@[ "$(SIGNOFF_KEEP_PASSED)" = 1 ] || rm -rf $(STEP_DIR)
 	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -307,5 +326,8 @@ signoff: signoff-layout
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed (logs in $(STEP_DIR))"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 
 include flow/handoff.mk

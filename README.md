@@ -83,17 +83,15 @@ typical-only Liberty, so it is an estimate.
 
 ## Release
 
-Release 1.0 has not been built. It is `make signoff` from a clean checkout at
-the release commit, then `signoff run --release` on `ccm_group`, `ccm`,
-`ccm_group_eco` and `ccm_eco`. On this machine the layout alone takes about
-four hours (about two for the partition, whose detailed route takes an hour,
-and 102 minutes for the top's detailed route in top-route-9), and the top's
-sign-off run took 81 minutes in signoff-top-8, so the release needs a session
-of its own. A clean checkout now builds the partition with the shift
-constraints of this pass and the top on views that carry the partition's
-on-chip variation, so its figures will differ from those above. How `--release` treats the
-open rows of `signoff/pending` (flat timing, proofs, four-state), which are
-the project's own checks, has not been tried.
+Release 1.0 is `make release` from a clean checkout at the release commit:
+`make signoff` whose four sign-off runs (`ccm_group`, `ccm`, `ccm_group_eco`
+and `ccm_eco`) carry `--release` and `--record`, so that each of them is the
+`signoff run --release` of its level on the layout that the same call built.
+On this machine the layout takes about four hours and the sign-off runs about
+two more, longer than one session, so the call may be made again in the same
+checkout and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are redone
+only where their inputs changed, and steps that passed keep their outcome.
+Its state is below once it has run.
 
 ## RTL freeze
 
@@ -130,6 +128,7 @@ The layout, level by level, and the whole sign-off:
     make ccm_group-views              # its LEF and Liberty at SS, TT and FF, one session each
     make ccm-gds LEVEL=ccm            # the top, to GDS
     make signoff                      # all of the above, both sign-off runs and the own checks
+    make release                      # make signoff with --release on the four sign-off runs
     make formal                       # the partition's control proofs, outside CI
 
 Every stage of the top reads the views of the partition's final database
@@ -145,13 +144,15 @@ power-up states (`make four-state`), flat timing of both netlists with each
 partition copy's parasitics at every corner and mode (`make flat-timing`),
 the two levels' IR drops added against 2% (`make ir-total`) and the proofs.
 It also builds both ECO levels, counts their banned instances, signs them
-off, and collects the hand-off. After the layout, each of these steps is a
-make target of its own, and `make signoff` runs three at a time
-(`SIGNOFF_PARALLEL`); every step runs even when another fails, each writes its
+off, and collects the hand-off. Each of these steps is a make target of its own,
+and `make signoff` runs four at a time (`SIGNOFF_PARALLEL`): the partition's
+steps start once its layout and views are built, beside the top's layout,
+which is a step too. Every step runs even when another fails, each writes its
 outcome and log to `build/signoff/steps`, and the target fails at the end if
 any step did. The top's run waits for the partition's, whose result its
-`levels` check reads, and the top's run, the flat run and the top ECO's run
-take turns, for memory.
+`levels` check reads, and the top's run, the top ECO's run and the flat run
+take turns, for memory. `make release` is the same call with the release
+bars on the four sign-off runs.
 Each of these checks fails on the bad inputs kept under `tests/cases`
 (`make scan-shift-cases`, `four-state-cases`, `flat-timing-cases`,
 `banned-cases`, `pin-order-cases`, `handoff-cases`).
