@@ -460,6 +460,26 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - flat-9ff
+     - flat timing of top-eco-10's and the partition's netlists, func at FF only, with the port budgets taken at the top's own registers (``scripts/flat_timing.tcl`` of this pass)
+     - ``make flat-timing FLAT_SESSIONS=func_fast FLAT_THREADS=2``, PASS (519 s); budgets of core_clk from seg0_data[44]
+     - not timed
+     - not timed
+     - func +0.5 (boundary +3.3, mac_clk_N +3.1)
+     - 
+     - 
+     - 
+     - 
+   * - flat-9bad
+     - the same session with the register search left over the whole chip (a scratch copy of the script, the bad input of the new reference check)
+     - FAIL as it must: "the port budgets of core_clk count from u_group5/u_prefetch.entries[1162]$_DFF_P_/CLK, inside a partition copy"
+     - not timed
+     - not timed
+     - not timed
+     - 
+     - 
+     - 
+     - 
    * - signoff-8
      - ccm_group, signoff-7's database, sign-off with the shift mode's crossing exceptions (flow of 19147b7, constraints of a8ba6a0)
      - sign-off run (``signoff run signoff/ccm_group.toml --record -j 4``), SIGNOFF PASS, 28 checks, 32 min

@@ -157,9 +157,42 @@ if {!$estimate} {
 }
 
 # Read the top's constraints
-# Port budgets then count from the mean arrival on the built tree.
+# Port budgets then count from the mean arrival on the built tree, at the top's own registers. The top's
+# sign-off reads each partition as a macro, so its mean counts only the top's registers. Here every register
+# of the partition copies is a register too, and at FF they arrive later (about 390 to 408 ps against a mean
+# of 369 ps for the top's own in top-eco-10), which moved the reference and read the top's output budgets
+# 6.5 ps short in hold (flat-8). While the top's SDC is read, the register search leaves the copies out.
 set ::clock_tree_built [expr {!$estimate}]
-checked constraints {read_sdc $::env(TOP_SDC)}
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+  set kept {}
+  foreach object [::sta::flat_all_registers {*}$args] {
+    if {[lindex [split [get_full_name $object] /] 0] ni $::copies} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
+set read [catch {checked constraints {read_sdc $::env(TOP_SDC)}} result]
+rename ::sta::all_registers {}
+rename ::sta::flat_all_registers ::sta::all_registers
+if {$read} {
+  stop "constraints: $result"
+}
+
+# Name each clock's reference register, which must be the top's own
+if {!$estimate} {
+  foreach name [array names ::clock_arrival::chosen] {
+    lassign [split $name ,] clock pin
+    if {[lindex [split $pin /] 0] in $copies} {
+      stop "the port budgets of $clock count from $pin, inside a partition copy"
+    }
+    puts "flat: port budgets of $clock count from $pin"
+  }
+  if {![array size ::clock_arrival::chosen]} {
+    stop "no port budget counts from a register"
+  }
+}
 
 # Collect the exceptions of the partition's own constraints
 # The top's SDC names only top ports, so the crossings inside each copy would be timed as single-cycle
