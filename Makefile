@@ -137,12 +137,24 @@ $(GROUP_BUILD)/5_1_groute.odb: $(GROUP_BUILD)/groute.stamp
 	  { grep -E "^(5_1_groute|supply|constraints):|^Total +[0-9]|ERROR" || true; },5_1_groute)
 	@test -s $@
 
-$(GROUP_BUILD)/route.stamp: $(GROUP_BUILD)/5_1_groute.odb FORCE
-	$(call stamp,$(GROUP_BUILD)/5_1_groute.odb $(GROUP_SDC) $(COMMON_TCL) flow/ccm_group/route.tcl)
+# Detailed route in two stages: the router's passes, then the mending of what they left, so that a change to
+# the mending reruns only that
+$(GROUP_BUILD)/route_first.stamp: $(GROUP_BUILD)/5_1_groute.odb FORCE
+	$(call stamp,$(GROUP_BUILD)/5_1_groute.odb $(GROUP_SDC) $(COMMON_TCL) flow/ccm_group/route.tcl flow/common/violations.tcl)
+
+$(GROUP_BUILD)/5_route_first.odb: $(GROUP_BUILD)/route_first.stamp
+	@rm -f $@
+	@$(call timed,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/ccm_group/route.tcl 2>&1 | tee $(GROUP_BUILD)/logs/5_route_first.log | \
+	  { grep -E "^(5_route|supply):|DRT-0199|ERROR" || true; },5_route_first)
+	@test -s $@
+
+$(GROUP_BUILD)/route.stamp: $(GROUP_BUILD)/5_route_first.odb FORCE
+	$(call stamp,$(GROUP_BUILD)/5_route_first.odb $(GROUP_SDC) $(COMMON_TCL) flow/ccm_group/route_mend.tcl \
+	  flow/common/violations.tcl)
 
 $(GROUP_BUILD)/5_route.odb: $(GROUP_BUILD)/route.stamp
 	@rm -f $@
-	@$(call timed,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/ccm_group/route.tcl 2>&1 | tee $(GROUP_BUILD)/logs/5_route.log | \
+	@$(call timed,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/ccm_group/route_mend.tcl 2>&1 | tee $(GROUP_BUILD)/logs/5_route.log | \
 	  { grep -E "^(5_route|supply):|DRT-0199|ERROR" || true; },5_route)
 	@test -s $@
 
