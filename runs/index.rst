@@ -480,6 +480,26 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - release-group-1
+     - ccm_group in the release build (``make release``, commits 6b826ba to 0bd5925), 12 threads, from synthesis
+     - threshold swaps on the routed block (5_2_eco); detailed route 0 violations after the mending stage (record release_1)
+     - +16.3 / 0
+     - +813.3 / 0
+     - core +2.0, mac +4.5
+     - 0 (global route)
+     - 0 (router)
+     - 29,295
+     - 9,205.5
+   * - release-formal-1
+     - proofs of the partition's control logic in the release build (``make formal``)
+     - 8 of 12 prove, 4 reach the 1,800 s limit; the 12 broken copies fail as they must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - signoff-8
      - ccm_group, signoff-7's database, sign-off with the shift mode's crossing exceptions (flow of 19147b7, constraints of a8ba6a0)
      - sign-off run (``signoff run signoff/ccm_group.toml --record -j 4``), SIGNOFF PASS, 28 checks, 32 min
@@ -552,4 +572,7 @@ Records
    four_state_netlist
    route_3
    route_4
+   route_5
+   route_6
    kit_update
+   release_1

@@ -1,0 +1,103 @@
+Release 1.0, first session
+==========================
+
+Release 1.0 is ``make release`` in a clean checkout: ``make signoff`` with
+``--release --record`` on the four sign-off runs. This record keeps what the
+first session of it ran, in one checkout and one build folder that started
+empty. It did not reach the sign-off runs of the top or of either ECO level;
+the next session goes on in the same checkout and build with
+``SIGNOFF_KEEP_PASSED=1``, which redoes a stage only where its inputs changed
+and a step only where it had not passed.
+
+Schedule
+--------
+
+``make signoff`` was reordered for the release (commit ``6b826ba``): the
+partition's steps (its sign-off run, its ECO, the proofs, the four-state run
+and its own checks) start once its layout and views are built, beside the
+top's layout, which is a step of its own; the top's run, the top ECO's run and
+the flat run still take turns, for memory. The partition's back end moved
+from 8 to 12 threads. Measured on this machine, the whole call is longer than
+one session: about two hours for the partition, two and a half for the top
+(102 minutes of detailed route in top-route-9), 81 minutes for the top's
+sign-off run (signoff-top-8) and about 100 for the top ECO's.
+
+Partition layout (release build)
+--------------------------------
+
+The partition was built from synthesis with the shift constraints of
+``2527b36`` on 12 threads. Figures from the stage logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk setup WNS (SS)
+     - hold WNS (FF)
+     - notes
+   * - clock tree (4_1_cts)
+     - -0.8 ps
+     - +3.8 ps (core), +5.5 ps (mac)
+     - shift hold +5.1 ps
+   * - global route (5_1_groute)
+     - +0.1 ps
+     - +5.3 ps (core), +7.3 ps (mac)
+     - 29,295 cells, worst clock-pin slew 43.4 ps (slow), 510 s
+   * - swaps on the routed block (5_2_eco)
+     - +16.3 ps
+     - +2.0 ps (core), +4.5 ps (mac)
+     - worst clock-pin slew 34.1 ps (TT)
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The router on 12 threads did not finish clean. Its 40 iterations took
+73.6 minutes (peak 15.7 GB) and went from 19,996 violations to one, which it
+kept from iteration 21 on:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:VDD net:net7133
+   	bbox = (28.3170, 6.2260) - (28.3320, 6.2270) on Layer M3
+
+net7133 joins hold7133 (Y) to hold5131 (A) across an M5 VDD strap. The
+router left its M2 leg on the first track above the VDD rail and climbed to
+M3 through a VIA23 at (28.341, 6.255), on the first M3 track beside the
+strap's via stack, with a patch of M3 below the via that comes to 15 nm of the
+stack's M3 landing (28.227 to 28.317 um). Three tries followed:
+
+#. The stage as it stood: the net's wires destroyed and the net routed again
+   (20 iterations). The same marker came back. The stage stopped, and make
+   deleted its database.
+#. ``c29a3c6``: the gap itself blocked on M3 while the net was routed again,
+   two rounds. A rerun of the whole stage repeated the router's figures
+   exactly (19,996, 4,795, 4,437, ... 1) and ended with the same marker in
+   both rounds, about 95 minutes.
+#. ``f338be6`` split the stage: ``route.tcl`` keeps what the router's passes
+   leave (``5_route_first.odb``), and ``route_mend.tcl`` blocks the signal
+   side of such a gap one wire width wide and stops the flow on any violation
+   left. The first database of this build is the one that c29a3c6's stage
+   wrote before it stopped, taken from the build folder before make deleted
+   it. ``route.tcl`` of f338be6 takes the same steps in the same order; only
+   its report and database names differ. Its first mending run read 153
+   violations at once: a new router session holds the pins of the 128 nets
+   with a non-default rule (the clock nets) to the rule's doubled spacing
+   against the rails, which the routing session had not reported, and no pass
+   could clear them. ``0bd5925`` takes the rules off for the mending session
+   and puts them back before the save; the wires were laid under them. The
+   mending then ended at 0 violations after its first round (663 s).
+
+Other steps
+-----------
+
+- formal (``make formal``): 8 of 12 prove, as in formal-5; prefetch_ready,
+  flush_clears, no_overflow and no_underflow reach the 1,800 s limit. All 12
+  broken copies fail as they must. The step fails (listed).
+
+What the next session runs
+--------------------------
+
+In the same checkout and build: ``make release SIGNOFF_KEEP_PASSED=1``. The
+stages that this session finished are kept where their inputs did not change;
+the top's layout, the four sign-off runs and the project's own checks follow.

@@ -29,7 +29,7 @@ lack of the partition's own on-chip variation (the view script now adds it,
 for the next build), and reads 64 top output ports against a reference that
 the top's sign-off does not use. Four of the twelve control proofs stay
 undecided, and the netlist run from unknown flops fails on one flop's reset
-logic. Release 1.0 has not been built. `runs/route_6.rst` records this pass.
+logic. Release 1.0 is under way and not signed off (`runs/release_1.rst`). `runs/route_6.rst` records the last closure pass.
 
 ## Targets and results
 
@@ -91,7 +91,14 @@ On this machine the layout takes about four hours and the sign-off runs about
 two more, longer than one session, so the call may be made again in the same
 checkout and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are redone
 only where their inputs changed, and steps that passed keep their outcome.
-Its state is below once it has run.
+
+State: not released. The first session of the release build (record
+`runs/release_1.rst`) built the partition to its swapped routed database
+(setup +16.3 ps at SS, hold +2.0 ps at FF, run release-group-1) after its
+detailed route had to be mended (one spacing marker against a VDD via
+landing, now a stage of its own, commit `0bd5925`), and ran the proofs (8 of
+12, as before). No sign-off run of the release has ended yet; the top's
+layout and the four runs follow in the same build.
 
 ## RTL freeze
 
