@@ -26,10 +26,12 @@ Three of the project's own checks stay open, each on a row of
 `signoff/pending` with its figure and cause. The flat timing run misses setup
 by 5.4 ps on one request path, which the partition's views read kinder for
 lack of the partition's own on-chip variation (the view script now adds it,
-for the next build), and reads 64 top output ports against a reference that
-the top's sign-off does not use. Four of the twelve control proofs stay
+for the next build). Its hold miss on 64 top output ports came from the
+check's own port reference, which now takes the top's registers as the top's
+sign-off does (func hold +0.5 ps at FF, flat-9ff). Four of the twelve control proofs stay
 undecided, and the netlist run from unknown flops fails on one flop's reset
-logic. Release 1.0 is under way and not signed off (`runs/release_1.rst`). `runs/route_6.rst` records the last closure pass.
+logic. Release 1.0 is under way and not signed off (`runs/release_1.rst`).
+`runs/route_6.rst` records the last closure pass.
 
 ## Targets and results
 
