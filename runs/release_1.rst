@@ -88,6 +88,11 @@ stack's M3 landing (28.227 to 28.317 um). Three tries followed:
    and puts them back before the save; the wires were laid under them. The
    mending then ended at 0 violations after its first round (663 s).
 
+Both route stages read the router's report through one procedure
+(``flow/common/violations.tcl``), which stops the stage when it parses fewer
+markers than the report counts; a scratch session on a report with a garbled
+bbox line stopped with "read 0 of the 1 violations".
+
 Other steps
 -----------
 
