@@ -268,9 +268,17 @@ SIGNOFF_STEPS := layout-top group group-eco formal four-state group-check top to
 # Cores for each sign-off run: the partition's beside other steps, the top's alone among the runs
 GROUP_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 8
-# The release bars: 'make release' is 'make signoff' whose four sign-off runs carry --release, and record
-# their figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
+
+# The release: 'make release' is 'make signoff' whose four sign-off runs record their figures in
+# runs/signoff.csv, then 'signoff run --release' on each of the four configurations, which compares its
+# figures with that record (signoff refuses --release and --record in one run). The release runs go to
+# build/signoff/release_NAME, and take the same turns for memory as the sign-off runs.
+RELEASE ?= 0
+ifeq ($(RELEASE),1)
+SIGNOFF_STEPS += release-group release-group-eco release-top release-top-eco
+endif
+release_run = signoff run signoff/$(1).toml --release -j $(2) --out build/signoff/release_$(1)
 
 signoff-layout-group:
 	$(MAKE) ccm_group-final
@@ -327,6 +335,15 @@ signoff-step-top-eco-signoff: signoff-step-top-eco signoff-step-group-eco-signof
 signoff-step-handoff: signoff-step-top-eco
 	$(call run_step,handoff,$(MAKE) handoff)
 
+signoff-step-release-group: signoff-step-group
+	$(call run_step,release-group,$(call release_run,ccm_group,$(GROUP_SIGNOFF_JOBS)))
+signoff-step-release-group-eco: signoff-step-group-eco-signoff
+	$(call run_step,release-group-eco,$(call release_run,ccm_group_eco,$(GROUP_SIGNOFF_JOBS)))
+signoff-step-release-top: signoff-step-top signoff-step-top-eco-signoff signoff-step-flat
+	$(call run_step,release-top,$(call release_run,ccm,$(TOP_SIGNOFF_JOBS)))
+signoff-step-release-top-eco: signoff-step-release-top
+	$(call run_step,release-top-eco,$(call release_run,ccm_eco,$(TOP_SIGNOFF_JOBS)))
+
 signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff:
@@ -340,6 +357,6 @@ signoff:
 	echo "signoff: every level and every own check passed"
 
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record RELEASE=1
 
 include flow/handoff.mk

@@ -96,6 +96,17 @@ bbox line stopped with "read 0 of the 1 violations".
 Other steps
 -----------
 
+- The partition's sign-off step stopped at once: ``SIGNOFF ERROR: CI and
+  releases compare figures with the record; write it in a run of your own``.
+  The command refuses ``--release`` with ``--record``. ``make release`` now
+  records the figures in the four sign-off runs of ``make signoff`` and then
+  runs ``signoff run --release`` on each configuration into
+  ``build/signoff/release_NAME`` (commit after ``8d200ad``). The calls made
+  in this session still carried both flags, so their sign-off steps fail at
+  once and run again in the next call.
+- four-state (``make four-state``): fails, as listed (the run from unknown
+  flops on the partition's netlist).
+
 - formal (``make formal``): 8 of 12 prove, as in formal-5; prefetch_ready,
   flush_clears, no_overflow and no_underflow reach the 1,800 s limit. All 12
   broken copies fail as they must. The step fails (listed).

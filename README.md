@@ -86,13 +86,15 @@ typical-only Liberty, so it is an estimate.
 ## Release
 
 Release 1.0 is `make release` from a clean checkout at the release commit:
-`make signoff` whose four sign-off runs (`ccm_group`, `ccm`, `ccm_group_eco`
-and `ccm_eco`) carry `--release` and `--record`, so that each of them is the
-`signoff run --release` of its level on the layout that the same call built.
-On this machine the layout takes about four hours and the sign-off runs about
-two more, longer than one session, so the call may be made again in the same
-checkout and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are redone
-only where their inputs changed, and steps that passed keep their outcome.
+`make signoff`, whose four sign-off runs (`ccm_group`, `ccm`, `ccm_group_eco`
+and `ccm_eco`) record their figures in `runs/signoff.csv`, then `signoff run
+--release` on each of the four, which compares its figures with that record
+(the command refuses `--release` and `--record` in one run). On this machine
+the layout takes about four hours and each top-level run one and a half,
+longer than one session, so the call may be made again in the same checkout
+and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are redone only where
+their inputs changed, and steps that passed keep their outcome. The record
+that the release compares with is then committed.
 
 State: not released. The first session of the release build (record
 `runs/release_1.rst`) built the partition to its swapped routed database
@@ -137,7 +139,7 @@ The layout, level by level, and the whole sign-off:
     make ccm_group-views              # its LEF and Liberty at SS, TT and FF, one session each
     make ccm-gds LEVEL=ccm            # the top, to GDS
     make signoff                      # all of the above, both sign-off runs and the own checks
-    make release                      # make signoff with --release on the four sign-off runs
+    make release                      # make signoff with its runs recorded, then signoff run --release on all four
     make formal                       # the partition's control proofs, outside CI
 
 Every stage of the top reads the views of the partition's final database
@@ -160,8 +162,8 @@ which is a step too. Every step runs even when another fails, each writes its
 outcome and log to `build/signoff/steps`, and the target fails at the end if
 any step did. The top's run waits for the partition's, whose result its
 `levels` check reads, and the top's run, the top ECO's run and the flat run
-take turns, for memory. `make release` is the same call with the release
-bars on the four sign-off runs.
+take turns, for memory. `make release` is the same call with the runs
+recorded, followed by the four release runs.
 Each of these checks fails on the bad inputs kept under `tests/cases`
 (`make scan-shift-cases`, `four-state-cases`, `flat-timing-cases`,
 `banned-cases`, `pin-order-cases`, `handoff-cases`).
