@@ -106,6 +106,16 @@ Other steps
   once and run again in the next call.
 - four-state (``make four-state``): fails, as listed (the run from unknown
   flops on the partition's netlist).
+- group-check (the partition's floorplan and scan check on its final
+  database): passes.
+- group-eco (``make ccm_group_eco`` on the release partition, updated kit):
+  setup +11.8 ps at SS, hold +3.9 ps at FF, the deletion loop +13.1 ps and
+  the segment lanes +35.7 ps at SS, clock-pin slew 35.5 ps at TT, no swap
+  needed; group-eco-banned: 0 banned instances in every class.
+- layout-top: the top's synthesis, floorplan and placement (1,290 ports
+  buffered at their pins) and clock tree (535 hold buffers, 26,622 cells)
+  ran on the release partition's views; its global route was running when the
+  session ended.
 
 - formal (``make formal``): 8 of 12 prove, as in formal-5; prefetch_ready,
   flush_clears, no_overflow and no_underflow reach the 1,800 s limit. All 12
