@@ -93,6 +93,12 @@ Both route stages read the router's report through one procedure
 markers than the report counts; a scratch session on a report with a garbled
 bbox line stopped with "read 0 of the 1 violations".
 
+The mending round in ``route_mend.tcl`` repeats eight lines of the round in
+``route.tcl`` (destroy the nets' wires, route, remove the blockages, read the
+report), as the ``duplicates`` tool lists. They stay apart while the release
+build holds databases made by both scripts, since a change to either reruns
+its stage and every stage after it.
+
 Other steps
 -----------
 
