@@ -255,10 +255,11 @@ formal:
 # on this 47 GB machine.
 # The partition's run goes to the default folder, where the top's levels check reads it.
 # SIGNOFF_KEEP_PASSED = 1 keeps the outcome of every step that passed in an earlier call in the same build,
-# so that a call cut short (a session's end) goes on from the steps that had not passed. The layout's stages
-# are redone only where their inputs changed, as always.
+# so that a call cut short (a session's end) goes on from the steps that had not passed. The top's layout
+# step always runs, and make redoes its stages only where their inputs changed. A kept outcome holds only
+# while no layout input changed between the calls: after such a change, call without it.
 -include flow/checks.mk flow/flat.mk flow/kit_update.mk flow/docs.mk flow/eco.mk
-.PHONY: signoff signoff-layout signoff-layout-group signoff-layout-top signoff-steps release
+.PHONY: signoff signoff-layout-group signoff-steps release
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_KEEP_PASSED ?= 0
 STEP_DIR := build/signoff/steps
@@ -284,12 +285,10 @@ signoff-layout-group:
 	$(MAKE) ccm_group-final
 	$(MAKE) ccm_group-views
 
-signoff-layout: signoff-layout-group
-	$(MAKE) ccm-gds LEVEL=ccm
-
 # $(1) step, $(2) command
 run_step = @mkdir -p $(STEP_DIR); \
-  if [ "$(SIGNOFF_KEEP_PASSED)" = 1 ] && [ "$$(cat $(STEP_DIR)/$(1).status 2>/dev/null)" = pass ]; then \
+  if [ "$(SIGNOFF_KEEP_PASSED)" = 1 ] && [ "$(1)" != layout-top ] \
+      && [ "$$(cat $(STEP_DIR)/$(1).status 2>/dev/null)" = pass ]; then \
     echo "signoff: $(1) kept: passed in an earlier call"; exit 0; fi; \
   rm -f $(STEP_DIR)/$(1).status; echo "signoff: $(1) started $$(date -u +%H:%M)"; \
   if { $(2); } > $(STEP_DIR)/$(1).log 2>&1; then echo pass > $(STEP_DIR)/$(1).status; \

@@ -490,6 +490,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0 (router)
      - 29,295
      - 9,205.5
+   * - release-group-eco-1
+     - ccm_group_eco on release-group-1, updated kit (``make ccm_group_eco``, flow of 0bd5925)
+     - final database and GDS, no swap listed, 0 banned; no sign-off run yet
+     - +11.8 / 0
+     - +804.2 / 0
+     - core +3.9, mac +4.4
+     - 
+     - 
+     - 29,295
+     - 9,205.5
    * - release-formal-1
      - proofs of the partition's control logic in the release build (``make formal``)
      - 8 of 12 prove, 4 reach the 1,800 s limit; the 12 broken copies fail as they must

@@ -71,9 +71,12 @@ stack's M3 landing (28.227 to 28.317 um). Three tries followed:
    (20 iterations). The same marker came back. The stage stopped, and make
    deleted its database.
 #. ``c29a3c6``: the gap itself blocked on M3 while the net was routed again,
-   two rounds. A rerun of the whole stage repeated the router's figures
-   exactly (19,996, 4,795, 4,437, ... 1) and ended with the same marker in
-   both rounds, about 95 minutes.
+   two rounds. A rerun of the whole stage matched the first run at every
+   count compared (19,996 and 4,795 after the first two iterations, 215 and
+   151 after the eighth and ninth, one at the end of the pass) and ended
+   with the same marker in both rounds, about 95 minutes. The first run's
+   log was overwritten by the rerun, so the other iterations were not
+   compared.
 #. ``f338be6`` split the stage: ``route.tcl`` keeps what the router's passes
    leave (``5_route_first.odb``), and ``route_mend.tcl`` blocks the signal
    side of such a gap one wire width wide and stops the flow on any violation
@@ -87,6 +90,24 @@ stack's M3 landing (28.227 to 28.317 um). Three tries followed:
    could clear them. ``0bd5925`` takes the rules off for the mending session
    and puts them back before the save; the wires were laid under them. The
    mending then ended at 0 violations after its first round (663 s).
+
+The mending stage's log (release build):
+
+.. code-block:: text
+
+   5_route: 128 nets' non-default rules taken off for this session
+   5_route: 3 routing violations left by the first stage
+   5_route: gap on M3 at (28317 6226) (28350 6245) DBU blocked, supply on its bottom left side
+   5_route: mending round 1, 1 nets routed again, 1 gaps to a supply blocked one wire width wide
+   5_route: 0 routing violations after mending round 1
+
+The three markers left by the first stage are the same marker, reported once
+by each of its passes.
+
+.. image:: ccm_group_release.png
+
+The partition of the release build from its GDS (release-group-1), M7 and
+above hidden (``scripts/gds_picture.py``).
 
 Both route stages read the router's report through one procedure
 (``flow/common/violations.tcl``), which stops the stage when it parses fewer
@@ -114,10 +135,18 @@ Other steps
   flops on the partition's netlist).
 - group-check (the partition's floorplan and scan check on its final
   database): passes.
-- group-eco (``make ccm_group_eco`` on the release partition, updated kit):
-  setup +11.8 ps at SS, hold +3.9 ps at FF, the deletion loop +13.1 ps and
-  the segment lanes +35.7 ps at SS, clock-pin slew 35.5 ps at TT, no swap
-  needed; group-eco-banned: 0 banned instances in every class.
+- group-eco (run release-group-eco-1, ``make ccm_group_eco`` on the release
+  partition, updated kit): setup +11.8 ps at SS, hold +3.9 ps at FF, the
+  deletion loop +13.1 ps and the segment lanes +35.7 ps at SS, clock-pin
+  slew 35.5 ps at TT; the stage listed no swap (an empty swap list, 0 cells
+  moved in each class); group-eco-banned: 0 banned instances in every class.
+
+  .. code-block:: text
+
+     eco: banned flip-flop      0 found,     0 replaced
+     eco: 0 cells moved to SLVT for setup
+     eco: 0 cells moved to RVT for hold
+     5_2_eco_after: core_clk setup WNS 11.842083 TNS 0.0 (slow), hold WNS 3.856277 TNS 0.0 (fast)
 - layout-top: the top's synthesis, floorplan and placement (1,290 ports
   buffered at their pins) and clock tree (535 hold buffers, 26,622 cells)
   ran on the release partition's views; its global route was running when the

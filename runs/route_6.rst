@@ -219,3 +219,32 @@ signoff-top-8
 PASS. Hold at FF (+0.5 ps) and the clock-pin slew (58.6 ps against 60) leave
 little margin, and why the slew rose from 48.3 ps has not been traced. Both
 are the first places the next build must watch.
+
+Flat timing's port reference (after this pass)
+----------------------------------------------
+
+flat-8's hold miss on 64 top output ports came from the flat check itself: it
+read the top's SDC with every register of the chip in the register search, so
+the mean arrival that sets the top's port budgets counted the partitions'
+registers (later at FF). ``scripts/flat_timing.tcl`` (commit ``9f36ade``) now
+leaves the partition copies out of that search while the top's SDC is read,
+as the top's sign-off does with the partitions as macros, and stops if a
+clock's reference register lies inside a copy. flat-9ff (func at FF only,
+top-eco-10, 2 threads, 519 s):
+
+.. code-block:: text
+
+   flat: port budgets of core_clk count from seg0_data[44]$_DFF_P_/CLK
+   flat: hold   core_clk              0.5          0.0         0
+   flat: hold   mac_clk_0             3.1          0.0         0
+   flat: func fast PASS hold WNS 0.5 TNS 0.0, boundary hold 3.3 ps
+
+The same session with the search left over the whole chip in a scratch copy
+of the script (flat-9bad) stops as it must:
+
+.. code-block:: text
+
+   flat: func fast FAIL, the port budgets of core_clk count from u_group5/u_prefetch.entries[1162]$_DFF_P_/CLK, inside a partition copy
+
+The other three sessions (func SS, shift SS and FF) were not run with the new
+reference; the func setup miss of flat-8 stands.

@@ -41,7 +41,7 @@ The partition's come from group-route-6 and signoff-8 (flow of commit
 swaps; signed off with the constraints of `a8ba6a0`). The top's come from
 top-route-9, top-eco-10 and signoff-top-8 (flow of commit `19147b7`, on the
 partition views that commit writes). flat-8 and the scan shift run used the
-checks of `8cf56cb`, top-kit-3 the ECO scripts of `19147b7` and top-kit-4
+checks of `8cf56cb`, flat-9ff the flat check of `9f36ade`, top-kit-3 the ECO scripts of `19147b7` and top-kit-4
 those of `8759c14`. Every figure that depends on the SRAMs rests on their
 typical-only Liberty, so it is an estimate.
 
@@ -75,7 +75,7 @@ typical-only Liberty, so it is an estimate.
 | mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control (partition, mutants-6), 100% and 90% (top) | mutants-6, signoff-top-8 |
 | gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-8 |
 | scan shift | every chain shifts | 42 chains of the top and 5 of the partition at their traced lengths, 68,287 flops | make scan-shift on top-eco-10 |
-| flat timing | the levels agree | shift passes (hold +0.2 ps FF); func setup −5.4 ps on one request path (views +5.2 ps), func hold −6.5 ps FF on 64 top output ports read against every register's mean; inside and across the partitions hold passes (open) | flat-8 |
+| flat timing | the levels agree | shift passes (hold +0.2 ps FF); func setup −5.4 ps on one request path (views +5.2 ps), func hold −6.5 ps FF on 64 top output ports read against every register's mean, which the check's own reference caused: with the top's registers as reference, func hold at FF passes at +0.5 ps; inside and across the partitions hold passes (open on the setup miss) | flat-8, flat-9ff |
 | partition cells | about 23,000 | 23,349 synthesized, 29,464 routed | signoff-6 |
 | top cells | about 17,000 | 11,447 synthesized, 28,962 routed, without the partitions | top-eco-10 |
 | kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 435,435 (top ECO) | group-kit-2, top-kit-3 |
@@ -98,7 +98,8 @@ that the release compares with is then committed.
 
 State: not released. The first session of the release build (record
 `runs/release_1.rst`) built the partition to its swapped routed database
-(setup +16.3 ps at SS, hold +2.0 ps at FF, run release-group-1) after its
+(setup +16.3 ps at SS, hold +2.0 ps at FF, run release-group-1, flow of
+`0bd5925`) after its
 detailed route had to be mended (one spacing marker against a VDD via
 landing, now a stage of its own, commit `0bd5925`), and ran the proofs (8 of
 12, as before). No sign-off run of the release has ended yet; the top's
