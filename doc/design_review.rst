@@ -352,9 +352,14 @@ the changed plan. R29 to R36 are its findings.
      - ``scan_en`` is a constant in both modes, so its own transition is
        never timed, and launch on shift is not ruled out.
      - low
-     - The plan allows launch on capture only. The tester lets ``scan_en``
-       settle for one shift period before the capture pulse.
-     - not run: no timing mode with ``scan_en`` switching
+     - The plan allows launch on capture only. The tester changes
+       ``scan_en`` half a shift period after a clock edge, and the flat run's
+       shift sessions time that change with ``scan_en`` free of its case
+       analysis, at every SE pin of the chip.
+     - ``make flat-timing`` (shift sessions; run flat-10se at SS on
+       top-eco-10: setup +1,965.6 ps, hold +4,433.8 ps, 68,749 of 68,749 SE
+       pins reached; its bad input ``scan_en_late`` fails). Launch on shift
+       is excluded only by the plan, not by a check
    * - R34
      - The reset synchronizers' role in test is not stated.
      - low

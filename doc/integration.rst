@@ -252,7 +252,10 @@ the constraints give each scan input and output 5 ns of the period. In
 functional mode ``scan_en`` must be 0, and the scan paths are not timed.
 
 Capture one clock domain at a time (core_clk, or the mac_clk ports) with
-launch on capture. Mask as unknown the captured value of every synchronizer's
+launch on capture. Change ``scan_en`` half a shift period after a clock edge
+at the ports, not with it: its buffer tree reaches 68,749 SE pins of scan flops
+and clock gates, and at SS the last of them (in ``u_group7``) sees it about
+3 ns after the port (run flat-10se). Mask as unknown the captured value of every synchronizer's
 first stage (``*_sync.meta_q*``) and of the channel mode register
 (``u_write_side.mode_q*``), and treat the 40 SRAMs as black boxes whose read
 data is unknown. The shift constraints of both levels time these crossings

@@ -72,7 +72,12 @@ synchronous to its own domain after a two-flop reset synchronizer, because no
 ASAP7 scan flop has an asynchronous reset.
 
 A test capture pulses one clock domain at a time: core_clk, or the mac_clk
-ports, never both in one capture, and only launch on capture is used. Data
+ports, never both in one capture, and only launch on capture is used. The
+tester changes ``scan_en`` half a shift period (5 ns) after a clock edge at the
+ports, so it has that half period to reach every scan flop and clock gate
+before the next edge, the capture pulse included, and arrives well after the
+hold of the edge before. ``make flat-timing`` times this change in its shift
+sessions, with ``scan_en`` free of its case analysis. Data
 crosses between the domains only into the first stage of a synchronizer, into
 the channel mode register and through the SRAMs, which are written on mac_clk
 and read on core_clk. ATPG must treat the value that a synchronizer's first

@@ -17,10 +17,13 @@ FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
 FLAT_GROUP_SPEF ?= $(GROUP_BUILD)/6_final.spef
 FLAT_ESTIMATE := $(if $(filter 6_final,$(FLAT_STAGE)),0,1)
 FLAT_COPY_SPEF ?=
+# Delay of scan_en's changes after a core_clk edge at its port, in ps (the check's default: half a shift period)
+FLAT_SCAN_EN_DELAY ?=
 
 FLAT_ENV = FLAT_DIR=$(CURDIR)/$(FLAT_BUILD) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
   TOP_NETLIST=$(CURDIR)/$(FLAT_TOP_NETLIST) GROUP_NETLIST=$(CURDIR)/$(FLAT_GROUP_NETLIST) \
-  TOP_SPEF=$(CURDIR)/$(FLAT_TOP_SPEF) GROUP_SPEF=$(CURDIR)/$(FLAT_GROUP_SPEF) COPY_SPEF="$(FLAT_COPY_SPEF)"
+  TOP_SPEF=$(CURDIR)/$(FLAT_TOP_SPEF) GROUP_SPEF=$(CURDIR)/$(FLAT_GROUP_SPEF) COPY_SPEF="$(FLAT_COPY_SPEF)" \
+  $(if $(FLAT_SCAN_EN_DELAY),SCAN_EN_DELAY=$(FLAT_SCAN_EN_DELAY))
 
 # One sta session for the mode and corner in the shell variable session
 # Its log, exit status and wall time stay in the build folder for the summary.
@@ -63,9 +66,30 @@ flat-timing:
 # A case file names the copy, a sed expression for the SPEF and the slack its worst inner path must fall
 # below. The flat run already fails on the design itself, so a case passes only when the edited copy's
 # own path is the one that fails. Only func at the slow corner is timed, about 14 minutes a case.
+# A case with a scan_en_delay line instead times shift at the slow corner with scan_en changing that late,
+# and expects the scan_en setup check to fail.
+FLAT_CASES ?= $(wildcard tests/cases/flat_timing/*.case)
 flat-timing-cases:
-	@for case in tests/cases/flat_timing/*.case; do \
+	@[ -n "$(strip $(FLAT_CASES))" ] || { echo "flat-timing-cases: FAIL, no case in tests/cases/flat_timing"; exit 1; }
+	@for case in $(FLAT_CASES); do \
 	  name=$$(basename $$case .case); out=$(FLAT_BUILD)/case_$$name; \
+	  scan_en_delay=$$(awk '$$1 == "scan_en_delay" {print $$2}' $$case); \
+	  if [ -n "$$scan_en_delay" ]; then \
+	    echo "flat-timing-cases: $$name, scan_en changing $$scan_en_delay ps after a core_clk edge"; \
+	    if $(MAKE) --no-print-directory flat-timing FLAT_SESSIONS=shift_slow FLAT_BUILD=$$out \
+	        FLAT_SCAN_EN_DELAY=$$scan_en_delay; then \
+	      echo "flat-timing-cases: FAIL, $$name passed"; exit 1; \
+	    fi; \
+	    slack=$$(awk '$$1 == "scan_en" && $$2 == "setup" && $$3 == "WNS" {print $$4}' $$out/shift_slow.rpt 2>/dev/null); \
+	    if [ -z "$$slack" ]; then \
+	      echo "flat-timing-cases: FAIL, $$name stopped before scan_en was timed"; exit 1; \
+	    fi; \
+	    if ! awk -v slack=$$slack 'BEGIN {exit !(slack < 0)}'; then \
+	      echo "flat-timing-cases: FAIL, $$name failed, but scan_en met setup ($$slack ps)"; exit 1; \
+	    fi; \
+	    echo "flat-timing-cases: $$name fails, scan_en setup at $$slack ps"; \
+	    continue; \
+	  fi; \
 	  copy=$$(awk '$$1 == "copy" {print $$2}' $$case); \
 	  edit=$$(sed -n 's/^edit //p' $$case); \
 	  limit=$$(awk '$$1 == "slack_below" {print $$2}' $$case); \

@@ -480,6 +480,26 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - flat-10se
+     - flat timing of top-eco-10's and the partition's netlists, shift at SS only, with scan_en's change timed (``scripts/flat_timing.tcl`` of this pass)
+     - ``make flat-timing FLAT_SESSIONS=shift_slow``, PASS (493 s); scan_en reaches 68,749 of 68,749 SE pins
+     - shift +213.3; scan_en +1,965.6
+     - not timed
+     - shift +3.1; scan_en +4,433.8
+     - 
+     - 
+     - 
+     - 
+   * - flat-10se-late
+     - the same session with scan_en changing 9,990 ps after the edge (``tests/cases/flat_timing/scan_en_late.case``)
+     - FAIL as it must (559 s): scan_en setup -3,024.4 ps
+     - scan_en -3,024.4
+     - not timed
+     - scan_en +9,423.8
+     - 
+     - 
+     - 
+     - 
    * - release-group-1
      - ccm_group in the release build (``make release``, commits 6b826ba to 0bd5925), 12 threads, from synthesis
      - threshold swaps on the routed block (5_2_eco); detailed route 0 violations after the mending stage (record release_1)

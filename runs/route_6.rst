@@ -248,3 +248,40 @@ of the script (flat-9bad) stops as it must:
 
 The other three sessions (func SS, shift SS and FF) were not run with the new
 reference; the func setup miss of flat-8 stands.
+
+scan_en's own timing (after this pass)
+--------------------------------------
+
+Both modes hold ``scan_en`` by case analysis (1 in shift, 0 in func), so no run
+had timed its change between shift and capture (design review, finding R33).
+The flat check's shift sessions now free it, take its change half a shift
+period (5,000 ps) after a core_clk edge at the port, as the plan's section
+Clocks and modes now says the tester does, and time it to every SE pin of the
+chip, each scan flop's and each clock gate's, failing on any pin it does not
+reach. flat-10se (``make flat-timing FLAT_SESSIONS=shift_slow``, top-eco-10's
+and the partition's netlists with every copy's SPEF, 4 threads, 493 s):
+
+.. code-block:: text
+
+   flat: scan_en setup WNS 1965.6 ps at u_group7/ram_write_data[5]$_DFF_P_/SE, 68749 endpoints, 0 of 68749 SE pins not reached
+   flat: scan_en hold WNS 4433.8 ps at reg_valid[0]$_SDFF_PN0_/SE, 68749 endpoints, 0 of 68749 SE pins not reached
+   flat: shift slow PASS scan_en setup 1965.6, scan_en hold 4433.8, setup WNS 213.3 TNS 0.0, boundary setup 213.3, hold WNS 3.1 TNS 0.0, boundary hold 3.1 ps
+
+The worst path in full runs through 58 buffers, 29 at the top and 29 in
+``u_group7``, each driving up to 25 loads: repair built the scan_en net as a
+chain rather than a tree, and the last SE pin sees the change 3,046 ps after
+the port at SS. That is far inside a 10 ns shift period, and would not be at
+the functional clock; launch on shift stays excluded by the plan only.
+
+Its bad input, ``tests/cases/flat_timing/scan_en_late.case`` (the change
+9,990 ps after the edge), fails as it must (flat-10se-late, ``make
+flat-timing-cases FLAT_CASES=tests/cases/flat_timing/scan_en_late.case``,
+559 s):
+
+.. code-block:: text
+
+   flat: shift slow FAIL scan_en setup -3024.4, scan_en hold 9423.8, setup WNS 213.3 TNS 0.0, boundary setup 213.3, hold WNS 3.1 TNS 0.0, boundary hold 3.1 ps
+   flat-timing-cases: scan_en_late fails, scan_en setup at -3024.4 ps
+
+The shift session at FF (hold only) and the other cases were not run with
+this change.

@@ -337,6 +337,7 @@ set empty {}
 set summary {}
 set totals {}
 set across {}
+set words {}
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 set boundary [get_pins [lmap copy $copies {string cat $copy /*}]]
 foreach {check delay} $checks {
@@ -415,6 +416,69 @@ foreach row $rows {
   puts "flat: $row"
 }
 
+# Changes of scan_en itself, in the shift sessions
+# Shift holds scan_en at 1 and func at 0 by case analysis, so neither times its changes. The tester changes
+# it between shift and capture half a shift period after a clock edge at the ports (plan, section Clocks and
+# modes), and it must reach each scan flop's and clock gate's SE pin one setup before the next edge of that
+# pin's clock, and only after the hold of the edge before. Every SE pin of the chip must be reached.
+if {$mode eq "shift"} {
+  set scan_en_delay [expr {[info exists ::env(SCAN_EN_DELAY)] ? $::env(SCAN_EN_DELAY) : 5000}]
+  set scan_en [get_ports scan_en]
+  if {![llength $scan_en]} {
+    stop "the top has no scan_en port"
+  }
+  checked "scan_en timing" {
+    unset_case_analysis $scan_en
+    set_input_delay $scan_en_delay -clock core_clk $scan_en
+  }
+  set se_pins [get_pins -hierarchical -filter "direction == input" */SE]
+  if {![llength $se_pins]} {
+    stop "no SE pin in the netlists"
+  }
+  set file [open $report_file a]
+  puts $file "\nscan_en changed ${scan_en_delay} ps after a core_clk edge at the port ($session)"
+  foreach {check delay} $checks {
+    set paths [find_timing_paths -from $scan_en -path_delay $delay -group_path_count [expr {[llength $se_pins] + 1000}] \
+      -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      close $file
+      stop "no $check path from scan_en"
+    }
+    set reached {}
+    foreach path $paths {
+      dict set reached [get_full_name [get_property $path endpoint]] 1
+    }
+    set missed 0
+    set first {}
+    foreach pin $se_pins {
+      if {![dict exists $reached [get_full_name $pin]]} {
+        incr missed
+        if {$first eq ""} {
+          set first [get_full_name $pin]
+        }
+      }
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    set line [format "scan_en %s WNS %.1f ps at %s, %d endpoints, %d of %d SE pins not reached%s" $check $worst \
+      [get_full_name [get_property [lindex $paths 0] endpoint]] [llength $paths] $missed [llength $se_pins] \
+      [expr {$missed ? " (the first $first)" : ""}]]
+    puts $file $line
+    puts "flat: $line"
+    lappend words [format "scan_en %s %.1f" $check $worst]
+    if {$worst < 0 || $missed} {
+      incr failed
+    }
+  }
+  close $file
+  foreach {check delay} $checks {
+    set file [open $report_file a]
+    puts $file "\nWorst $check path from scan_en, in full"
+    close $file
+    report_checks -from $scan_en -path_delay $delay -format full_clock_expanded -fields {capacitance slew fanout} \
+      -digits 1 >> $report_file
+  }
+}
+
 # Stop on a clock without paths, and on a report without them
 if {[llength $empty]} {
   stop "no timed paths for [join $empty {, }]"
@@ -427,7 +491,6 @@ foreach {check delay} $checks {
     stop "$report_file has no $check paths"
   }
 }
-set words {}
 foreach {check delay} $checks {
   lappend words [format "%s WNS %.1f TNS %.1f" $check [dict get $summary $check] [dict get $totals $check]]
   if {[dict exists $across $check]} {

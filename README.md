@@ -74,6 +74,7 @@ typical-only Liberty, so it is an estimate.
 | bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-8, signoff-top-8 |
 | mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control (partition, mutants-6), 100% and 90% (top) | mutants-6, signoff-top-8 |
 | gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-8 |
+| scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +1,965.6 ps at SS, hold +4,433.8 ps, at 68,749 of 68,749 SE pins | flat-10se |
 | scan shift | every chain shifts | 42 chains of the top and 5 of the partition at their traced lengths, 68,287 flops | make scan-shift on top-eco-10 |
 | flat timing | the levels agree | shift passes (hold +0.2 ps FF); func setup −5.4 ps on one request path (views +5.2 ps), func hold −6.5 ps FF on 64 top output ports read against every register's mean, which the check's own reference caused: with the top's registers as reference, func hold at FF passes at +0.5 ps; inside and across the partitions hold passes (open on the setup miss) | flat-8, flat-9ff |
 | partition cells | about 23,000 | 23,349 synthesized, 29,464 routed | signoff-6 |
@@ -153,7 +154,8 @@ checks: the floorplan and scan checks, the sub-x1 count on the final
 netlists, the scan shift simulation through every chain (`make scan-shift`),
 the four-state reset simulation in Icarus, from unknown flops and from known
 power-up states (`make four-state`), flat timing of both netlists with each
-partition copy's parasitics at every corner and mode (`make flat-timing`),
+partition copy's parasitics at every corner and mode, scan_en's own change
+included in shift (`make flat-timing`),
 the two levels' IR drops added against 2% (`make ir-total`) and the proofs.
 It also builds both ECO levels, counts their banned instances, signs them
 off, and collects the hand-off. Each of these steps is a make target of its own,
