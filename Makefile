@@ -258,13 +258,14 @@ formal:
 # so that a call cut short (a session's end) goes on from the steps that had not passed. The top's layout
 # step always runs, and make redoes its stages only where their inputs changed. A kept outcome holds only
 # while no layout input changed between the calls: after such a change, call without it.
--include flow/checks.mk flow/flat.mk flow/kit_update.mk flow/docs.mk flow/eco.mk
+-include flow/checks.mk flow/flat.mk flow/kit_update.mk flow/docs.mk flow/eco.mk flow/bench.mk
 .PHONY: signoff signoff-layout-group signoff-steps release
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_KEEP_PASSED ?= 0
 STEP_DIR := build/signoff/steps
 SIGNOFF_STEPS := layout-top group group-eco formal four-state group-check top top-eco group-eco-banned \
-  group-eco-signoff top-eco-banned top-eco-signoff flat ir-total top-check sub-x1 banned scan-shift handoff
+  group-eco-signoff top-eco-banned top-eco-signoff flat ir-total top-check sub-x1 banned scan-shift handoff \
+  bench-underflow
 
 # Cores for each sign-off run: the partition's beside other steps, the top's alone among the runs
 GROUP_SIGNOFF_JOBS ?= 4
@@ -319,6 +320,8 @@ signoff-step-ir-total: signoff-step-group signoff-step-top
 	$(call run_step,ir-total,$(MAKE) ir-total)
 signoff-step-formal:
 	$(call run_step,formal,$(MAKE) formal)
+signoff-step-bench-underflow:
+	$(call run_step,bench-underflow,$(MAKE) bench-underflow)
 signoff-step-group-eco: signoff-layout-group
 	$(call run_step,group-eco,$(MAKE) ccm_group_eco)
 signoff-step-group-eco-banned: signoff-step-group-eco

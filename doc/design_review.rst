@@ -277,8 +277,10 @@ These findings came up while the bench was extended against the mutants
      - Open. The frozen RTL is not changed in this pass. A refill rule that
        ranks a channel by its next slot rather than by its occupancy alone
        would remove the case; it needs an RTL change with its own proof.
-     - not yet: the bench's refill_turn phase steers around it, and the case
-       is described in the bench record (mutants-6)
+     - ``make bench-underflow`` (the bench's ``refill_underflow`` run),
+       which fails on the RTL for seeds 1 to 24 on the decision's assertion
+       and stays listed as a miss. The sign-off bench's refill_turn phase
+       steers around the case
    * - R28
      - The partition's timing views hold scalar setup and hold arcs, taken
        at 40 ps of input transition. A data pin that the top drives sharper

@@ -103,6 +103,7 @@ proc note_figures {label} {
   foreach clock {core_clk mac_clk} {
     set result($label,$clock,setup) [lindex [clock_slack $clock slow max] 0]
     set result($label,$clock,hold) [lindex [clock_slack $clock fast min] 0]
+    set result($label,$clock,hold_slow) [lindex [clock_slack $clock slow min] 0]
   }
   foreach group {deletion_loop segment_lanes} {
     set result($label,$group,setup) [worst_to [set $group] slow max]
@@ -149,6 +150,12 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_cou
 puts "eco: [slow_down_cells $hold_cells $setup_margin] cells moved to RVT for hold"
 lassign [slvt_cells] cells slvt_count
 
+# Mend the SRAM reads under the hold margin at SS on their capture clocks
+# The SRAM's typical-only view leaves its reads worst in hold at SS.
+set read_ends [macro_read_ends [find_timing_paths -path_delay min -scenes slow -group_path_count 100 \
+  -endpoint_path_count 1 -slack_max $hold_margin]]
+puts "eco: [advance_capture_clocks $read_ends $setup_margin $hold_margin] capture clock buffers moved to SLVT for SRAM read hold"
+
 # Mend the pins over their slew limit by threshold swaps
 puts "eco: [swap_for_slew $setup_margin] cells swapped for slew"
 lassign [slvt_cells] cells slvt_count
@@ -186,9 +193,13 @@ set table $build/reports/5_2_eco_table.rpt
 set file [open $table w]
 set lines [list [format "%-30s %10s %10s %8s" "worst slack (ps)" before after change]]
 foreach key {core_clk mac_clk deletion_loop segment_lanes} {
-  foreach {check corner} {setup SS hold FF} {
+  foreach {check corner} {setup SS hold FF hold_slow SS} {
+    if {![info exists result(before,$key,$check)]} {
+      continue
+    }
     set before $result(before,$key,$check)
     set after $result(after,$key,$check)
+    set check [lindex [split $check _] 0]
     if {[string is double -strict $before] && [string is double -strict $after]} {
       lappend lines [format "%-30s %10.1f %10.1f %+8.1f" "$key $check ($corner)" $before $after [expr {$after - $before}]]
     } else {

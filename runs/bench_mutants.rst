@@ -334,3 +334,169 @@ started after the change.
 The catch of 95 depends on the phase of the clocks and was missed for one seed
 of eight, and the underflow that the first form of the refill phase found in
 the RTL remains open.
+
+Refill underflow test
+---------------------
+
+The bench has a twelfth run, ``+test=refill_underflow``, that shows the
+underflow found by the first form of the refill turn phase (design review,
+finding R27). The RTL as it stands fails it, so it is left out of the sign-off
+bench's list and runs from its own make target.
+
+Group 0 runs alone in 4x25G with five calendar entries six positions apart,
+for channel 3 three times, then channel 1, then channel 0. Of every eight
+words, channel 3 takes six, which matches its three slots in a calendar pass,
+and channels 1 and 0 take one idle word each. Channel 3 sends frames of 9 to 12
+blocks with gaps of 15 idle blocks, and its marks swing between 7/9/10 and
+2/3/4 every 30 cycles. The marks of channels 1 and 0 swing between 3/4/5 and
+1/2/3, so their prefetch is seldom full and each of their words asks for a
+refill as soon as it is seen, as an urgent one at L = 1. The entries move one
+position at a time over all 32 positions with 16 swings at each, so that the
+words of channels 1 and 0 meet every phase of channel 3's slots. The run also requires
+400 deletions of channel 3.
+
+Channel 3's fill marks are lower than those of the refill turn phase. With
+9/20/24 its FIFO of 16 entries overflowed while the decision counted 11 words,
+because each side sees the other's pointer through synchronizers and at this
+input rate the write side counted up to five words more.
+
+Running it
+~~~~~~~~~~
+
+``make bench-underflow`` builds the bench with Verilator in
+``build/bench_underflow`` with four make jobs, then runs seed 1. It passes only
+if the run ends with ``BENCH PASS``. The build reads the RTL and bench files of
+the partition's design file. The RTL instantiates the kit's ICG cell, whose
+Verilog model is a UDP that Verilator does not read, so the build takes the
+latch model of the proofs (``formal/formal_cells.sv``). The SRAM model is the
+bench's own.
+
+.. code-block:: text
+
+   verilator --timing --timescale 1ns/1fs -DFUNCTIONAL --x-initial unique --x-assign unique
+     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY
+     --cc --main --exe --build -j 4 --top-module ccm_tb -o bench -Irtl -Itb
+     --Mdir build/bench_underflow/obj formal/formal_cells.sv <RTL and bench files>
+   build/bench_underflow/obj/bench +test=refill_underflow +verilator+seed+1 +period_ns=0.941
+
+Seed 1 fails on the decision's assertion at 14,215 ns, in core cycle 15,106:
+
+.. code-block:: text
+
+   bench-underflow: running +test=refill_underflow with seed 1
+   [14681] refill_underflow: entries at offset 24, channel 3 deleted 537 words so far
+   [14215000000] %Error: ccm_decision.sv:162: Assertion failed in ccm_tb.dut.u_group0.u_decision.unnamedblk7: 'assert' failed.
+   %Error: rtl/ccm_decision.sv:162: Verilog $stop
+   bench-underflow: FAIL, exit status 1, log in build/bench_underflow/run.log
+
+With ``+verilator+error+limit+100`` the run goes on past the assertion, and the
+scoreboard reports the inserted idle word when it leaves. The channel's shift
+is 1, so its blocks are split over two segments:
+
+.. code-block:: text
+
+   [15110] BENCH ERROR group 0 channel 3: idle block on lane 1 inside a frame (segment 4015)
+   [15110] BENCH ERROR group 0 channel 3: idle block on lane 2 inside a frame (segment 4015)
+   [15110] BENCH ERROR group 0 channel 3: idle block on lane 3 inside a frame (segment 4015)
+   [15117] BENCH ERROR group 0 channel 3: idle block on lane 0 inside a frame (segment 4016)
+
+The cycles before the assertion were read from a scratch build with a monitor
+bound to the prefetch and the decision, which is not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - channel 3
+     - refill granted
+   * - 15102
+     - slot 1, occupancy 9, head and next word idle: deleted, two words left
+     - none
+   * - 15103
+     - asks for a refill, holds two words, not urgent
+     - channel 1, which holds two words and asks for its new word, with the
+       turn at channel 0 after channel 3's refill in cycle 15096
+   * - 15104
+     - slot 2, occupancy 7, head idle, next word with a start: deleted,
+       prefetch empty
+     - channel 3
+   * - 15105
+     - urgent
+     - channel 3
+   * - 15106
+     - slot 3, occupancy 5, no head: assertion
+     - channel 3
+
+Channel 3's refill of cycle 15104 reaches the prefetch in cycle 15107, one
+cycle after its third slot.
+
+Seeds
+~~~~~
+
+Seeds 1 to 24 were run with the same command line. Every one failed on the
+assertion and on nothing else. The last column counts the underflows of a run
+with ``+verilator+error+limit+100000``, in a scratch copy of the bench whose
+limit of 20 errors was raised.
+
+=====  ===================  ==========
+seed   assertion at (ns)    underflows
+=====  ===================  ==========
+1      14,215               9
+2      10,628               9
+3      12,144               15
+4      14,051               7
+5      13,949               12
+6      12,340               8
+7      12,903               17
+8      11,356               11
+9      13,671               10
+10     13,414               12
+11     11,796               14
+12     13,066               11
+13     13,958               17
+14     10,649               8
+15     13,507               12
+16     12,514               14
+17     12,688               15
+18     10,198               8
+19     14,552               8
+20     12,831               8
+21     13,508               15
+22     9,809                11
+23     11,182               11
+24     12,688               12
+=====  ===================  ==========
+
+In all 274 underflows channel 3 deleted in both slots before, and the refill
+of the cycle after the first deletion went to channel 1 (146) or channel 0
+(128). The other channel was urgent in 214 of them and favoured by the turn
+alone in the other 60. The turn stood at channel 0 after a refill of channel 3
+in 271 of them. No other bench error, no overflow and no watchdog was seen, and
+the underflow counter agreed with the lanes. The runs that went on to the end
+took 20,358 to 20,385 cycles with 832 to 858 deletions of channel 3.
+
+As a check of the bench itself, a scratch copy of the RTL with
+``PREFETCH_DEPTH`` 5 passed the run for seeds 1 to 4 (20,358 to 20,385
+cycles, 843 to 852 deletions). The fifth entry keeps a head for the third slot
+without the refill that was lost. It is not a fix and was not kept.
+
+Sign-off bench
+~~~~~~~~~~~~~~
+
+The eleven sign-off runs were repeated on both levels with the new bench:
+
+.. code-block:: text
+
+   signoff run signoff/ccm_group.toml --only bench -j 4 --out build/signoff/underflow_bench
+   PASS  bench        15 of 15 items passed, 87 s
+   signoff run signoff/ccm.toml --only bench -j 4 --out build/signoff/underflow_bench_top
+   PASS  bench        22 of 22 items passed, 97 s
+
+Every run log of both levels matches the one of the last full sign-off runs
+(``build/signoff/ccm_group_8`` and ``build/signoff/ccm_8``) line for line,
+apart from the line number of ``$finish`` and the run times.
+
+No RTL without the fault exists, so the target has not been seen to pass on
+one. The case that the record of mutants-6 describes, with the turn at channel
+1 after a refill of channel 0 and channel 1 not urgent, did not occur in these
+runs. The underflow remains open.

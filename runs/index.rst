@@ -500,6 +500,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - bench-underflow-1
+     - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
+     - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - release-group-1
      - ccm_group in the release build (``make release``, commits 6b826ba to 0bd5925), 12 threads, from synthesis
      - threshold swaps on the routed block (5_2_eco); detailed route 0 violations after the mending stage (record release_1)

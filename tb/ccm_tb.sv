@@ -2807,6 +2807,89 @@ module ccm_tb;
       note($sformatf("group 1 lost %0d slots to one flush, %0d to two", missing[0][1], missing[1][1]));
     endtask
 
+    // Run 12: the first form of the refill_turn phase, which the sign-off bench
+    // leaves out because the RTL as it stands fails it. Group 0 runs alone in 4x25G
+    // with entries six positions apart for channel 3 three times, then channels 1
+    // and 0. Channel 3 takes six words in eight, channels 1 and 0 one idle word each.
+    // When a word of channel 1 or 0 asks for a refill in the cycle after channel 3's
+    // first deletion, and the turn favours it or it holds one word or less, it takes
+    // the refill that channel 3's third slot needs. If the second deletion sent a
+    // start, that slot then finds no head inside a frame.
+    task test_refill_underflow();
+      int modes [GROUPS] = '{2, 0, 0, 0, 0, 0, 0, 0};
+      int order [5] = '{3, 3, 3, 1, 0};
+      logic [31:0] fill;
+      logic [31:0] low;
+      logic [31:0] short_fill;
+      logic [31:0] short_low;
+      logic [31:0] deleted;
+      bring_up();
+      set_modes(modes);
+      note("group 0 alone, channel 3 in three slots two cycles apart ahead of channels 1 and 0");
+      for (int i = 0; i < 32; i++) begin
+        cal_entry[i] = (i % 6 == 0 && i < 30) ? {1'b1, 3'd0, 2'(order[i / 6])} : 6'd0;
+        cfg_write(ADDR_CAL + 16'(i), 32'(cal_entry[i]));
+      end
+
+      // Channel 3's input matches its slots. Its fill marks are kept low because the
+      // write side counts up to five words more than the decision, and 9/20/24
+      // overflowed the 16 entries.
+      fill = wmark_value(7, 9, 10);
+      low = wmark_value(2, 3, 4);
+
+      // Channels 1 and 0 keep L at 3 or less, so that their prefetch is seldom full
+      // and each of their words asks for a refill as soon as it is seen. At L = 1
+      // that word is urgent.
+      short_fill = wmark_value(3, 4, 5);
+      short_low = wmark_value(1, 2, 3);
+      reg_write(0, REG_WMARK + 0, short_fill);
+      reg_write(0, REG_WMARK + 1, short_fill);
+      reg_write(0, REG_WMARK + 3, fill);
+
+      // Start group 0 only, with idle words on channels 1 and 0
+      set_policy(0, 9, 12, 15, 15);
+      chan_seq[0] = '{3, 3, 3, 1, 3, 3, 3, 0};
+      for (int c = 0; c < CHANNELS; c++) stream_init(0, c, 1'b0, 1'b0);
+      plan_push(0, 0, PLAN_GAP, 1 << 20, 0);
+      plan_push(0, 1, PLAN_GAP, 1 << 20, 0);
+      gen_stop[0] = 1'b0;
+      gen_on[0] = 1'b1;
+      cfg_write(ADDR_CONTROL, 32'd1);
+      wait_cycles(300);
+
+      // Move the entries one position at a time, so that the words of channels 1
+      // and 0 meet every phase of channel 3's slots
+      for (int offset = 0; offset < 32; offset++) begin
+        if (offset % 8 == 0) note($sformatf("entries at offset %0d, channel 3 deleted %0d words so far", offset, deletions_seen[0][3]));
+        if (offset > 0) begin
+          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 3), fill, 2));
+          for (int k = 4; k >= 0; k--) begin
+            int from;
+            int to;
+            from = (offset - 1 + 6 * k) % 32;
+            to = (offset + 6 * k) % 32;
+            cal_entry[from] = 6'd0;
+            cfg_write(ADDR_CAL + 16'(from), 32'd0);
+            cal_entry[to] = {1'b1, 3'd0, 2'(order[k])};
+            cfg_write(ADDR_CAL + 16'(to), 32'(cal_entry[to]));
+          end
+          wait_cycles(40);
+        end
+
+        // Swing every channel's marks
+        for (int phase = 0; phase < 16; phase++) begin
+          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 3), (phase % 2 == 0) ? low : fill, 2));
+          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 1), (phase % 2 == 0) ? short_low : short_fill, 2));
+          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 0), (phase % 2 == 0) ? short_low : short_fill, 2));
+          wait_cycles(30);
+        end
+      end
+      finish_run();
+      deleted = counter_value[0][3][COUNT_DELETED];
+      note($sformatf("group 0 channel 3 deleted %0d words", deleted));
+      if (deleted < 400) fail($sformatf("group 0 channel 3 deleted only %0d words", deleted));
+    endtask
+
   endclass
 
   // Run control
@@ -2942,6 +3025,7 @@ module ccm_tb;
       "prefetch": watchdog_limit = 40000;
       "resets": watchdog_limit = 50000;
       "config": watchdog_limit = 20000;
+      "refill_underflow": watchdog_limit = 30000;
       "mode_change": watchdog_limit = 50000;
       default: watchdog_limit = 16000;
     endcase
@@ -2967,6 +3051,7 @@ module ccm_tb;
       "alignment": runner.test_alignment();
       "prefetch": runner.test_prefetch();
       "config": runner.test_config();
+      "refill_underflow": runner.test_refill_underflow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

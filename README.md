@@ -22,7 +22,16 @@ not signed off: signoff-top-eco-4 on top-kit-3 failed clock-pin slew on one
 pin (62.7 ps against 60 at TT), which the ECO stage now mends (top-kit-4,
 59.6 ps in a partial run) without a full sign-off run yet.
 
-Three of the project's own checks stay open, each on a row of
+The RTL has one known functional fault, open at high severity in the design
+review (R27): in 4x25G a channel that deletes in two slots in a row can find
+its prefetch empty at its third slot, when the refill of the cycle after the
+first deletion went to another channel, and an idle block then goes out inside
+a frame. Every input of the case is within the interface specification. The
+bench's `refill_underflow` run (`make bench-underflow`) shows it on every seed
+tried and stays in as a listed miss; the fix needs a change to the refill rule
+that the frozen RTL does not take.
+
+Three more of the project's own checks stay open, each on a row of
 `signoff/pending` with its figure and cause. The flat timing run misses setup
 by 5.4 ps on one request path, which the partition's views read kinder for
 lack of the partition's own on-chip variation (the view script now adds it,
@@ -71,6 +80,7 @@ typical-only Liberty, so it is an estimate.
 | static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.34% VDD, 0.32% VSS; top 1.31% VDD, 1.22% VSS; sums 1.64% and 1.54% | signoff-8, signoff-top-8, make ir-total |
 | DRC and LVS | kit deck clean | 0 violations and LVS pass at both levels | signoff-8, signoff-top-8 |
 | throughput | 800 Gb/s | 800.000 Gb/s | bench workload, signoff-6 |
+| refill underflow | no idle block inside a frame | fails: the `refill_underflow` run stops on the decision's assertion for seeds 1 to 24 (open, R27) | `make bench-underflow` |
 | bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-8, signoff-top-8 |
 | mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control (partition, mutants-6), 100% and 90% (top) | mutants-6, signoff-top-8 |
 | gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-8 |
@@ -156,7 +166,8 @@ the four-state reset simulation in Icarus, from unknown flops and from known
 power-up states (`make four-state`), flat timing of both netlists with each
 partition copy's parasitics at every corner and mode, scan_en's own change
 included in shift (`make flat-timing`),
-the two levels' IR drops added against 2% (`make ir-total`) and the proofs.
+the two levels' IR drops added against 2% (`make ir-total`), the proofs and
+the refill underflow run (`make bench-underflow`).
 It also builds both ECO levels, counts their banned instances, signs them
 off, and collects the hand-off. Each of these steps is a make target of its own,
 and `make signoff` runs four at a time (`SIGNOFF_PARALLEL`): the partition's
