@@ -500,6 +500,56 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - rel-signoff-group-1
+     - ccm_group in the release build, ``signoff run --record`` (record release_1, second session)
+     - SIGNOFF FAIL on slack: hold -0.4 ps at SS on one SRAM read (u_ram2 to u_prefetch.entries[2891]); DRC 0, LVS pass
+     - +16.3 / 0
+     - 
+     - -0.4 SS, +3.4 FF
+     - 
+     - 0
+     - 29,297
+     - 5,268.5
+   * - rel-release-group-1
+     - the same database, ``signoff run --release``
+     - SIGNOFF FAIL on slack as above; the record check passes
+     - +16.3 / 0
+     - 
+     - -0.4 SS, +3.4 FF
+     - 
+     - 0
+     - 29,297
+     - 5,268.5
+   * - rel-signoff-group-eco-1
+     - ccm_group_eco of release-group-eco-1, ``signoff run --record``
+     - SIGNOFF FAIL on slack: hold -4.2 ps at SS on the same SRAM read
+     - +11.8 / 0
+     - 
+     - -4.2 SS, +3.9 FF
+     - 
+     - 0
+     - 29,297
+     - 5,268.5
+   * - rel-release-group-eco-1
+     - the same database, ``signoff run --release``
+     - SIGNOFF FAIL on slack as above; the record check passes
+     - +11.8 / 0
+     - 
+     - -4.2 SS, +3.9 FF
+     - 
+     - 0
+     - 29,297
+     - 5,268.5
+   * - release-group-eco-2
+     - ccm_group_eco rebuilt in the release build with the SRAM read hold mended at SS (``eco/ccm_group_eco.tcl`` of c211475)
+     - two capture clock leaf drivers to SLVT, 0 banned; ``signoff run --only slack`` (rel-check-group-eco-slack): PASS, 36 of 36
+     - +11.8 / 0
+     - +804.2 / 0
+     - +4.2 SS, +3.9 FF
+     - 
+     - 
+     - 
+     - 
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

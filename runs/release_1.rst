@@ -1,16 +1,18 @@
-Release 1.0, first session
-==========================
+Release 1.0
+===========
 
-Release 1.0 is ``make release`` in a clean checkout: ``make signoff`` with
-``--release --record`` on the four sign-off runs. This record keeps what the
-first session of it ran, in one checkout and one build folder that started
-empty. It did not reach the sign-off runs of the top or of either ECO level;
-the next session goes on in the same checkout and build with
-``SIGNOFF_KEEP_PASSED=1``, which redoes a stage only where its inputs changed
-and a step only where it had not passed.
+Release 1.0 is ``make release`` in a clean checkout: ``make signoff``, whose
+four sign-off runs record their figures, then ``signoff run --release`` on each
+of the four configurations. This record keeps what each session of it ran, in
+one checkout and one build folder that started empty. A later session goes on
+in the same checkout and build with ``SIGNOFF_KEEP_PASSED=1``, which redoes a
+stage only where its inputs changed and a step only where it had not passed.
+
+First session
+-------------
 
 Schedule
---------
+~~~~~~~~
 
 ``make signoff`` was reordered for the release (commit ``6b826ba``): the
 partition's steps (its sign-off run, its ECO, the proofs, the four-state run
@@ -23,7 +25,7 @@ one session: about two hours for the partition, two and a half for the top
 sign-off run (signoff-top-8) and about 100 for the top ECO's.
 
 Partition layout (release build)
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition was built from synthesis with the shift constraints of
 ``2527b36`` on 12 threads. Figures from the stage logs:
@@ -49,7 +51,7 @@ The partition was built from synthesis with the shift constraints of
      - worst clock-pin slew 34.1 ps (TT)
 
 Detailed route
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 The router on 12 threads did not finish clean. Its 40 iterations took
 73.6 minutes (peak 15.7 GB) and went from 19,996 violations to one, which it
@@ -121,7 +123,7 @@ build holds databases made by both scripts, since a change to either reruns
 its stage and every stage after it.
 
 Other steps
------------
+~~~~~~~~~~~
 
 - The partition's sign-off step stopped at once: ``SIGNOFF ERROR: CI and
   releases compare figures with the record; write it in a run of your own``.
@@ -157,8 +159,127 @@ Other steps
   broken copies fail as they must. The step fails (listed).
 
 What the next session runs
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the same checkout and build: ``make release SIGNOFF_KEEP_PASSED=1``. The
 stages that this session finished are kept where their inputs did not change;
 the top's layout, the four sign-off runs and the project's own checks follow.
+
+Second session
+--------------
+
+The checkout was brought to ``9207a1d`` (no flow or constraint file changed
+after ``0bd5925``), and ``make release SIGNOFF_KEEP_PASSED=1`` went on at
+10:30 UTC. The stages built in the first session were kept; the top's global
+route ran again from its clock tree database, since the first session had
+ended inside it.
+
+Partition sign-off
+~~~~~~~~~~~~~~~~~~
+
+Both partition levels failed their record runs and their release runs on one
+check, slack, and on one path:
+
+.. code-block:: text
+
+   hold/func/SS fail -0.000355 ns (at least 0), u_fifo_ram.u_ram2/rdata_out[45] to u_prefetch.entries[2891]$_DFF_P_/D; 1 of 16982 endpoints miss, by 0.000355 ns in all
+   SIGNOFF FAIL ccm_group (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration, command
+     - verdict
+     - setup SS
+     - hold SS
+     - hold FF
+     - clock-pin slew (TT)
+     - IR drop
+   * - rel-signoff-group-1
+     - ccm_group, ``--record``, 40 min
+     - FAIL (slack)
+     - +16.3 ps
+     - -0.4 ps
+     - +3.4 ps
+     - 34.1 ps
+     - 0.34%
+   * - rel-release-group-1
+     - ccm_group, ``--release``, 43 min
+     - FAIL (slack), record check passes
+     - +16.3 ps
+     - -0.4 ps
+     - +3.4 ps
+     - 34.1 ps
+     - 0.34%
+   * - rel-signoff-group-eco-1
+     - ccm_group_eco, ``--record``, 40 min
+     - FAIL (slack)
+     - +11.8 ps
+     - -4.2 ps
+     - +3.9 ps
+     - 35.5 ps
+     - 0.34%
+   * - rel-release-group-eco-1
+     - ccm_group_eco, ``--release``, 41 min
+     - FAIL (slack), record check passes
+     - +11.8 ps
+     - -4.2 ps
+     - +3.9 ps
+     - 35.5 ps
+     - 0.34%
+
+Every other check passed: DRC 0, LVS, router violations 0, port skew 38.1 ps,
+29,297 placed cells, coverage 98.9% of lines and 99.4% of branches, mutants
+100% and 90% in control. The lock check is not applicable in this checkout,
+which stands outside the folder that holds the locked limits.
+
+The SRAM read from ``u_ram2`` reaches the prefetch register's D pin with no
+cell between, so it is the SRAM's clock-to-output (196 ps, from its
+typical-only view at every corner) against the register's clock, which comes
+through the entry's clock gate and three buffers. At SS the register's hold
+time and its clock grow while the SRAM's view does not, so these reads hold
+worst at SS. The swap stage of the partition and that of its kit-update ECO
+searched hold at FF only, where the stage read +2.0 ps. The flow's own timing
+of the path at SS equals sign-off's (-0.355 ps), so the fixes below were
+judged in scratch sessions on the release's routed database.
+
+Three fixes were tried there, each a threshold swap that leaves the wires as
+they are:
+
+#. Hold searched at both corners with the stage's existing rule: the path has
+   no data cell to slow down, so nothing changed on it; the search at SS also
+   took a scan input buffer, whose port the sign-off run passes at SS
+   (+5.5 ps) while the stage reads -3.7 ps against its SDC's port reference.
+#. The SRAM's own clock buffer (``sram_clkbuf_core_clk_2``) moved to RVT:
+   +5.4 ps at SS. The partition's earliest clock latency in its timing views
+   moved from 125.7 to 129.1 ps at SS, which would rebuild the top.
+#. The capture register's clock leaf driver moved to SLVT, only while setup
+   into the leaf's ten registers keeps 5 ps and hold out of them keeps 2 ps at
+   both corners: +11.4 ps at SS. The views moved by 0.05 ps (the latest clock
+   latency and one output arc).
+
+The third stands. It goes into the kit-update ECO at once (commit
+``c211475``), whose database no top of the release had yet used: the ECO
+level was built again in the release build by hand with the step's commands
+(``make ccm_group_eco``, ``make ccm_group_eco-banned``), with two leaf drivers
+moved to SLVT. Its table:
+
+.. code-block:: text
+
+   core_clk hold (FF)                    3.9        3.9     +0.0
+   core_clk hold (SS)                   -4.2        4.2     +8.4
+   SLVT share (%)                       0.45       0.46
+   banned: PASS, 0 banned instances (flip-flop 0, latch 0, clock gate 0, below x1 0)
+
+and ``signoff run signoff/ccm_group_eco.toml --only slack`` on it
+(rel-check-group-eco-slack): ``PASS slack 36 of 36 items passed``, setup
++11.8 ps, hold +3.9 ps. Its full record and release runs follow in the next
+call.
+
+For the frozen partition the same fix waits on a branch of its own
+(``sram-read-hold``, commit ``afba8d4``) until the release is done: the
+release's top was in detailed routing on the partition's views, and any change
+to them reruns the top from synthesis, about three and a half hours. Release
+1.0's partition therefore misses hold at SS by 0.4 ps, listed in
+``signoff/pending`` with its cause.
