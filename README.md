@@ -107,14 +107,20 @@ and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are redone only where
 their inputs changed, and steps that passed keep their outcome. The record
 that the release compares with is then committed.
 
-State: not released. The first session of the release build (record
-`runs/release_1.rst`) built the partition to its swapped routed database
-(setup +16.3 ps at SS, hold +2.0 ps at FF, run release-group-1, flow of
-`0bd5925`) after its
-detailed route had to be mended (one spacing marker against a VDD via
-landing, now a stage of its own, commit `0bd5925`), and ran the proofs (8 of
-12, as before). No sign-off run of the release has ended yet; the top's
-layout and the four runs follow in the same build.
+State: not released. The release checkout stands at commit `b8729fe`. Its
+first session (record `runs/release_1.rst`) built the partition (setup
++16.3 ps at SS, run release-group-1, flow of `0bd5925`) after its detailed
+route had to be mended. In its second session both partition levels failed
+their record and release runs on one SRAM read's hold at SS, -0.4 ps at the
+frozen level and -4.2 ps at the ECO level (runs rel-release-group-1 and
+rel-release-group-eco-1), because the typical-only SRAM view leaves those
+reads worst at SS and the swap stages searched hold at FF only. The ECO level
+now mends them on the capture clock (`c211475`; slack passes with +3.9 ps of
+hold, rel-check-group-eco-slack). The frozen partition keeps its 0.4 ps miss
+in this release, listed in `signoff/pending`: the same fix (branch
+`sram-read-hold`) moves its views, on which the release's top was already
+being routed. The top's layout, its sign-off runs, flat timing and the
+hand-off follow in the same build.
 
 ## RTL freeze
 
