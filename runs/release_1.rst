@@ -283,3 +283,47 @@ release's top was in detailed routing on the partition's views, and any change
 to them reruns the top from synthesis, about three and a half hours. Release
 1.0's partition therefore misses hold at SS by 0.4 ps, listed in
 ``signoff/pending`` with its cause.
+
+Top layout (release build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built on the release partition's views (run release-top-1), its
+synthesis to its clock tree in the first session and the rest in this one.
+Figures from the stage logs, core_clk at SS for setup and FF for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - notes
+   * - clock tree (4_1_cts, before repair)
+     - -87.3 ps
+     - -79.8 ps
+     - 535 hold buffers in the repair that follows, 26,622 cells
+   * - global route (5_1_groute)
+     - +10.2 ps
+     - +14.7 ps
+     - from -35.7 / -2.2 ps before repair; 147 hold buffers, 29,000 cells,
+       no overflow, 46 min beside the partition's sign-off runs
+   * - detailed route (5_route)
+     - 
+     - 
+     - 0 violations, 1 h 55 min on 6 threads, peak 26.9 GB
+   * - swaps on the routed top (5_2_eco)
+     - +11.7 ps
+     - +2.1 ps
+     - from -47.8 / -13.8 ps extracted; 13 register tree cells to RVT (top
+       registers 41.9 ps ahead of the partitions' at SS before, 53.8 ps behind
+       after; 30.7 ps ahead at FF), 128 cells to SLVT for setup, 22 to RVT for
+       hold
+   * - final (6_final)
+     - +11.7 ps
+     - +1.3 ps
+     - GDS written at 13:19 UTC
+
+The register tree's balance stopped on its SS bound (-50 ps) with the FF gap
+at 30.7 ps, over its 15 ps aim, so the swap stage's setup and hold searches
+did the rest, as in top-eco-10. The top's floorplan check (top-check), the
+sub-x1 count and the banned count on the final netlists passed.
