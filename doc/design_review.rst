@@ -280,7 +280,10 @@ These findings came up while the bench was extended against the mutants
      - ``make bench-underflow`` (the bench's ``refill_underflow`` run),
        which fails on the RTL for seeds 1 to 24 on the decision's assertion
        and stays listed as a miss. The sign-off bench's refill_turn phase
-       steers around the case
+       steers around the case. The control proofs pass only because their
+       environment paces each channel at its nominal share of slots; a
+       bounded search with the interface's group rule instead breaks
+       rtl_checks at step 64 on this case
    * - R28
      - The partition's timing views hold scalar setup and hold arcs, taken
        at 40 ps of input transition. A data pin that the top drives sharper

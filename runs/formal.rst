@@ -918,6 +918,184 @@ Still open
   the next entries hold and how far the write side's copy of the read pointer
   trails in 4x25G. It was not written.
 
+The refill underflow and the rtl_checks proof
+---------------------------------------------
+
+In run release-formal-1 rtl_checks passes (smtbmc yices, 1,162 s together
+with its pointer_lemmas run), while the bench's refill_underflow run breaks
+the decision's own assertion on the same RTL (record Bench against the
+mutants, section Refill underflow test, and design review finding R27). The
+restated check tests the same condition as the RTL's assertion, and
+pointer_lemmas assumes none of the lemmas that it proves, so the proof is not
+circular. The results differ because the harness paces the slots of each
+channel. ``env_slot_rate`` admits a slot of a channel only 10 core cycles
+after its previous one in 4x25G, and 5 in 2x50G. That is the pace of the reset
+calendar, which gives each channel one entry in 32. The interface limits the
+group only (Ports and registers, section Address map). Two entries of one
+group must be at least six positions apart, so that the group's slots are at
+least two cycles apart, and a slot's index may select any channel (section
+Slot and segment timing). The bench's calendar gives channel 3 three entries
+six positions apart, which the interface allows. Every task of
+``control.sby`` and ``traffic.sby`` keeps env_slot_rate, although the table of
+slices above does not list it for the whole, refill and traffic slices.
+
+Bench trace
+~~~~~~~~~~~
+
+A scratch build of the bench had a monitor bound into ``ccm_group`` that
+evaluates every env_* assumption of the whole slice (STIMULUS 1) on the pins
+of group 0. It was built with the options of ``make bench-underflow`` and run
+for seeds 1 to 4:
+
+.. code-block:: text
+
+   verilator <options of make bench-underflow> --Mdir build/proof_gap/obj formal/formal_cells.sv
+     <RTL and bench files> build/proof_gap/env_monitor.sv
+   build/proof_gap/obj/bench +test=refill_underflow +verilator+seed+1 +period_ns=0.941
+
+Once traffic is open, env_slot_rate is the only assumption that the trace
+breaks, and it breaks it from the first calendar pass on. For seed 1:
+
+.. code-block:: text
+
+   proof_gap:            362755500 env_slot_rate first broken: mode 2, channel 3 slot 2 cycles after its last one, harness needs 10
+   proof_gap:          14214746000 cycle 15106 channel 3 finds no head with occupancy 5
+   proof_gap: env_slot_rate                      broken 4015 times (first at 362.755 ns), 4015 with traffic open (first at 362.755 ns)
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - assertion at (ns)
+     - slots against env_slot_rate up to the assertion
+     - first at (ns)
+   * - 1
+     - 14,215
+     - 4,015
+     - 362.8
+   * - 2
+     - 10,628
+     - 2,971
+     - 381.6
+   * - 3
+     - 12,144
+     - 3,411
+     - 381.6
+   * - 4
+     - 14,051
+     - 3,967
+     - 362.8
+
+In seed 1 the slots of channel 3 reach the decision in cycles 15091, 15093
+and 15095, then in 15102, 15104 and 15106, two cycles apart within each group
+of three. The last three are the two deletions and the empty slot of finding
+R27. Before the mode write the bench also leaves the harness in ways that do
+not bear on the failure: core_rst_n stays low for 10 edges and mac_rst_n for
+6 (the harness allows 4 or 5), STATUS is read twice, and two slots come
+during the reset flush.
+
+Bounded search
+~~~~~~~~~~~~~~
+
+The harness and the RTL were copied to ``build/proof_gap/copy`` and searched
+with ``abc bmc3`` to depth 100 (``sby -j 1 -f -d <task> gap.sby <task>``),
+with env_slot_rate removed and env_slot_spacing, the group rule of the
+interface, kept. Every run has ``FORMAL_GUIDE`` (a core edge in every step, a
+mac edge in every second one, resets of four edges). The slice model is the
+rtl_checks slice of ``control.sby``, with the watermarks, stored flags and
+first-word choice cut free and upsets on. The interface model cuts nothing,
+keeps all 64 stored entries (``FORMAL_FIFO_STORE=64``), has no upsets and
+assumes none of the handshake facts, so each of its traces is a trace of the
+RTL. Two further guides shorten the search. The configuration is written at
+the first chance (4x25G, then marks 1/2/3 to every channel three cycles
+apart), and every PCS word is all idle. A guide only removes traces, so a
+failure found with it is a failure of the relaxed harness as well.
+
+.. list-table:: Searches with env_slot_rate removed
+   :header-rows: 1
+
+   * - task
+     - model
+     - guides beyond FORMAL_GUIDE
+     - time (s)
+     - result
+   * - slice_relaxed
+     - slice
+     - none
+     - 1,859
+     - stopped, no failure within 60 steps
+   * - interface_relaxed
+     - interface
+     - none
+     - 886
+     - stopped, no failure within 57 steps
+   * - interface_idle
+     - interface
+     - idle words
+     - 342
+     - stopped, no failure within 55 steps
+   * - interface_prefix
+     - interface
+     - configuration, idle words
+     - 58
+     - FAIL, rtl_checks of channel 0, step 64
+   * - slice_prefix
+     - slice
+     - configuration, idle words
+     - 71
+     - FAIL, rtl_checks of channel 0, step 64
+   * - slice_lemmas
+     - slice, with the lemmas of pointer_lemmas assumed as rtl_checks does
+     - configuration, idle words
+     - 122
+     - FAIL, rtl_checks of channel 0, step 64
+   * - interface_ratio
+     - interface
+     - configuration, idle words, mac edges at 25/68 of the core rate from a
+       free phase
+     - 1,891
+     - stopped, no failure within 65 steps
+   * - interface_control
+     - interface, env_slot_rate kept
+     - configuration, idle words
+     - 844
+     - stopped, no failure within 79 steps
+
+.. code-block:: text
+
+   SBY 13:18:32 [interface_prefix] summary:   failed assertion ccm_group_formal.\g_channel[0].rtl_checks at ccm_group_formal.sv:866.9-867.101 step 64
+   SBY 13:06:17 [slice_lemmas] summary:   failed assertion ccm_group_formal.\g_channel[0].rtl_checks at ccm_group_formal.sv:866.9-867.101 step 64
+
+The line numbers are those of the copy, which holds the guides. The trace of
+interface_prefix follows finding R27. Traffic opens in step 41. Channel 0
+then receives a run of idle words and channel 3 a single word. Channel 0 has
+slots at the decision in steps 60, 62 and 64. The first two delete, at
+occupancy 6 and 4. In step 61 the refill goes to channel 3, which holds no
+word and is urgent, while channel 0 holds two. The refills of channel 0 are
+granted from step 62 on and arrive after step 64, where its slot finds no
+head at occupancy 3.
+
+The rtl_checks pass therefore holds for calendars that give every channel its
+nominal share of the group's slots, and not for every calendar that the
+interface allows. Replacing env_slot_rate by the interface's rule makes
+rtl_checks fail until the refill rule of R27 is changed in the RTL.
+
+Not checked
+~~~~~~~~~~~
+
+- The failing traces run one mac edge to two core edges, which the harness's
+  clock assumption allows but which is faster than the nominal 2.72.
+  interface_ratio, with mac edges at the nominal rate, was stopped at step
+  65, probably short of the depth that a failure needs when traffic opens
+  later and words come less often. With nominal clocks the failure is shown
+  by the bench alone.
+- The proofs were not rerun with the rule relaxed. pointer_lemmas, pop_order,
+  fifo_bounds, prefetch_ready and the traffic tasks keep env_slot_rate too,
+  so each of them covers the same calendars only.
+- The monitor checks the assumptions on the partition's pins with free-running
+  clocks, and only for group 0. The scratch copies, the monitor and the
+  search script are not kept in the repository.
+
 Open work
 ---------
 

@@ -29,7 +29,11 @@ first deletion went to another channel, and an idle block then goes out inside
 a frame. Every input of the case is within the interface specification. The
 bench's `refill_underflow` run (`make bench-underflow`) shows it on every seed
 tried and stays in as a listed miss; the fix needs a change to the refill rule
-that the frozen RTL does not take.
+that the frozen RTL does not take. The control proofs do not see it because
+their environment paces each channel's slots at its nominal share of the
+group's, which the interface specification does not require: with the
+interface's own rule a bounded search breaks the decision's check at step 64
+(`runs/formal.rst`), so every proof stands for nominally paced calendars only.
 
 Three more of the project's own checks stay open, each on a row of
 `signoff/pending` with its figure and cause. The flat timing run misses setup
