@@ -327,3 +327,28 @@ The register tree's balance stopped on its SS bound (-50 ps) with the FF gap
 at 30.7 ps, over its 15 ps aim, so the swap stage's setup and hold searches
 did the rest, as in top-eco-10. The top's floorplan check (top-check), the
 sub-x1 count and the banned count on the final netlists passed.
+
+Top ECO, scan shift and hand-off (release build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- top-eco (run release-top-eco-1, ``make ccm_eco`` on the release top, on the
+  views of the rebuilt partition ECO, 15 min): 0 banned cells found, 24 cells
+  listed (23 to SLVT for setup, one clock buffer to SLVT on a leaf over
+  72 ps at SS), no buffer. Its table:
+
+  .. code-block:: text
+
+     worst slack (ps)                       before      final   change
+     core_clk setup (SS)                       1.5        5.7     +4.2
+     core_clk hold (SS)                       12.4        9.1     -3.3
+     core_clk hold (FF)                        3.5        3.5     +0.0
+     pins over the kit's slew limit              0          0
+     banned instances                            0          0
+     SLVT share (%)                           1.95       2.03
+
+  top-eco-banned: 0 banned instances in every class.
+- scan-shift (``make scan-shift`` on the release's final netlists): PASS, the
+  partition's 5 chains (8,309 flops) and the top's 42 chains (68,287 flops)
+  shift at their traced lengths; 3,840 shift cycles, 1,161 s of simulation.
+- handoff (``make handoff``): 12 files for each of ``ccm_group``,
+  ``ccm_group_eco``, ``ccm`` and ``ccm_eco`` in ``build/handoff``.
