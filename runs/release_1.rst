@@ -352,3 +352,23 @@ Top ECO, scan shift and hand-off (release build)
   shift at their traced lengths; 3,840 shift cycles, 1,161 s of simulation.
 - handoff (``make handoff``): 12 files for each of ``ccm_group``,
   ``ccm_group_eco``, ``ccm`` and ``ccm_eco`` in ``build/handoff``.
+
+Top sign-off (release build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rel-signoff-top-1 (``signoff run signoff/ccm.toml -j 8 --record``, 13:19 to
+14:18 UTC) passed 27 checks and failed one, levels, whose only item reads the
+partition's last run:
+
+.. code-block:: text
+
+   ccm_group fail .../signoff/release_ccm_group/report.json says FAIL
+   SIGNOFF FAIL ccm (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's own figures: setup +11.7 ps at SS, hold +1.1 ps at FF and +6.9 ps
+at SS in both modes, clock-pin slew 59.0 ps at TT against 60, port skew
+43.4 ps against 47.05, IR drop 1.31%, DRC 0 and LVS pass, 29,000 placed
+cells, 293.9 mW. The clock-pin slew keeps only 1.0 ps, as in signoff-top-8
+(58.6 ps), and is the first figure to watch in a later build. The IR sum of
+the two levels (ir-total) passes: VDD 1.307% + 0.336% = 1.643%, VSS 1.223% +
+0.321% = 1.544%, against 2%.
