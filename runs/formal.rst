@@ -1080,6 +1080,53 @@ nominal share of the group's slots, and not for every calendar that the
 interface allows. Replacing env_slot_rate by the interface's rule makes
 rtl_checks fail until the refill rule of R27 is changed in the RTL.
 
+Every proof without the pacing assumption
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean proofs were then run again on a scratch copy of the repository in
+which env_slot_rate always holds (``assume (1'b1)``), with everything else as
+committed: ``make -f formal/formal.mk formal FORMAL_JOBS=4``, no broken copies,
+the same 1,800 s limit (run formal-relax-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - engine
+     - with env_slot_rate (release-formal-1)
+     - without it (formal-relax-1)
+   * - gray_step, delete_rule, insert_rule, occupancy_tracks
+     - abc pdr, smtbmc
+     - PASS
+     - PASS (184, 5, 6 and 24 s)
+   * - pointer_lemmas, pop_order, fifo_bounds
+     - smtbmc
+     - PASS
+     - PASS (508, 654 and 515 s)
+   * - prefetch_ready
+     - abc pdr
+     - TIMEOUT
+     - FAIL at step 49, channel 2 (1,196 s)
+   * - rtl_checks
+     - smtbmc
+     - PASS
+     - UNKNOWN: base case passes to depth 40, the induction step fails (1,512 s)
+   * - flush_clears, no_overflow, no_underflow
+     - abc pdr
+     - TIMEOUT
+     - TIMEOUT
+
+.. code-block:: text
+
+   SBY 14:02:41 [prefetch_ready] summary:   failed assertion ccm_group_formal.\g_channel[2].prefetch_ready at ccm_group_formal.sv:815.9-817.29 step 49
+   SBY 14:19:08 [rtl_checks] summary: engine_0 (smtbmc yices) returned FAIL for induction
+
+Seven properties do not rest on the pacing. prefetch_ready, that a word
+seen by the read side reaches the prefetch in time for its slot, fails
+outright without it; its trace was not read, so it is not shown to be the
+same refill race as the bounded search above. rtl_checks keeps its base case,
+since the counterexample lies at step 64.
+
 Not checked
 ~~~~~~~~~~~
 
@@ -1089,9 +1136,8 @@ Not checked
   65, probably short of the depth that a failure needs when traffic opens
   later and words come less often. With nominal clocks the failure is shown
   by the bench alone.
-- The proofs were not rerun with the rule relaxed. pointer_lemmas, pop_order,
-  fifo_bounds, prefetch_ready and the traffic tasks keep env_slot_rate too,
-  so each of them covers the same calendars only.
+- The broken copies were not run without env_slot_rate, and the trace of
+  prefetch_ready's failure was not read.
 - The monitor checks the assumptions on the partition's pins with free-running
   clocks, and only for group 0. The scratch copies, the monitor and the
   search script are not kept in the repository.

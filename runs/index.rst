@@ -500,6 +500,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - formal-relax-1
+     - the clean control proofs with env_slot_rate always true, a scratch copy of the harness (record formal, section The refill underflow and the rtl_checks proof)
+     - 7 PASS; prefetch_ready FAIL at step 49, rtl_checks UNKNOWN (induction fails), flush_clears, no_overflow and no_underflow TIMEOUT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - rel-signoff-group-1
      - ccm_group in the release build, ``signoff run --record`` (record release_1, second session)
      - SIGNOFF FAIL on slack: hold -0.4 ps at SS on one SRAM read (u_ram2 to u_prefetch.entries[2891]); DRC 0, LVS pass
