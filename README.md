@@ -33,7 +33,8 @@ that the frozen RTL does not take. The control proofs do not see it because
 their environment paces each channel's slots at its nominal share of the
 group's, which the interface specification does not require: with the
 interface's own rule a bounded search breaks the decision's check at step 64
-(`runs/formal.rst`), so every proof stands for nominally paced calendars only.
+(`runs/formal.rst`). Run again without that pacing, seven proofs still
+pass, prefetch_ready fails and rtl_checks is undecided (formal-relax-1).
 
 Three more of the project's own checks stay open, each on a row of
 `signoff/pending` with its figure and cause. The flat timing run misses setup
