@@ -560,6 +560,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - rel-signoff-group-eco-2
+     - release-group-eco-2 (the kit-update ECO with SRAM read hold mended at SS), ``signoff run signoff/ccm_group_eco.toml -j 4 --record``
+     - SIGNOFF PASS, 28 checks; DRC 0, LVS pass, clock-pin slew 35.5 ps, IR 0.34%
+     - +11.8 / 0
+     - 
+     - +4.2 SS, +3.9 FF
+     - 
+     - 0
+     - 29,297
+     - 5,268.5
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

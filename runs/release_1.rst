@@ -274,8 +274,18 @@ moved to SLVT. Its table:
 
 and ``signoff run signoff/ccm_group_eco.toml --only slack`` on it
 (rel-check-group-eco-slack): ``PASS slack 36 of 36 items passed``, setup
-+11.8 ps, hold +3.9 ps. Its full record and release runs follow in the next
-call.
++11.8 ps, hold +3.9 ps. Its record run was then made by hand with the
+step's command, ``signoff run signoff/ccm_group_eco.toml -j 4 --record``
+(rel-signoff-group-eco-2, 14:23 to 14:53 UTC), and its outcome written to the
+step's status, so that the next call keeps it:
+
+.. code-block:: text
+
+   SIGNOFF PASS ccm_group_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+with setup +11.8 ps at SS, hold +4.2 ps at SS and +3.9 ps at FF in both
+modes, clock-pin slew 35.5 ps, port skew 39.2 ps, IR drop 0.34%, DRC 0,
+29,297 cells. Its release run follows in the next call.
 
 For the frozen partition the same fix waits on a branch of its own
 (``sram-read-hold``, commit ``afba8d4``) until the release is done: the
