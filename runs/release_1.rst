@@ -333,6 +333,12 @@ Figures from the stage logs, core_clk at SS for setup and FF for hold:
      - +1.3 ps
      - GDS written at 13:19 UTC
 
+.. image:: ccm_release.png
+
+The top of the release build from its GDS (release-top-1), M7 and above hidden
+(``scripts/gds_picture.py``): the band's logic gathers at the centre of the
+north edge above the eight partitions.
+
 The register tree's balance stopped on its SS bound (-50 ps) with the FF gap
 at 30.7 ps, over its 15 ps aim, so the swap stage's setup and hold searches
 did the rest, as in top-eco-10. The top's floorplan check (top-check), the
