@@ -388,3 +388,74 @@ cells, 293.9 mW. The clock-pin slew keeps only 1.0 ps, as in signoff-top-8
 (58.6 ps), and is the first figure to watch in a later build. The IR sum of
 the two levels (ir-total) passes: VDD 1.307% + 0.336% = 1.643%, VSS 1.223% +
 0.321% = 1.544%, against 2%.
+
+Top ECO sign-off and flat timing (release build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rel-signoff-top-eco-1 (``signoff run signoff/ccm_eco.toml -j 8 --record``,
+14:18 to 15:08 UTC) passed 28 checks and failed levels alone:
+
+.. code-block:: text
+
+   ccm_group fail no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL ccm_eco (not signed off): 28 passed; failed: levels; not applicable: lock, antenna, rebuilt, faults, record
+
+The partition ECO's GDS had been rebuilt with the SRAM read fix at 12:25, and
+its own run (rel-signoff-group-eco-2) ended at 14:53, after the top's run had
+judged its levels. The top ECO's own figures: setup +5.7 ps at SS, hold
++3.1 ps at FF and +9.1 ps at SS, clock-pin slew 59.9 ps at TT against 60,
+port skew 45.2 ps against 47.05, IR drop 0.90%, DRC 0, 29,000 cells. The
+clock-pin slew keeps 0.1 ps and the port skew 1.9 ps.
+
+flat (``make flat-timing`` on the release top's and partition's final
+netlists with every copy's SPEF, 15:08 to 15:18 UTC, run rel-flat-1) fails in
+three of its four sessions, on one path each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - verdict
+     - setup
+     - hold
+     - worst hold path
+   * - func SS
+     - FAIL
+     - +16.3 ps (boundary +22.4)
+     - -3.5 ps
+     - u_group4/reg_rdata[28] to u_cfg_decoder.group_rdata[28]
+   * - func FF
+     - PASS
+     - 
+     - +1.1 ps (boundary +2.3)
+     - 
+   * - shift SS
+     - FAIL
+     - +181.6 ps; scan_en +1,970.5 ps
+     - -3.5 ps; scan_en +4,437.5 ps
+     - the same reg_rdata[28] path
+   * - shift FF
+     - FAIL
+     - 
+     - -7.8 ps; scan_en +4,657.2 ps
+     - scan_in[4] to u_group0/u_flush_request_sync.meta_q (SI)
+
+The setup miss of flat-8 (-5.4 ps) is gone: the views' check arcs now carry
+the partition's on-chip variation, and flat setup passes with +16.3 ps. Hold
+disagrees with the top's sign-off on two paths. The partition's output
+reg_rdata[28] into the top's configuration decoder reads +6.9 ps at SS in
+rel-signoff-top-1 and -3.5 ps flat; the views' delay arcs have no separate
+early value for hold, which may explain the difference but was not traced.
+The scan input of group 0's mac_clk chain reads +1.1 ps at FF in the top's
+sign-off and -7.8 ps flat. mac_clk_N has no register at the top, so since the
+flat check leaves the partition copies out of the port reference (commit
+``9f36ade``), the budget of that input counts from a reference other than the
+top's sign-off's, which was not traced either. Inside the copies every path
+passes: the SRAM read that the partition's own run fails reads +4.6 ps at SS
+flat. scan_en reaches all 68,749 SE pins in both shift sessions.
+
+The release step for the top (``signoff run signoff/ccm.toml --release``)
+started after flat and was stopped at once: with the partition open, it must
+fail, and the top ECO's record run was more use in the time left. That run
+was started again by hand with the step's command (15:20 UTC), now that the
+partition ECO's GDS has its own run.
