@@ -570,6 +570,66 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0
      - 29,297
      - 5,268.5
+   * - rel-signoff-group-2
+     - release-group-1's final database again, ``signoff run signoff/ccm_group.toml -j 4 --record``, with the SS hold miss listed
+     - SIGNOFF OPEN on slack alone (hold -0.4 ps at SS, listed)
+     - +16.3 / 0
+     - 
+     - -0.4 SS, +3.4 FF
+     - 
+     - 0
+     - 29,297
+     - 5,268.5
+   * - release-top-1
+     - ccm in the release build (``make release``, flow of 0bd5925) on release-group-1's views, from synthesis (record release_1)
+     - final database and GDS; detailed route 0 violations in 1 h 55 min (6 threads, 26.9 GB)
+     - +11.7 / 0
+     - 
+     - +1.3 FF
+     - 0 (global route)
+     - 0 (router)
+     - 29,000
+     - 
+   * - rel-signoff-top-1
+     - release-top-1, ``signoff run signoff/ccm.toml -j 8 --record``
+     - SIGNOFF FAIL on levels alone (the partition's run); clock-pin slew 59.0 ps, port skew 43.4 ps, IR 1.31%, DRC 0, LVS pass
+     - +11.7 / 0
+     - 
+     - +1.1 FF, +6.9 SS
+     - 
+     - 0
+     - 29,000
+     - 
+   * - release-top-eco-1
+     - ccm_eco on release-top-1 and release-group-eco-2's views (``make ccm_eco``)
+     - 24 swaps, 0 banned
+     - +5.7 / 0
+     - 
+     - +3.5 FF, +9.1 SS
+     - 
+     - 
+     - 28,999
+     - 
+   * - rel-signoff-top-eco-1
+     - release-top-eco-1, ``signoff run signoff/ccm_eco.toml -j 8 --record``
+     - SIGNOFF FAIL on levels alone (no run had yet judged the rebuilt partition ECO's GDS); clock-pin slew 59.9 ps, port skew 45.2 ps, IR 0.90%, DRC 0
+     - +5.7 / 0
+     - 
+     - +3.1 FF, +9.1 SS
+     - 
+     - 0
+     - 29,000
+     - 
+   * - rel-flat-1
+     - flat timing of release-top-1 and release-group-1, all four sessions (``make flat-timing``)
+     - FAIL: hold -3.5 ps SS (reg_rdata[28] of u_group4 to the top) and -7.8 ps FF shift (scan_in[4] to u_group0); func FF passes; scan_en passes
+     - +16.3 / 0 (boundary +22.4)
+     - +1,006.2 / 0
+     - -3.5 SS, +1.1 FF func, -7.8 FF shift
+     - 
+     - 
+     - 
+     - 
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted
