@@ -287,6 +287,11 @@ with setup +11.8 ps at SS, hold +4.2 ps at SS and +3.9 ps at FF in both
 modes, clock-pin slew 35.5 ps, port skew 39.2 ps, IR drop 0.34%, DRC 0,
 29,297 cells. Its release run follows in the next call.
 
+With the miss listed in ``signoff/pending``, the partition's record run was
+made again by hand with the step's command (rel-signoff-group-2, 14:44 to
+15:07 UTC): ``SIGNOFF OPEN ccm_group (not signed off): 26 passed; open:
+slack``, its step status now pass.
+
 For the frozen partition the same fix waits on a branch of its own
 (``sram-read-hold``, commit ``afba8d4``) until the release is done: the
 release's top was in detailed routing on the partition's views, and any change

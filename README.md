@@ -112,20 +112,29 @@ and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are redone only where
 their inputs changed, and steps that passed keep their outcome. The record
 that the release compares with is then committed.
 
-State: not released. The release checkout stands at commit `b8729fe`. Its
-first session (record `runs/release_1.rst`) built the partition (setup
-+16.3 ps at SS, run release-group-1, flow of `0bd5925`) after its detailed
-route had to be mended. In its second session both partition levels failed
-their record and release runs on one SRAM read's hold at SS, -0.4 ps at the
-frozen level and -4.2 ps at the ECO level (runs rel-release-group-1 and
-rel-release-group-eco-1), because the typical-only SRAM view leaves those
-reads worst at SS and the swap stages searched hold at FF only. The ECO level
-now mends them on the capture clock (`c211475`; slack passes with +3.9 ps of
-hold, rel-check-group-eco-slack). The frozen partition keeps its 0.4 ps miss
-in this release, listed in `signoff/pending`: the same fix (branch
-`sram-read-hold`) moves its views, on which the release's top was already
-being routed. The top's layout, its sign-off runs, flat timing and the
-hand-off follow in the same build.
+State: not released. The release checkout stands at commit `996d44d` (no
+flow, constraint or RTL file changed after `0bd5925`), and two sessions of
+`make release` have run in it (record `runs/release_1.rst`). Figures of the
+release build:
+
+| level | run | verdict | setup (SS) | hold | clock-pin slew (TT) | IR drop |
+|---|---|---|---|---|---|---|
+| `ccm_group` | rel-signoff-group-2 | OPEN on slack: hold −0.4 ps at SS on one SRAM read (listed) | +16.3 ps | −0.4 ps SS, +3.4 ps FF | 34.1 ps | 0.34% |
+| `ccm_group_eco` | rel-signoff-group-eco-2 | **SIGNOFF PASS** | +11.8 ps | +4.2 ps SS, +3.9 ps FF | 35.5 ps | 0.34% |
+| `ccm` | rel-signoff-top-1 | FAIL on levels alone (the partition's run) | +11.7 ps | +1.1 ps FF, +6.9 ps SS | 59.0 ps | 1.31% |
+| `ccm_eco` | rel-signoff-top-eco-1 | FAIL on levels alone (the partition ECO's GDS not yet judged then) | +5.7 ps | +3.1 ps FF, +9.1 ps SS | 59.9 ps | 0.90% |
+| flat | rel-flat-1 | FAIL: hold −3.5 ps SS and −7.8 ps FF shift on two boundary paths; setup +16.3 ps | | | | |
+
+The partition levels' SS hold miss comes from the typical-only SRAM view, which
+leaves SRAM reads worst at SS, while the swap stages searched FF only. The ECO
+level mends it on the capture clock (`c211475`); the frozen level's fix (branch
+`sram-read-hold`) moves the views that the release's top was built on, so
+release 1.0's partition keeps the 0.4 ps miss, listed with its cause. The IR
+sum passes (1.643% VDD, 1.544% VSS), scan shift passes, the hand-off holds 12
+files at each level. The `--release` runs of both partition levels failed
+before the fix and the listing (rel-release-group-1, rel-release-group-eco-1);
+those of the tops have not run. A `--release` run fails while anything is
+open, so `ccm_group` and `ccm` cannot pass it in this release.
 
 ## RTL freeze
 
