@@ -630,6 +630,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - rel-signoff-top-eco-2
+     - release-top-eco-1 again, ``signoff run signoff/ccm_eco.toml -j 8 --record``, after the partition ECO's own run
+     - SIGNOFF PASS, 29 checks; clock-pin slew 59.9 ps, port skew 45.2 ps, IR 1.31%, DRC 0, LVS pass
+     - +5.7 / 0
+     - 
+     - +3.1 FF, +9.1 SS
+     - 
+     - 0
+     - 29,000
+     - 
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

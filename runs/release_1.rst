@@ -409,8 +409,9 @@ The partition ECO's GDS had been rebuilt with the SRAM read fix at 12:25, and
 its own run (rel-signoff-group-eco-2) ended at 14:53, after the top's run had
 judged its levels. The top ECO's own figures: setup +5.7 ps at SS, hold
 +3.1 ps at FF and +9.1 ps at SS, clock-pin slew 59.9 ps at TT against 60,
-port skew 45.2 ps against 47.05, IR drop 0.90%, DRC 0, 29,000 cells. The
-clock-pin slew keeps 0.1 ps and the port skew 1.9 ps.
+port skew 45.2 ps against 47.05, DRC 0, 29,000 cells. Its power (21.6 mW) and
+IR drop (0.90%) left out the partition copies, which had no run of their own
+then.
 
 flat (``make flat-timing`` on the release top's and partition's final
 netlists with every copy's SPEF, 15:08 to 15:18 UTC, run rel-flat-1) fails in
@@ -464,3 +465,28 @@ started after flat and was stopped at once: with the partition open, it must
 fail, and the top ECO's record run was more use in the time left. That run
 was started again by hand with the step's command (15:20 UTC), now that the
 partition ECO's GDS has its own run.
+
+The top ECO's record run again (rel-signoff-top-eco-2, by hand with the step's
+command, 15:20 to 16:03 UTC, its step status written):
+
+.. code-block:: text
+
+   SIGNOFF PASS ccm_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Setup +5.7 ps at SS, hold +3.1 ps at FF and +9.1 ps at SS in both modes,
+clock-pin slew 59.9 ps at TT against 60 (0.1 ps to spare), port skew 45.2 ps
+against 47.05, IR drop 1.31%, DRC 0, LVS pass, 295.4 mW, 185,061 cells in all
+levels. Both ECO levels of the release build are signed off by their record
+runs; their ``--release`` runs have not run yet. ``runs/signoff.csv`` now holds
+the figures of rel-signoff-group-2, rel-signoff-group-eco-2, rel-signoff-top-1
+and rel-signoff-top-eco-2.
+
+What the next session runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same checkout and build, without the branch ``sram-read-hold``:
+``make release SIGNOFF_KEEP_PASSED=1``. It reruns the steps that did not
+pass: the top's record run (OPEN expected, with the partition's miss listed),
+the release runs of all four levels (the ECO levels' can pass; the frozen
+levels' cannot while anything is open), the proofs, the four-state run and
+flat timing (listed).

@@ -1,61 +1,61 @@
 name,figure,value
 ccm,bench_cycles,8662
 ccm,bench_throughput_gbps,800
-ccm,cell_area_um2,4182.32
+ccm,cell_area_um2,4188.48
 ccm,core_area_um2,215833
 ccm,die_area_um2,224970
 ccm,excepted_endpoints,152
 ccm,exceptions,8
-ccm,hold_slack_ns,0.000516
+ccm,hold_slack_ns,0.001131
 ccm,max_delays_ns,0.941
 ccm,period_ns,0.941
-ccm,power_mw,293.894
-ccm,setup_slack_ns,0.005184
+ccm,power_mw,293.908
+ccm,setup_slack_ns,0.011692
 ccm,synth_cells,11447
 ccm,timed_endpoints,15032
-ccm,wire_length_um,1.0915e+06
+ccm,wire_length_um,1.09097e+06
 ccm_eco,bench_cycles,8662
 ccm_eco,bench_throughput_gbps,800
-ccm_eco,cell_area_um2,4182.32
+ccm_eco,cell_area_um2,4188.48
 ccm_eco,core_area_um2,215833
 ccm_eco,die_area_um2,224970
 ccm_eco,excepted_endpoints,152
 ccm_eco,exceptions,8
-ccm_eco,hold_slack_ns,0.002306
+ccm_eco,hold_slack_ns,0.003141
 ccm_eco,max_delays_ns,0.941
 ccm_eco,period_ns,0.941
-ccm_eco,power_mw,295.407
-ccm_eco,setup_slack_ns,0.009762
+ccm_eco,power_mw,295.417
+ccm_eco,setup_slack_ns,0.005734
 ccm_eco,synth_cells,11447
 ccm_eco,timed_endpoints,15032
-ccm_eco,wire_length_um,1.0915e+06
+ccm_eco,wire_length_um,1.09097e+06
 ccm_group,bench_cycles,8662
 ccm_group,bench_throughput_gbps,800
-ccm_group,cell_area_um2,5280.83
+ccm_group,cell_area_um2,5268.53
 ccm_group,core_area_um2,10883
 ccm_group,die_area_um2,11340.7
 ccm_group,excepted_endpoints,264
 ccm_group,exceptions,34
-ccm_group,hold_slack_ns,0.003099
+ccm_group,hold_slack_ns,-0.000355
 ccm_group,max_delays_ns,0.8
 ccm_group,period_ns,0.941
-ccm_group,power_mw,34.1381
-ccm_group,setup_slack_ns,0.015462
+ccm_group,power_mw,34.1336
+ccm_group,setup_slack_ns,0.01625
 ccm_group,synth_cells,23349
 ccm_group,timed_endpoints,34756
-ccm_group,wire_length_um,239474
+ccm_group,wire_length_um,239609
 ccm_group_eco,bench_cycles,8662
 ccm_group_eco,bench_throughput_gbps,800
-ccm_group_eco,cell_area_um2,5280.83
+ccm_group_eco,cell_area_um2,5268.53
 ccm_group_eco,core_area_um2,10883
 ccm_group_eco,die_area_um2,11340.7
 ccm_group_eco,excepted_endpoints,264
 ccm_group_eco,exceptions,34
-ccm_group_eco,hold_slack_ns,0.002927
+ccm_group_eco,hold_slack_ns,0.003856
 ccm_group_eco,max_delays_ns,0.8
 ccm_group_eco,period_ns,0.941
-ccm_group_eco,power_mw,34.2341
-ccm_group_eco,setup_slack_ns,0.008336
+ccm_group_eco,power_mw,34.2292
+ccm_group_eco,setup_slack_ns,0.011842
 ccm_group_eco,synth_cells,23349
 ccm_group_eco,timed_endpoints,34756
-ccm_group_eco,wire_length_um,239474
+ccm_group_eco,wire_length_um,239609

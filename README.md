@@ -122,7 +122,7 @@ release build:
 | `ccm_group` | rel-signoff-group-2 | OPEN on slack: hold −0.4 ps at SS on one SRAM read (listed) | +16.3 ps | −0.4 ps SS, +3.4 ps FF | 34.1 ps | 0.34% |
 | `ccm_group_eco` | rel-signoff-group-eco-2 | **SIGNOFF PASS** | +11.8 ps | +4.2 ps SS, +3.9 ps FF | 35.5 ps | 0.34% |
 | `ccm` | rel-signoff-top-1 | FAIL on levels alone (the partition's run) | +11.7 ps | +1.1 ps FF, +6.9 ps SS | 59.0 ps | 1.31% |
-| `ccm_eco` | rel-signoff-top-eco-1 | FAIL on levels alone (the partition ECO's GDS not yet judged then) | +5.7 ps | +3.1 ps FF, +9.1 ps SS | 59.9 ps | 0.90% |
+| `ccm_eco` | rel-signoff-top-eco-2 | **SIGNOFF PASS** | +5.7 ps | +3.1 ps FF, +9.1 ps SS | 59.9 ps | 1.31% |
 | flat | rel-flat-1 | FAIL: hold −3.5 ps SS and −7.8 ps FF shift on two boundary paths; setup +16.3 ps | | | | |
 
 The partition levels' SS hold miss comes from the typical-only SRAM view, which
@@ -133,8 +133,10 @@ release 1.0's partition keeps the 0.4 ps miss, listed with its cause. The IR
 sum passes (1.643% VDD, 1.544% VSS), scan shift passes, the hand-off holds 12
 files at each level. The `--release` runs of both partition levels failed
 before the fix and the listing (rel-release-group-1, rel-release-group-eco-1);
-those of the tops have not run. A `--release` run fails while anything is
-open, so `ccm_group` and `ccm` cannot pass it in this release.
+those of the tops have not run. Both ECO levels are signed off by their record
+runs; a `--release` run fails while anything is open, so `ccm_group` and `ccm`
+cannot pass it in this release. The top levels' clock-pin slew keeps 1.0 ps
+(`ccm`) and 0.1 ps (`ccm_eco`) below the 60 ps limit.
 
 ## RTL freeze
 
