@@ -10,6 +10,11 @@ start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 
 ![The top ccm of top-eco-10 from its GDS, M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_final.png)
 
+Release 1.0 is not signed off yet (section Release): in its clean build both
+ECO levels pass their record runs, while the frozen partition misses hold by
+0.4 ps at SS on one SRAM read and the top is open on it. Earlier builds of the
+same frozen flow are signed off, as follows.
+
 Both frozen levels are **signed off** by the sign-off command. The partition `ccm_group` is SIGNOFF PASS in
 signoff-8 (group-route-6's database, with the shift constraints of this
 pass), and the top `ccm` is SIGNOFF PASS in signoff-top-8 on top-eco-10: 29
