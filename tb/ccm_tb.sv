@@ -1140,6 +1140,17 @@ module ccm_tb;
       check_names.delete();
     endtask
 
+    // Start group 0 alone, with idle words on two of its channels and the calendar running
+    task start_group0_idle(int first, int second);
+      for (int c = 0; c < CHANNELS; c++) stream_init(0, c, 1'b0, 1'b0);
+      plan_push(0, first, PLAN_GAP, 1 << 20, 0);
+      plan_push(0, second, PLAN_GAP, 1 << 20, 0);
+      gen_stop[0] = 1'b0;
+      gen_on[0] = 1'b1;
+      cfg_write(ADDR_CONTROL, 32'd1);
+      wait_cycles(300);
+    endtask
+
     task wait_cycles(int n);
       repeat (n) @(posedge core_clk);
     endtask
@@ -2387,13 +2398,7 @@ module ccm_tb;
       reg_write(0, REG_WMARK + 3, fill);
 
       // Start group 0 only, with idle words on channels 0 and 2
-      for (int c = 0; c < CHANNELS; c++) stream_init(0, c, 1'b0, 1'b0);
-      plan_push(0, 0, PLAN_GAP, 1 << 20, 0);
-      plan_push(0, 2, PLAN_GAP, 1 << 20, 0);
-      gen_stop[0] = 1'b0;
-      gen_on[0] = 1'b1;
-      cfg_write(ADDR_CONTROL, 32'd1);
-      wait_cycles(300);
+      start_group0_idle(0, 2);
 
       for (int offset = 0; offset < 32; offset++) begin
         // Move the entries with channel 3 held off deleting, and let channels 0 and 2
@@ -2849,13 +2854,7 @@ module ccm_tb;
       // Start group 0 only, with idle words on channels 1 and 0
       set_policy(0, 9, 12, 15, 15);
       chan_seq[0] = '{3, 3, 3, 1, 3, 3, 3, 0};
-      for (int c = 0; c < CHANNELS; c++) stream_init(0, c, 1'b0, 1'b0);
-      plan_push(0, 0, PLAN_GAP, 1 << 20, 0);
-      plan_push(0, 1, PLAN_GAP, 1 << 20, 0);
-      gen_stop[0] = 1'b0;
-      gen_on[0] = 1'b1;
-      cfg_write(ADDR_CONTROL, 32'd1);
-      wait_cycles(300);
+      start_group0_idle(0, 1);
 
       // Move the entries one position at a time, so that the words of channels 1
       // and 0 meet every phase of channel 3's slots

@@ -60,7 +60,8 @@ The partition's come from group-route-6 and signoff-8 (flow of commit
 swaps; signed off with the constraints of `a8ba6a0`). The top's come from
 top-route-9, top-eco-10 and signoff-top-8 (flow of commit `19147b7`, on the
 partition views that commit writes). flat-8 and the scan shift run used the
-checks of `8cf56cb`, flat-9ff the flat check of `9f36ade`, top-kit-3 the ECO scripts of `19147b7` and top-kit-4
+checks of `8cf56cb`, flat-9ff the flat check of `9f36ade`, flat-10se the one of `4e0bf53`, the
+refill underflow run (bench-underflow-1) the bench of `c211475`, top-kit-3 the ECO scripts of `19147b7` and top-kit-4
 those of `8759c14`. Every figure that depends on the SRAMs rests on their
 typical-only Liberty, so it is an estimate.
 
