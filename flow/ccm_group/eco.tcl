@@ -71,7 +71,22 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_cou
   lappend cells {*}[path_cells $path_end]
 }
 puts "5_2_eco: [slow_down_cells $cells $setup_margin] cells moved to RVT for hold"
+
+# Mend the SRAM reads under the hold margin at SS on their capture clocks
+# The SRAM's view is typical at every corner, so its reads hold worst at SS, where the registers' hold times
+# grow: rdata_out[45] to a prefetch entry missed by 0.4 ps there while every path kept 2 ps at FF
+# (release-group-1). Only paths launched by an SRAM are taken at SS.
+set read_ends [macro_read_ends [find_timing_paths -path_delay min -scenes slow -group_path_count 100 \
+  -endpoint_path_count 1 -slack_max $hold_margin]]
+puts "5_2_eco: [advance_capture_clocks $read_ends $setup_margin $hold_margin] capture clock buffers moved to SLVT for SRAM read hold"
 report_stage 5_2_eco_swapped
+
+# Report hold at SS too
+# The scan inputs read up to 4 ps short here at SS against this SDC's port references, where sign-off's own
+# budgets pass them (scan_in[2], -3.7 ps here and +5.5 ps in release-group-1's sign-off run).
+foreach clock {core_clk mac_clk} {
+  puts [format "5_2_eco_swapped: %-8s hold WNS %s TNS %.1f (slow)" $clock {*}[clock_slack $clock slow min]]
+}
 
 # Report the clock pins still over the slew limit
 lassign [slow_clock_nets $clock_slew_limit] worst slow_nets

@@ -200,3 +200,63 @@ proc slew_violators {{floor 0}} {
   }
   return $pins
 }
+
+# Endpoints of the given hold paths that a macro launches with no data cell between
+proc macro_read_ends {path_ends} {
+  set endpoints {}
+  foreach path_end $path_ends {
+    if {[llength [path_cells $path_end]]} {
+      continue
+    }
+    set output [lindex [[$path_end path] pins] 1]
+    if {$output ne "" && [string first / [get_full_name $output]] >= 0
+        && [[[sta::sta_to_db_inst [get_cells -of_objects $output]] getMaster] isBlock]} {
+      lappend endpoints [get_property $path_end endpoint]
+    }
+  }
+  return $endpoints
+}
+
+# Move the clock drivers of the registers that capture those paths to SLVT, and count them
+# An SRAM's read data runs straight to its capture registers, so no data cell can be slowed down, and a later
+# SRAM clock would move the partition's earliest clock latency in its timing views. An earlier capture
+# clock leaves the views as they are. A swap is kept only while the paths into the driver's registers keep
+# the setup margin and the paths they launch keep the hold margin at both corners.
+proc advance_capture_clocks {endpoints setup_margin hold_margin} {
+  set swaps 0
+  set seen {}
+  foreach endpoint $endpoints {
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin [lindex [lmap pin [get_pins -of_objects $cell] {
+      expr {[get_property $pin lib_pin_name] eq "CLK" ? $pin : [continue]}
+    }] 0]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $clock_pin]
+    set driver [driver_of [sta::sta_to_db_net $net]]
+    if {$driver eq "" || [lsearch -exact $seen $driver] >= 0 || [regexp {^ICG} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lappend seen $driver
+    set before [$driver getMaster]
+    if {![swap_vt $driver SL]} {
+      continue
+    }
+    set registers [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+    set slacks [lmap path [find_timing_paths -to $registers -path_delay max -scenes slow -group_path_count 1] {
+      get_property $path slack
+    }]
+    foreach scene {fast slow} {
+      foreach path [find_timing_paths -from $registers -path_delay min -scenes $scene -group_path_count 1] {
+        lappend slacks [expr {[get_property $path slack] - $hold_margin + $setup_margin}]
+      }
+    }
+    if {![llength $slacks] || [tcl::mathfunc::min {*}$slacks] < $setup_margin} {
+      $driver swapMaster $before
+    } else {
+      incr swaps
+    }
+  }
+  return $swaps
+}
