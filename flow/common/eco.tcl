@@ -244,15 +244,17 @@ proc advance_capture_clocks {endpoints setup_margin hold_margin} {
       continue
     }
     set registers [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
-    set slacks [lmap path [find_timing_paths -to $registers -path_delay max -scenes slow -group_path_count 1] {
+    set setup [lmap path [find_timing_paths -to $registers -path_delay max -scenes slow -group_path_count 1] {
       get_property $path slack
     }]
+    set hold {}
     foreach scene {fast slow} {
       foreach path [find_timing_paths -from $registers -path_delay min -scenes $scene -group_path_count 1] {
-        lappend slacks [expr {[get_property $path slack] - $hold_margin + $setup_margin}]
+        lappend hold [get_property $path slack]
       }
     }
-    if {![llength $slacks] || [tcl::mathfunc::min {*}$slacks] < $setup_margin} {
+    if {![llength $setup] || ![llength $hold]
+        || [tcl::mathfunc::min {*}$setup] < $setup_margin || [tcl::mathfunc::min {*}$hold] < $hold_margin} {
       $driver swapMaster $before
     } else {
       incr swaps
