@@ -218,10 +218,10 @@ FORCE:
 # The function checks draw mutants at both levels. The flow takes the partition through
 # global placement; the top is judged early on its synthesized netlist, over views of
 # that placement.
-.PHONY: ci ci-model ci-function ci-sub-x1 ci-top-early
+.PHONY: ci ci-model ci-function ci-sub-x1 ci-top-early ci-views-early
 SIGNOFF_JOBS ?= 8
 
-ci: ci-model ci-flow ci-top-early ci-sub-x1 ci-function
+ci: ci-model ci-flow ci-top-early ci-sub-x1 ci-views-early ci-function
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -233,6 +233,11 @@ ci-function:
 ci-top-early: ccm_group-gplace
 	$(MAKE) ccm-synth EARLY_SOURCE=$(GROUP_BUILD)/3_1_gplace.odb EARLY_VIEWS=$(GROUP_VIEWS) VIEW_SOURCE=$(GROUP_BUILD)/3_1_gplace.odb
 	signoff run signoff/ccm.toml --early $(TOP_BUILD)/1_synth.v --out build/signoff/ci_ccm_early
+
+# The top's early derate on the partition copies against the early views that CI wrote, and its bad inputs
+ci-views-early: ci-top-early
+	$(MAKE) views-early VIEWS_EARLY_DIRS=$(GROUP_VIEWS)
+	$(MAKE) views-early-cases
 
 ci-sub-x1: ci-top-early
 	python3 scripts/count_sub_x1.py $(GROUP_BUILD)/1_synth.v $(TOP_BUILD)/1_synth.v
@@ -265,7 +270,7 @@ SIGNOFF_KEEP_PASSED ?= 0
 STEP_DIR := build/signoff/steps
 SIGNOFF_STEPS := layout-top group group-eco formal four-state group-check top top-eco group-eco-banned \
   group-eco-signoff top-eco-banned top-eco-signoff flat ir-total top-check sub-x1 banned scan-shift handoff \
-  bench-underflow
+  bench-underflow views-early
 
 # Cores for each sign-off run: the partition's beside other steps, the top's alone among the runs
 GROUP_SIGNOFF_JOBS ?= 4
@@ -320,6 +325,8 @@ signoff-step-ir-total: signoff-step-group signoff-step-top
 	$(call run_step,ir-total,$(MAKE) ir-total)
 signoff-step-formal:
 	$(call run_step,formal,$(MAKE) formal)
+signoff-step-views-early: signoff-step-top-eco signoff-layout-group
+	$(call run_step,views-early,$(MAKE) views-early VIEWS_EARLY_DIRS="$(GROUP_VIEWS) $(ECO_VIEWS)")
 signoff-step-bench-underflow:
 	$(call run_step,bench-underflow,$(MAKE) bench-underflow)
 signoff-step-group-eco: signoff-layout-group

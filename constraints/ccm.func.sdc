@@ -18,6 +18,14 @@ for {set group 0} {$group < 8} {incr group} {
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
+# The partitions' earliest clock-to-output
+# A partition's timing model holds one value for each clock-to-output arc, its latest arrival, and hold reads
+# that value too. Each copy's delay arcs take an early derate of the partition's own early derate (0.95) times
+# the early ratio that its views state, the earliest arrival over the latest, worst over every output, edge
+# and corner (0.9322 at SS on the views of release 1.0's partition, run views-early-1), so 0.95 x 0.9322 =
+# 0.886 at most. make views-early checks this factor against the views that a build writes.
+set_timing_derate -early 0.88 -cell_delay [get_cells -filter "ref_name == ccm_group" *]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -290,7 +290,8 @@ These findings came up while the bench was extended against the mutants
        reads hold up to about 14 ps kinder than it is at SS.
      - medium
      - Each data pin of the views carries a 40 ps transition limit, and the
-       top keeps a 15 ps hold margin.
+       top keeps a 15 ps hold margin. Since R38 each hold value is taken with
+       the data pin at 0 ps.
      - ``make flat-timing``
    * - R37
      - The views' setup and hold arcs at input pins carry none of the
@@ -304,6 +305,23 @@ These findings came up while the bench was extended against the mutants
        derates cost on the pin's worst path to its related clock.
      - ``make flat-timing`` on a top built on such views (not yet run); the
        top closed global route on them in top-route-10
+   * - R38
+     - The views give each register-to-output arc one value, the latest
+       arrival, which the top reads in hold too; and they are taken with the
+       partition's clock pins at an ideal edge and its data pins at 40 ps,
+       kind to hold at every input. Release 1.0's top passed two boundary
+       paths in hold that the flat run fails: ``u_group4/reg_rdata[28]`` at SS
+       (+6.9 ps top, −3.5 ps flat) and ``scan_in[4]`` in shift at FF (+1.1 ps
+       top, −7.8 ps flat).
+     - high
+     - The views are taken within clock-pin transition budgets, each check
+       at its worst bound (hold with the data at 0 ps), and state the early
+       ratio of their outputs; the top derates each partition copy early by
+       0.88, at most 0.95 times the smallest ratio. On release 1.0's
+       databases the two paths read −7.1 and −13.3 ps at the top (run record
+       views_early), harsher than flat; the top is rebuilt on these views.
+     - ``make views-early`` and ``make views-early-cases``; the flat run's
+       clock-pin budget check and its bad input ``budget_narrow``
 
 The capture scheme of the plan (section Clocks and modes) was reviewed again
 by a reviewer who had no part in it and was given only the requirements and

@@ -346,6 +346,19 @@ sink of a clock. In the views of group-eco-3 that latency is 137 ps to 309 ps
 for ``core_clk`` at SS, so add the partitions' own clock tree path arcs when
 you balance your clock tree to the block.
 
+Each register-to-output arc of a timing model holds one value, the latest
+arrival, and a hold check reads that value too. The partition's views state
+their early ratio beside each model (``ccm_group_CORNER.early``: the
+earliest arrival over the latest, worst over every output and edge), and the
+top's constraints derate every partition copy's delay arcs early by 0.88 to
+cover it (run record views_early). The top's own models do not yet state
+such a ratio: time your hold into the block's outputs with an early derate
+on the block that covers the spread between its earliest and latest
+clock-to-output, or with a flat run. The partition's models are taken with
+its clock pins within transition budgets (core_clk 25 to 45 ps at SS, 15 to
+30 ps at FF; mac_clk 45 to 90 ps at SS, 25 to 45 ps at FF), which the flat
+run checks at every copy.
+
 The top's abstract obstructs M1 to M9 over the whole die, except the M7
 tracks left to your routes (Routing over the block). Each of the 535 reserved
 strips is open up to the edge of the nearest track that the block routes on,

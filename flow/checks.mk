@@ -93,3 +93,36 @@ four-state-cases:
 	    || { echo "four-state-cases: FAIL, $$name stopped before the starts were compared"; exit 1; }; \
 	done
 	@echo "four-state-cases: PASS, every case fails"
+
+# The top's early derate on the partition copies against the partition's views
+# Each views folder holds, beside each corner's model, the early ratio of the partition's outputs; the top's
+# factor must be at most the partition's own early derate times the smallest ratio (scripts/check_views_early.py).
+.PHONY: views-early views-early-cases
+VIEWS_EARLY_DIRS ?= $(GROUP_BUILD)/views
+VIEWS_EARLY = python3 scripts/check_views_early.py --partition-sdc constraints/ccm_group.func.sdc \
+  constraints/ccm_group.shift.sdc
+VIEWS_EARLY_TOP = --top-sdc constraints/ccm.func.sdc constraints/ccm.shift.sdc
+
+views-early:
+	$(VIEWS_EARLY) $(VIEWS_EARLY_TOP) --views $(VIEWS_EARLY_DIRS)
+
+# The committed ratios pass, and each bad input fails for its own reason
+views-early-cases:
+	@cases=tests/cases/views_early; out=$(CHECKS_BUILD)/views_early_cases; mkdir -p $$out; \
+	$(VIEWS_EARLY) $(VIEWS_EARLY_TOP) --views $$cases/good > $$out/good.log \
+	  || { cat $$out/good.log; echo "views-early-cases: FAIL, the good ratios failed"; exit 1; }; \
+	for name in low_ratio:"is kinder than" missing_corner:"ccm_group_FF.early is missing" \
+	    no_derate.sdc:"0 lines of the early derate"; do \
+	  input=$${name%%:*}; says=$${name#*:}; \
+	  if [ "$$input" = no_derate.sdc ]; then \
+	    args="--top-sdc $$cases/$$input --views $$cases/good"; \
+	  else \
+	    args="$(VIEWS_EARLY_TOP) --views $$cases/$$input"; \
+	  fi; \
+	  if $(VIEWS_EARLY) $$args > $$out/$$input.log; then \
+	    echo "views-early-cases: FAIL, $$input passed"; exit 1; \
+	  fi; \
+	  grep -q "FAIL, .*$$says" $$out/$$input.log \
+	    || { cat $$out/$$input.log; echo "views-early-cases: FAIL, $$input failed for another reason"; exit 1; }; \
+	done
+	@echo "views-early-cases: PASS, the good ratios pass and every bad input fails"

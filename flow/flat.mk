@@ -19,11 +19,14 @@ FLAT_ESTIMATE := $(if $(filter 6_final,$(FLAT_STAGE)),0,1)
 FLAT_COPY_SPEF ?=
 # Delay of scan_en's changes after a core_clk edge at its port, in ps (the check's default: half a shift period)
 FLAT_SCAN_EN_DELAY ?=
+# Clock transition budgets of the partition views, checked at every copy's clock pins (default: the views' own)
+FLAT_BUDGETS ?=
 
 FLAT_ENV = FLAT_DIR=$(CURDIR)/$(FLAT_BUILD) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
   TOP_NETLIST=$(CURDIR)/$(FLAT_TOP_NETLIST) GROUP_NETLIST=$(CURDIR)/$(FLAT_GROUP_NETLIST) \
   TOP_SPEF=$(CURDIR)/$(FLAT_TOP_SPEF) GROUP_SPEF=$(CURDIR)/$(FLAT_GROUP_SPEF) COPY_SPEF="$(FLAT_COPY_SPEF)" \
-  $(if $(FLAT_SCAN_EN_DELAY),SCAN_EN_DELAY=$(FLAT_SCAN_EN_DELAY))
+  $(if $(FLAT_SCAN_EN_DELAY),SCAN_EN_DELAY=$(FLAT_SCAN_EN_DELAY)) \
+  $(if $(FLAT_BUDGETS),FLAT_BUDGETS=$(CURDIR)/$(FLAT_BUDGETS))
 
 # One sta session for the mode and corner in the shell variable session
 # Its log, exit status and wall time stay in the build folder for the summary.
@@ -88,6 +91,19 @@ flat-timing-cases:
 	      echo "flat-timing-cases: FAIL, $$name failed, but scan_en met setup ($$slack ps)"; exit 1; \
 	    fi; \
 	    echo "flat-timing-cases: $$name fails, scan_en setup at $$slack ps"; \
+	    continue; \
+	  fi; \
+	  budgets=$$(awk '$$1 == "budgets" {print $$2}' $$case); \
+	  if [ -n "$$budgets" ]; then \
+	    echo "flat-timing-cases: $$name, the copies' clock pins against $$budgets"; \
+	    if $(MAKE) --no-print-directory flat-timing FLAT_SESSIONS=func_slow FLAT_BUILD=$$out FLAT_BUDGETS=$$budgets; then \
+	      echo "flat-timing-cases: FAIL, $$name passed"; exit 1; \
+	    fi; \
+	    misses=$$(grep -c "^flat: clock pin outside the views' budget" $$out/func_slow.log 2>/dev/null || true); \
+	    if [ "$${misses:-0}" -eq 0 ]; then \
+	      echo "flat-timing-cases: FAIL, $$name failed, but no clock pin fell outside $$budgets"; exit 1; \
+	    fi; \
+	    echo "flat-timing-cases: $$name fails, $$misses clock pins outside $$budgets"; \
 	    continue; \
 	  fi; \
 	  copy=$$(awk '$$1 == "copy" {print $$2}' $$case); \

@@ -756,3 +756,4 @@ Records
    route_6
    kit_update
    release_1
+   views_early

@@ -328,11 +328,49 @@ proc path_line {path} {
   return [format "%9.1f  %-8s -> %-8s  %s -> %s" [get_property $path slack] [level_of $from] [level_of $to] $from $to]
 }
 
+# The partition views' clock transition budgets at every copy's clock pins
+# The views are taken with each clock pin within a budget (flow/common/view_budgets.tcl); a pin outside it
+# leaves the top's sign-off on a model of other transitions. The pin's loads inside the copy carry its slew.
+# FLAT_BUDGETS names other budgets, for the check's bad input (tests/cases/flat_timing).
+source [expr {[info exists ::env(FLAT_BUDGETS)] ? $::env(FLAT_BUDGETS) : "$::env(FLOW_DIR)/common/view_budgets.tcl"}]
+set budget_misses {}
+set budget_rows {}
+if {!$estimate} {
+  set budget_corner [dict get {slow SS fast FF} $corner]
+  foreach clock {core_clk mac_clk} {
+    lassign [dict get $clock_budgets $clock $budget_corner] low high
+    set lowest {}
+    set highest {}
+    foreach copy $copies {
+      set loads [get_pins -quiet -of_objects [get_nets $copy/$clock] -filter "direction == input"]
+      set loads [lsearch -all -inline -glob [lmap pin $loads {get_full_name $pin}] $copy/*/*]
+      if {![llength $loads]} {
+        stop "$copy/$clock reaches no cell inside the copy"
+      }
+      foreach pin $loads {
+        set slow [get_property [get_pins $pin] slew_max]
+        set fast [get_property [get_pins $pin] slew_min]
+        if {$lowest eq "" || $fast < $lowest} { set lowest $fast }
+        if {$highest eq "" || $slow > $highest} { set highest $slow }
+        if {$fast < $low || $slow > $high} {
+          lappend budget_misses [format "%s %.1f to %.1f ps" $pin $fast $slow]
+        }
+      }
+    }
+    lappend budget_rows [format "%-8s %6.1f %6.1f   budget %d to %d ps" $clock $lowest $highest $low $high]
+    puts [format "flat: %s pins of the copies at %.1f to %.1f ps, budget %d to %d ps" $clock $lowest $highest \
+      $low $high]
+  }
+}
+
 # Judge setup at the slow corner and hold at both
 set checks [expr {$corner eq "slow" ? {setup max hold min} : {hold min}}]
 set rows {}
 set lines {}
-set failed 0
+set failed [llength $budget_misses]
+foreach miss $budget_misses {
+  puts "flat: clock pin outside the views' budget: $miss"
+}
 set empty {}
 set summary {}
 set totals {}
@@ -398,6 +436,13 @@ if {!$estimate} {
 puts $file "Constraints $::env(TOP_SDC), with the exceptions of $::env(GROUP_SDC) in every copy\n"
 puts $file [format "%-6s %-14s %10s %12s %9s" check group wns_ps tns_ps failing]
 puts $file [join $rows \n]
+if {[llength $budget_rows]} {
+  puts $file "\nClock pins of the copies against the views' transition budgets (ps)"
+  puts $file [join $budget_rows \n]
+  foreach miss $budget_misses {
+    puts $file "outside the budget: $miss"
+  }
+}
 puts $file [join $lines \n]
 close $file
 foreach {check delay} $checks {

@@ -43,6 +43,21 @@ if {!$placed} {
 set view_transition 40
 set_input_transition $view_transition [all_inputs -no_clocks]
 
+# Clock pins within the transitions that the top delivers
+# Taken at an ideal edge, the model left out what the top tree's slew adds inside the partition: its latest
+# clock-to-output came early, and its hold checks small. The model is taken at the high bound of each clock's
+# budget; each check and the early ratio below take the bound that is worst for it.
+source $::env(FLOW_DIR)/common/view_budgets.tcl
+proc clock_transitions {bound} {
+  foreach clock {core_clk mac_clk} {
+    set slew [lindex [dict get $::clock_budgets $clock $::corner] [expr {$bound eq "high"}]]
+    set_input_transition $slew [get_ports $clock]
+  }
+}
+if {!$placed} {
+  clock_transitions high
+}
+
 # Write the timing model, and the abstract once
 set lib $views/ccm_group_$corner.lib
 write_timing_model -library_name ccm_group_$corner -cell_name ccm_group $lib
@@ -71,11 +86,15 @@ puts -nonewline $file [join $kept \n]
 close $file
 puts "views: $limited input pins limited to $view_transition ps in [file tail $lib]"
 
-# Add the partition's on-chip variation to the input checks
+# Add the partition's on-chip variation and the worst transitions to the input checks
 # write_timing_model ignores derates, and the top derates the model's delay arcs but never its check arcs,
 # so the partition's own clock and data paths behind an input pin went underated. That read request pins
 # 12 ps kinder in hold at FF and 19 ps kinder in setup at SS than the partition's constraints do. Each
 # check arc takes the slack that the derates cost on the pin's worst path to its related clock.
+# The model holds one value for each check, so each is taken where it is worst: setup with the data at
+# 40 ps and the clock at its low bound, hold with the data at an ideal edge and the clock at its high bound.
+# Hold taken at the model's own transitions read scan_in[4] into group 0's mac_clk chain 8.9 ps kinder at
+# FF in shift than the flat run of release 1.0 did (rel-flat-1: -7.8 ps flat, +1.1 ps at the top).
 proc input_slacks {checked} {
   set slacks {}
   foreach {port clock} $checked {
@@ -112,7 +131,7 @@ foreach {port clock} $checked {
   set_input_delay 0 -clock $clock -add_delay [get_ports $port]
 }
 
-# Time them without and with the partition's derates
+# Time them as the model was taken, then with the partition's derates at each check's worst transitions
 set plain [input_slacks $checked]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -120,7 +139,29 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set derated [input_slacks $checked]
+if {!$placed} {
+  clock_transitions low
+}
+set derated {}
+dict for {port clocks} [input_slacks $checked] {
+  dict for {clock slacks} $clocks {
+    if {[dict exists $slacks max]} {
+      dict set derated $port $clock max [dict get $slacks max]
+    }
+  }
+}
+set_input_transition 0 [all_inputs -no_clocks]
+if {!$placed} {
+  clock_transitions high
+}
+dict for {port clocks} [input_slacks $checked] {
+  dict for {clock slacks} $clocks {
+    if {[dict exists $slacks min]} {
+      dict set derated $port $clock min [dict get $slacks min]
+    }
+  }
+}
+set_input_transition $view_transition [all_inputs -no_clocks]
 
 # Raise each setup and hold value by the slack lost
 set kept {}
@@ -149,6 +190,77 @@ puts -nonewline $file [join $kept \n]
 close $file
 puts [format "views: the input checks of %d pins take the derates, up to %.1f ps of hold and %.1f ps of setup" \
   [expr {[llength $checked] / 2}] [dict get $worst hold] [dict get $worst setup]]
+
+# The early ratio of the clocked outputs
+# write_timing_model gives each register-to-output arc one value, the latest arrival, and the top times
+# hold on that value too. Release 1.0's top read u_group4/reg_rdata[28] into its configuration decoder
+# 14.6 ps later than the flat run did, +6.9 ps against -3.5 ps hold at SS (rel-flat-1): the partition's own
+# earliest arrival there is 9 ps ahead of its latest, from its clock tree alone. The top's constraints
+# derate the partition copies' delay arcs early by the ratio written here, the earliest arrival with the
+# clocks at their low bounds over the latest at their high bounds, worst over every output and
+# edge, times the partition's own early derate (make views-early checks the top's factor against it).
+unset_timing_derate
+set outputs {}
+set pin ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {related_pin : "(\w+)"} $line -> clock] && $pin ni {core_clk mac_clk}
+      && [get_property [get_ports $pin] direction] eq "output" && ![dict exists $outputs $pin]} {
+    dict set outputs $pin $clock
+  }
+}
+if {![dict size $outputs]} {
+  error "views: no clocked output in [file tail $lib]"
+}
+dict for {port clock} $outputs {
+  set_output_delay 0 -clock $clock [get_ports $port]
+}
+proc output_arrivals {delay} {
+  set arrivals {}
+  foreach edge {rise fall} {
+    set paths [find_timing_paths -${edge}_to [get_ports [dict keys $::outputs]] -path_delay $delay \
+      -endpoint_path_count 1 -group_path_count [expr {2 * [dict size $::outputs]}]]
+    foreach path $paths {
+      set points [get_property $path points]
+      set last [lindex $points end]
+      dict set arrivals [get_full_name [get_property $last pin]] $edge [get_property $last arrival]
+    }
+  }
+  return $arrivals
+}
+if {!$placed} {
+  clock_transitions low
+}
+set earliest [output_arrivals min]
+if {!$placed} {
+  clock_transitions high
+}
+set latest [output_arrivals max]
+set ratio 1.0
+set worst_output {}
+dict for {port clock} $outputs {
+  foreach edge {rise fall} {
+    if {![dict exists $earliest $port $edge] || ![dict exists $latest $port $edge]} {
+      error "views: no $edge arrival at $port"
+    }
+    set early [dict get $earliest $port $edge]
+    set late [dict get $latest $port $edge]
+    if {$late > 0 && $early / $late < $ratio} {
+      set ratio [expr {$early / $late}]
+      set worst_output [list $port $edge $early $late]
+    }
+  }
+}
+set file [open $views/ccm_group_$corner.early w]
+puts $file "# Written by flow/ccm_group/views.tcl: the early ratio of the partition's clocked outputs"
+puts $file "corner $corner"
+puts $file [format "early_ratio %.4f" $ratio]
+puts $file [format "worst %s %s %.1f %.1f" {*}$worst_output]
+puts $file "outputs [dict size $outputs]"
+close $file
+puts [format "views: early ratio %.4f over %d outputs, worst %s %s (%.1f ps earliest, %.1f ps latest)" \
+  $ratio [dict size $outputs] {*}$worst_output]
 
 # Drop the clock tree path arcs of a view taken before the clock tree
 # The model's arcs are then taken with ideal clocks, but its clock tree paths run through unbuffered gates
