@@ -324,14 +324,8 @@ set hold_margin 2
 # top-kit-3's leaves the typical slew was 0.79 to 0.82 of the slow one, and the update's capacitance took
 # slot_index[15] to 62.7 ps (79.4 ps slow). A register leaf over 72 ps at the slow corner gets an SLVT driver.
 set clock_repair_slew 72
-set slow_leaves {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > $clock_repair_slew} {
-    dict incr slow_leaves [$iterm getNet]
-  }
-}
-puts "eco: [drive_by_slvt [dict keys $slow_leaves]] clock buffers moved to SLVT on [dict size $slow_leaves] leaves over\
+set slow_leaves [slow_register_leaves $clock_repair_slew]
+puts "eco: [drive_by_slvt $slow_leaves] clock buffers moved to SLVT on [llength $slow_leaves] leaves over\
   $clock_repair_slew ps (slow)"
 
 # Speed up the failing setup paths by SLVT

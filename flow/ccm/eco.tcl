@@ -93,6 +93,13 @@ foreach level $levels {
 puts [format "5_2_eco: %d register tree cells in RVT, top registers %.1f ps (SS) and %.1f ps (FF) before the partitions' registers" \
   $swapped [register_gap slow] [register_gap fast]]
 
+# Drive the slowest register leaves harder by SLVT
+# Sign-off limits clock-pin slew to 60 ps at the typical corner, which this session does not load. The
+# release 1.0 top kept 1.0 ps of it (slot_index[15], 59.0 ps), and its leaves' typical slew is about 0.8 of
+# the slow one, so a register leaf over 72 ps at the slow corner gets an SLVT driver, as in the kit-update ECO.
+set slow_leaves [slow_register_leaves 72]
+puts "5_2_eco: [drive_by_slvt $slow_leaves] clock buffers moved to SLVT on [llength $slow_leaves] leaves over 72 ps (slow)"
+
 # Speed up the data paths still under margin by SLVT
 puts "5_2_eco: [speed_up_paths 200 $setup_margin] cells moved to SLVT for setup"
 

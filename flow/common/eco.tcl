@@ -139,6 +139,18 @@ proc slow_clock_nets {limit} {
   return [list $worst $nets]
 }
 
+# Clock nets of the register pins over a slew in ps at the slow corner, macros left out
+proc slow_register_leaves {limit} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > $limit} {
+      dict incr nets [$iterm getNet]
+    }
+  }
+  return [dict keys $nets]
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
