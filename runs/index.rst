@@ -640,6 +640,76 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0
      - 29,000
      - 
+   * - rel-release-group-2
+     - release-group-1, ``signoff run signoff/ccm_group.toml --release -j 4`` (make release, third session)
+     - SIGNOFF FAIL on slack alone (hold -0.355 ps at SS; a release run admits nothing open); record comparison 17 of 17
+     - +16.3 / 0
+     - 
+     - -0.4 SS, +3.4 FF
+     - 
+     - 0
+     - 29,297
+     - 5,268.5
+   * - rel-release-group-eco-2
+     - release-group-eco-2, ``signoff run signoff/ccm_group_eco.toml --release -j 4``
+     - SIGNOFF PASS, 29 checks; record comparison 17 of 17
+     - +11.8 / 0
+     - 
+     - +4.2 SS, +3.9 FF
+     - 
+     - 0
+     - 29,297
+     - 5,268.5
+   * - rel-signoff-top-2
+     - release-top-1 again, ``signoff run signoff/ccm.toml -j 8 --record``, with the levels item listed
+     - SIGNOFF OPEN on levels alone; figures as rel-signoff-top-1, runs/signoff.csv unchanged
+     - +11.7 / 0
+     - 
+     - +1.1 FF, +6.9 SS
+     - 
+     - 0
+     - 29,000
+     - 
+   * - rel-release-top-1
+     - release-top-1, ``signoff run signoff/ccm.toml --release -j 8``
+     - SIGNOFF FAIL on levels alone, 28 checks passed
+     - +11.7 / 0
+     - 
+     - +1.1 FF, +6.9 SS
+     - 
+     - 0
+     - 29,000
+     - 
+   * - rel-release-top-eco-1
+     - release-top-eco-1, ``signoff run signoff/ccm_eco.toml --release -j 8``
+     - SIGNOFF PASS, 30 checks; clock-pin slew 59.9 ps, port skew 45.2 ps, IR 1.31%, 295.4 mW
+     - +5.7 / 0
+     - 
+     - +3.1 FF, +9.1 SS
+     - 
+     - 0
+     - 29,000
+     - 
+   * - views-early-1
+     - the partition views of this flow (corrected, run record views_early) written by hand from release-group-1's final database, SS, TT and FF
+     - early ratio 0.9322 SS, 0.9341 TT, 0.9457 FF; hold values +6 to +30 ps, setup values -1 to -9 ps against release 1.0's views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-views-1
+     - ``sta`` on release-top-1's final netlist and SPEF with views-early-1 and the corrected top constraints, func and shift at SS and FF (record views_early)
+     - hold misses at 3 endpoints: u_cfg_decoder.group_rdata[28] -7.1 ps SS, u_group3/slot_index[0] -2.6 ps FF, u_group2/slot_index[0] -0.7 ps FF
+     - 
+     - 
+     - -7.1 SS, -2.6 FF
+     - 
+     - 
+     - 
+     - 
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

@@ -490,3 +490,83 @@ pass: the top's record run (OPEN expected, with the partition's miss listed),
 the release runs of all four levels (the ECO levels' can pass; the frozen
 levels' cannot while anything is open), the proofs, the four-state run and
 flat timing (listed).
+
+Third session
+-------------
+
+The same checkout (``996d44d``) and build, ``make release
+SIGNOFF_KEEP_PASSED=1`` from 16:41 UTC. Every step that had passed kept its
+outcome, the top's layout step found no stage to redo, and the other steps
+ran again:
+
+.. code-block:: text
+
+   signoff: release-group fail 17:20: SIGNOFF FAIL ccm_group (not signed off): 27 passed; failed: slack; ...
+   signoff: release-group-eco pass 17:21: SIGNOFF PASS ccm_group_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: formal fail 17:40
+   signoff: top pass 17:41: SIGNOFF OPEN ccm (not signed off): 27 passed; open: levels; ...
+
+- ``ccm_group_eco`` passes its release run (rel-release-group-eco-2), 29
+  checks and the record comparison (17 of 17 figures): setup +11.8 ps, hold
+  +3.9 ps, port skew 39.2 ps, IR drop 0.34%.
+- ``ccm_group`` fails its release run (rel-release-group-2) on slack alone,
+  hold −0.355 ps at SS on the listed SRAM read; a release run admits nothing
+  open, so the pending row cannot carry it. Setup +16.3 ps, record comparison
+  17 of 17.
+- The top's record run (rel-signoff-top-2) is OPEN on levels alone, as
+  expected with the partition's miss listed. Its figures are those of
+  rel-signoff-top-1 to the digit (setup +11.7 ps, hold +1.1 ps, port skew
+  43.4 ps, IR drop 1.31%, 293.9 mW), and ``runs/signoff.csv`` is unchanged.
+- formal, four-state and bench-underflow fail as listed.
+- The flat step was stopped at 18:00 after its first two sessions had been
+  held for 17 minutes: two sessions take about 38 GB, and release 1.1's
+  partition was in detailed route beside them (14 GB). Its inputs are those
+  of rel-flat-1, whose figures stand; the step's status reads fail.
+
+Then the top levels' release runs, one after the other:
+
+.. code-block:: text
+
+   signoff: release-top fail 18:43: SIGNOFF FAIL ccm (not signed off): 28 passed; failed: levels; ...
+   signoff: release-top-eco pass 19:27: SIGNOFF PASS ccm_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   signoff: failed: formal four-state flat bench-underflow release-group release-top
+
+- ``ccm`` fails its release run (rel-release-top-1) on levels alone, the
+  partition's release-level miss. Its own figures repeat rel-signoff-top-1.
+- ``ccm_eco`` passes its release run (rel-release-top-eco-1), 30 checks and
+  the record comparison: setup +5.7 ps at SS, hold +3.1 ps at FF and +9.1 ps
+  at SS, clock-pin slew 59.9 ps against 60, port skew 45.2 ps against 47.05,
+  IR drop 1.31%, DRC 0, 295.4 mW, 185,061 cells in all levels.
+
+Release 1.0 in sum
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - record run
+     - release run
+   * - ``ccm_group``
+     - OPEN (rel-signoff-group-2), hold −0.4 ps at SS listed
+     - FAIL on slack (rel-release-group-2)
+   * - ``ccm_group_eco``
+     - PASS (rel-signoff-group-eco-2)
+     - **PASS** (rel-release-group-eco-2)
+   * - ``ccm``
+     - OPEN on levels (rel-signoff-top-2)
+     - FAIL on levels (rel-release-top-1)
+   * - ``ccm_eco``
+     - PASS (rel-signoff-top-eco-2)
+     - **PASS** (rel-release-top-eco-1)
+
+Both ECO levels pass the release bars; the frozen levels do not, on the
+partition's 0.4 ps SS hold miss. After these runs the partition's views were
+found kind to hold at the top (run record views_early): every top-level hold
+figure above was taken on views that gave hold the partition's latest
+clock-to-output and ideal clock edges at its pins, and on corrected views
+release 1.0's top misses hold at three endpoints (top-views-1, worst −7.1 ps
+at SS). The ECO top was built and signed off on the ECO partition's views of
+the same kind and was not timed on corrected ones. Release 1.0 therefore
+stands as built and run, with that finding against its top levels; the fix
+goes into release 1.1.

@@ -10,10 +10,20 @@ start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 
 ![The top ccm of top-eco-10 from its GDS, M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_final.png)
 
-Release 1.0 is not signed off yet (section Release): in its clean build both
-ECO levels pass their record runs, while the frozen partition misses hold by
-0.4 ps at SS on one SRAM read and the top is open on it. Earlier builds of the
-same frozen flow are signed off, as follows.
+Release 1.0 is not released (section Release): in its clean build both ECO
+levels pass their release runs, while the frozen partition misses hold by
+0.4 ps at SS on one SRAM read and the top fails on it. After those runs the
+partition's timing views were found kind to hold at the top (design review
+R38, `runs/views_early.rst`): each clock-to-output arc held the partition's
+latest arrival, and the input checks were taken at an ideal clock edge. Every
+top-level hold figure below, release 1.0's included, was signed off on such
+views. The views and the top's constraints are corrected, and on the
+corrected views release 1.0's top misses hold at two endpoints at FF (worst
+−2.6 ps) and one at SS (−7.1 ps, where the flat run reads −3.5 ps), in the
+timing session top-views-1. Release 1.1 (commit `b8829f8`) takes the
+partition's SRAM read hold fix and the corrected views, and is being built
+from an empty build. Earlier builds of the same frozen flow are signed off,
+as follows, on the views of their time.
 
 Both frozen levels are **signed off** by the sign-off command. The partition `ccm_group` is SIGNOFF PASS in
 signoff-8 (group-route-6's database, with the shift constraints of this
@@ -97,7 +107,7 @@ typical-only Liberty, so it is an estimate.
 | gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-8 |
 | scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +1,965.6 ps at SS, hold +4,433.8 ps, at 68,749 of 68,749 SE pins | flat-10se |
 | scan shift | every chain shifts | 42 chains of the top and 5 of the partition at their traced lengths, 68,287 flops | make scan-shift on top-eco-10 |
-| flat timing | the levels agree | shift passes (hold +0.2 ps FF); func setup −5.4 ps on one request path (views +5.2 ps), func hold −6.5 ps FF on 64 top output ports read against every register's mean, which the check's own reference caused: with the top's registers as reference, func hold at FF passes at +0.5 ps; inside and across the partitions hold passes (open on the setup miss) | flat-8, flat-9ff |
+| flat timing | the levels agree | release 1.0: setup +16.3 ps at SS; hold fails on two boundary paths that the top passed (−3.5 ps SS, −7.8 ps FF shift), traced to the partition views (R38); on the corrected views the top reads both harsher than flat (−7.1 and −13.3 ps) | rel-flat-1, top-views-1 |
 | partition cells | about 23,000 | 23,349 synthesized, 29,464 routed | signoff-6 |
 | top cells | about 17,000 | 11,447 synthesized, 28,962 routed, without the partitions | top-eco-10 |
 | kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 435,435 (top ECO) | group-kit-2, top-kit-3 |
@@ -118,31 +128,41 @@ and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are redone only where
 their inputs changed, and steps that passed keep their outcome. The record
 that the release compares with is then committed.
 
-State: not released. The release checkout stands at commit `996d44d` (no
-flow, constraint or RTL file changed after `0bd5925`), and two sessions of
-`make release` have run in it (record `runs/release_1.rst`). Figures of the
+State: release 1.0 is not released. Its checkout stands at commit `996d44d`
+(no flow, constraint or RTL file changed after `0bd5925`), and three sessions
+of `make release` ran in it (record `runs/release_1.rst`). Figures of the
 release build:
 
-| level | run | verdict | setup (SS) | hold | clock-pin slew (TT) | IR drop |
+| level | record run | release run | setup (SS) | hold | clock-pin slew (TT) | IR drop |
 |---|---|---|---|---|---|---|
-| `ccm_group` | rel-signoff-group-2 | OPEN on slack: hold −0.4 ps at SS on one SRAM read (listed) | +16.3 ps | −0.4 ps SS, +3.4 ps FF | 34.1 ps | 0.34% |
-| `ccm_group_eco` | rel-signoff-group-eco-2 | **SIGNOFF PASS** | +11.8 ps | +4.2 ps SS, +3.9 ps FF | 35.5 ps | 0.34% |
-| `ccm` | rel-signoff-top-1 | FAIL on levels alone (the partition's run) | +11.7 ps | +1.1 ps FF, +6.9 ps SS | 59.0 ps | 1.31% |
-| `ccm_eco` | rel-signoff-top-eco-2 | **SIGNOFF PASS** | +5.7 ps | +3.1 ps FF, +9.1 ps SS | 59.9 ps | 1.31% |
-| flat | rel-flat-1 | FAIL: hold −3.5 ps SS and −7.8 ps FF shift on two boundary paths; setup +16.3 ps | | | | |
+| `ccm_group` | OPEN (rel-signoff-group-2): hold −0.4 ps at SS on one SRAM read, listed | FAIL on slack (rel-release-group-2) | +16.3 ps | −0.4 ps SS, +3.4 ps FF | 34.1 ps | 0.34% |
+| `ccm_group_eco` | **PASS** (rel-signoff-group-eco-2) | **PASS** (rel-release-group-eco-2) | +11.8 ps | +4.2 ps SS, +3.9 ps FF | 35.5 ps | 0.34% |
+| `ccm` | OPEN on levels (rel-signoff-top-2) | FAIL on levels (rel-release-top-1) | +11.7 ps | +1.1 ps FF, +6.9 ps SS | 59.0 ps | 1.31% |
+| `ccm_eco` | **PASS** (rel-signoff-top-eco-2) | **PASS** (rel-release-top-eco-1) | +5.7 ps | +3.1 ps FF, +9.1 ps SS | 59.9 ps | 1.31% |
+| flat | FAIL (rel-flat-1): hold −3.5 ps SS and −7.8 ps FF shift on two boundary paths; setup +16.3 ps | | | | | |
 
-The partition levels' SS hold miss comes from the typical-only SRAM view, which
-leaves SRAM reads worst at SS, while the swap stages searched FF only. The ECO
-level mends it on the capture clock (`c211475`); the frozen level's fix (branch
-`sram-read-hold`) moves the views that the release's top was built on, so
-release 1.0's partition keeps the 0.4 ps miss, listed with its cause. The IR
-sum passes (1.643% VDD, 1.544% VSS), scan shift passes, the hand-off holds 12
-files at each level. The `--release` runs of both partition levels failed
-before the fix and the listing (rel-release-group-1, rel-release-group-eco-1);
-those of the tops have not run. Both ECO levels are signed off by their record
-runs; a `--release` run fails while anything is open, so `ccm_group` and `ccm`
-cannot pass it in this release. The top levels' clock-pin slew keeps 1.0 ps
-(`ccm`) and 0.1 ps (`ccm_eco`) below the 60 ps limit.
+Both ECO levels pass the release bars. The frozen levels do not: the
+partition misses hold by 0.4 ps at SS on an SRAM read, because the SRAM's
+typical-only view leaves its reads worst at SS while the frozen swap stage
+searched FF only, and a release run admits nothing open. The IR sum passes
+(1.643% VDD, 1.544% VSS), scan shift passes, and the hand-off holds 12 files
+at each level.
+
+The top levels' hold figures in this table rest on partition views that were
+later found kind to hold (design review R38, `runs/views_early.rst`). On
+corrected views release 1.0's top misses hold at three endpoints, worst
+−7.1 ps at SS (top-views-1, a timing session on its final database), and the
+ECO top was not timed on corrected views. The two flat-only misses are the
+same finding.
+
+Release 1.1 is `make release` at commit `b8829f8` in a fresh checkout with an
+empty build, started in this session: it takes the frozen partition's SRAM
+read hold fix (one capture clock leaf to SLVT), the corrected views with the
+top's early derate on the partition copies, and an SLVT driver for any top
+register leaf over 72 ps at SS. Its partition is built (setup +16.3 ps at SS
+and hold +3.4 ps at FF in the flow's own session, early ratio 0.9322 at SS);
+the top, the ECO levels and all runs are under way and carry on in the next
+session with `SIGNOFF_KEEP_PASSED=1`.
 
 ## RTL freeze
 
@@ -170,8 +190,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the partition's flow
 through global placement with its floorplan and scan check and `signoff run
---early`, the top's synthesis with `signoff run --early`, and the sub-x1 cell
-count.
+--early`, the top's synthesis with `signoff run --early`, the sub-x1 cell
+count, and the check of the top's early derate against the partition views
+that CI writes, with its bad inputs (`make views-early`, `views-early-cases`).
 
 The layout, level by level, and the whole sign-off:
 
@@ -194,8 +215,11 @@ the four-state reset simulation in Icarus, from unknown flops and from known
 power-up states (`make four-state`), flat timing of both netlists with each
 partition copy's parasitics at every corner and mode, scan_en's own change
 included in shift (`make flat-timing`),
-the two levels' IR drops added against 2% (`make ir-total`), the proofs and
-the refill underflow run (`make bench-underflow`).
+the two levels' IR drops added against 2% (`make ir-total`), the proofs,
+the refill underflow run (`make bench-underflow`), and the top's early derate
+on the partition copies against the frozen and ECO views (`make views-early`).
+The flat run also checks every copy's clock pins against the transition
+budgets that the views are taken at (`flow/common/view_budgets.tcl`).
 It also builds both ECO levels, counts their banned instances, signs them
 off, and collects the hand-off. Each of these steps is a make target of its own,
 and `make signoff` runs four at a time (`SIGNOFF_PARALLEL`): the partition's
@@ -208,7 +232,7 @@ take turns, for memory. `make release` is the same call with the runs
 recorded, followed by the four release runs.
 Each of these checks fails on the bad inputs kept under `tests/cases`
 (`make scan-shift-cases`, `four-state-cases`, `flat-timing-cases`,
-`banned-cases`, `pin-order-cases`, `handoff-cases`).
+`banned-cases`, `pin-order-cases`, `handoff-cases`, `views-early-cases`).
 
 Both levels end their back end with threshold swaps on the routed database,
 decided on its extracted wires (`make ccm_group-eco`, `make ccm-eco`). The
