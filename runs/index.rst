@@ -710,6 +710,46 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - views-eco-early-1
+     - the corrected partition views written by hand from release-group-eco-2's final database, SS and FF (record views_early)
+     - early ratio 0.9334 SS, 0.9465 FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-eco-views-1
+     - ``sta`` on release-top-eco-1's final netlist and SPEF with views-eco-early-1 and the corrected top constraints, func at SS and FF
+     - hold misses at 5 endpoints, worst u_cfg_decoder.group_rdata[31] -8.9 ps SS and u_group3/slot_index[0] -8.8 ps FF; none on the old views
+     - 
+     - 
+     - -8.9 SS, -8.8 FF
+     - 
+     - 
+     - 
+     - 
+   * - flat-11
+     - ``make flat-timing`` func at SS with the corrected flat check (clock-pin budgets, nearest load) on release-top-1 and release-group-1
+     - FAIL as rel-flat-1 (hold -3.5 ps); clock pins within the budgets: core_clk 29.4 to 37.3 ps, mac_clk 52.7 to 75.4 ps
+     - +16.3 / 0 (boundary +22.4)
+     - 
+     - -3.5 SS
+     - 
+     - 
+     - 
+     - 
+   * - flat-11-narrow
+     - ``make flat-timing-cases`` with budget_narrow.case on the same databases
+     - the case fails as it should: 8 copies' core_clk pins outside 1 to 2 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

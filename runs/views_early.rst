@@ -164,7 +164,57 @@ top is rebuilt on the new views for the next release. The PCS inputs keep
 ample hold at the top (about +158 ps in top-views-0), so the raised mac_clk
 hold values cost no repair there.
 
+The ECO levels
+--------------
+
+views-eco-early-1 wrote the corrected views from release 1.0's partition ECO
+database at SS and FF (early ratio 0.9334 at SS, 0.9465 at FF, so the top's
+0.88 holds there too). top-eco-views-1 timed release 1.0's top ECO on them
+with the corrected constraints, as top-views-1 did. Both ECO levels passed
+their release runs on the old views; on the corrected ones the top ECO
+misses hold at five endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - corner
+     - slack (ps)
+   * - ``u_cfg_decoder.group_rdata[31]`` D
+     - SS
+     - −8.9
+   * - ``u_group3/slot_index[0]``
+     - FF
+     - −8.8
+   * - ``u_group5/reg_valid``
+     - FF
+     - −7.6
+   * - ``u_group2/slot_index[0]``
+     - FF
+     - −7.5
+   * - ``u_group5/slot_index[0]``
+     - FF
+     - −5.5
+
+The same session on the old views finds no hold miss, as the release run did.
+
+The flat run's budget check
+---------------------------
+
+flat-11 is ``make flat-timing`` (func at SS) of this change on release 1.0's
+databases. The first form of the check took every load of a copy's clock pin
+and failed on core_clk's second tree root inside each copy (46 to 55 ps at
+SS), which the views take from the partition's own wires; the check now takes
+the load nearest to the pin. flat-11 then reads core_clk at 29.4 to 37.3 ps
+and mac_clk at 52.7 to 75.4 ps against the SS budgets, and its timing is
+rel-flat-1's to the digit (setup +16.3 ps, hold −3.5 ps). The derate line on
+the copies does not act in the flat run, where the copies are hierarchical
+(an estimate session on release 1.0's routed netlists gave the same report
+with and without it).
+Its bad input (``make flat-timing-cases`` with ``budget_narrow.case``, run
+flat-11-narrow) fails as it should: all eight copies' core_clk pins lie
+outside a budget of 1 to 2 ps.
+
 Not done here: the top's own hand-off views (``flow/ccm/views.tcl``) still
 give the chip one clock-to-output value per arc at the latest arrival; the
-integration guide states it. The flat run with the budget check and the
-derate line has not run yet on these databases.
+integration guide states it.

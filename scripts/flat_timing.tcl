@@ -330,7 +330,10 @@ proc path_line {path} {
 
 # The partition views' clock transition budgets at every copy's clock pins
 # The views are taken with each clock pin within a budget (flow/common/view_budgets.tcl); a pin outside it
-# leaves the top's sign-off on a model of other transitions. The pin's loads inside the copy carry its slew.
+# leaves the top's sign-off on a model of other transitions. The flat netlist has no vertex at the copy's
+# pin, so the load nearest to it stands in: the lowest slew among the pin net's loads inside the copy. A
+# clock's far loads inside the partition see more (core_clk's second tree root about 55 ps at SS on
+# release 1.0), which the views take from the partition's own wires.
 # FLAT_BUDGETS names other budgets, for the check's bad input (tests/cases/flat_timing).
 source [expr {[info exists ::env(FLAT_BUDGETS)] ? $::env(FLAT_BUDGETS) : "$::env(FLOW_DIR)/common/view_budgets.tcl"}]
 set budget_misses {}
@@ -347,14 +350,20 @@ if {!$estimate} {
       if {![llength $loads]} {
         stop "$copy/$clock reaches no cell inside the copy"
       }
+      set fast {}
+      set slow {}
       foreach pin $loads {
-        set slow [get_property [get_pins $pin] slew_max]
-        set fast [get_property [get_pins $pin] slew_min]
-        if {$lowest eq "" || $fast < $lowest} { set lowest $fast }
-        if {$highest eq "" || $slow > $highest} { set highest $slow }
-        if {$fast < $low || $slow > $high} {
-          lappend budget_misses [format "%s %.1f to %.1f ps" $pin $fast $slow]
+        set pin_fast [get_property [get_pins $pin] slew_min]
+        set pin_slow [get_property [get_pins $pin] slew_max]
+        if {$slow eq "" || $pin_slow < $slow} {
+          set slow $pin_slow
+          set fast $pin_fast
         }
+      }
+      if {$lowest eq "" || $fast < $lowest} { set lowest $fast }
+      if {$highest eq "" || $slow > $highest} { set highest $slow }
+      if {$fast < $low || $slow > $high} {
+        lappend budget_misses [format "%s/%s %.1f to %.1f ps" $copy $clock $fast $slow]
       }
     }
     lappend budget_rows [format "%-8s %6.1f %6.1f   budget %d to %d ps" $clock $lowest $highest $low $high]
