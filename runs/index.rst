@@ -867,3 +867,4 @@ Records
    kit_update
    release_1
    views_early
+   release_1_1

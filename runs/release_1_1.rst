@@ -1,0 +1,112 @@
+Release 1.1
+===========
+
+Release 1.1 is ``make release`` in a fresh checkout with an empty build, as
+release 1.0 was (record release_1). It takes three changes of the flow over
+release 1.0:
+
+- the frozen partition's swap stage mends SRAM read hold at SS on the capture
+  clock (an SLVT leaf driver, kept only while setup into and hold out of the
+  leaf's registers keep their margins), which left release 1.0's partition
+  0.4 ps short;
+- the partition views give hold at the top the partition's earliest
+  clock-to-output through the top's early derate on the copies, and take
+  their checks at the worst bound of the clock-pin transition budgets (run
+  record views_early);
+- the top's swap stage gives an SLVT driver to any register leaf over 72 ps
+  at SS, where release 1.0's top kept 1.0 ps of the clock-pin slew limit.
+
+First session
+-------------
+
+The partition's layout started at 17:13 UTC (``make signoff-layout-group``)
+at ``4193258``, beside release 1.0's last runs. The checkout was moved to
+``b8829f8`` while the partition was in detailed route, before its swap stage
+read the flow's common ECO file. ``make release`` followed at 19:33, and the
+checkout was moved twice more during the run, to ``28c2287`` (two pending rows
+removed) and ``34557e9`` (the flat check's budget rule, docs). None of these
+moves touched an input of a stage that had run.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk setup (SS)
+     - hold
+     - notes
+   * - synthesis
+     -
+     -
+     - 23,354 cells, 8,309 flops
+   * - clock tree
+     - −0.8 ps
+     - +3.8 ps FF
+     - 29,253 cells
+   * - detailed route, first stage
+     -
+     -
+     - 6,201 s; 1 violation after the first pass, 3 after two mending rounds
+   * - swaps on the routed block
+     - +16.3 ps
+     - +2.0 ps FF, −3.7 ps SS on ``scan_in[2]``
+     - one capture clock leaf to SLVT for the SRAM read, one cell to RVT
+   * - detailed route, mending stage
+     -
+     -
+     - 662 s; the same M3 gap to a supply as in release 1.0, 0 violations after one round
+   * - final
+     - +16.3 ps
+     - +3.4 ps FF
+     - 29,295 cells, utilization 84.6%, SLVT 0.5%
+
+The −3.7 ps at SS is the flow's own session, whose port references read the
+scan inputs short (the stage says so); the sign-off run below reads hold
++5.4 ps at SS. The views state early ratios of 0.9322 (SS), 0.9341 (TT) and
+0.9457 (FF), as views-early-1 did on release 1.0's partition.
+
+Steps
+~~~~~
+
+.. code-block:: text
+
+   signoff: group-eco-signoff pass 20:10: SIGNOFF PASS ccm_group_eco: 28 passed; ...
+   signoff: formal fail 20:17
+   signoff: release-group fail 20:25: SIGNOFF FAIL ccm_group (not signed off): 27 passed; failed: slack; ...
+
+- The partition's record run (rel11-signoff-group-1) failed on one item
+  alone: ``nothing fails under the pending row ccm_group:slack:hold/*/SS``.
+  Setup +16.3 ps, hold +5.4 ps at SS and +3.4 ps at FF. The row, and the
+  top's levels row that rested on it, were removed (``28c2287``), and the
+  run was started again by hand with the step's command (rel11-signoff-group-2,
+  20:09 to 20:31 UTC), its step status written:
+
+  .. code-block:: text
+
+     SIGNOFF PASS ccm_group: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  Setup +16.3 ps at SS, hold +5.4 ps at SS and +3.4 ps at FF in both modes,
+  clock-pin slew 34.1 ps at TT, port skew 38.1 ps, IR drop 0.34%, DRC 0, LVS
+  pass, 34.1 mW. The frozen partition is signed off in this build. Its
+  release run (rel11-release-group-1) had started before the change and failed
+  on the same item; it was started again by hand at 20:37
+  (rel11-release-group-2).
+- The partition ECO was built (0 banned). Its record run
+  (rel11-signoff-group-eco-1) and its release run (rel11-release-group-eco-1)
+  are SIGNOFF PASS, 28 and 29 checks: setup +11.8 ps, hold +4.2 ps at SS and
+  +3.9 ps at FF, clock-pin slew 35.5 ps.
+- formal: 8 of 12 prove, no_overflow, no_underflow, flush_clears and
+  prefetch_ready time out at 1,800 s, as listed; every bad input fails.
+- four-state and bench-underflow fail as listed.
+- The top: synthesis to global route in 41 minutes, global route with
+  setup +10.2 ps and hold +15.1 ps in the flow's session, 29,006 cells;
+  detailed route from 20:14.
+
+What the next session runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same checkout and build: ``make release SIGNOFF_KEEP_PASSED=1``. It
+keeps the partition ECO's record run, finishes the top's layout from the
+stage that was cut short, and runs every step that has not passed.
