@@ -567,6 +567,7 @@ figure above was taken on views that gave hold the partition's latest
 clock-to-output and ideal clock edges at its pins, and on corrected views
 release 1.0's top misses hold at three endpoints (top-views-1, worst −7.1 ps
 at SS). The ECO top was built and signed off on the ECO partition's views of
-the same kind and was not timed on corrected ones. Release 1.0 therefore
+the same kind; timed on corrected ECO views it misses hold at five endpoints
+(top-eco-views-1, worst −8.9 ps at SS, −8.8 ps at FF). Release 1.0 therefore
 stands as built and run, with that finding against its top levels; the fix
 goes into release 1.1.

@@ -20,7 +20,8 @@ top-level hold figure below, release 1.0's included, was signed off on such
 views. The views and the top's constraints are corrected, and on the
 corrected views release 1.0's top misses hold at two endpoints at FF (worst
 −2.6 ps) and one at SS (−7.1 ps, where the flat run reads −3.5 ps), in the
-timing session top-views-1. Release 1.1 (commit `b8829f8`) takes the
+timing session top-views-1, and its ECO top at five (worst −8.9 ps,
+top-eco-views-1). Release 1.1 (checkout at `34557e9`) takes the
 partition's SRAM read hold fix and the corrected views, and is being built
 from an empty build. Earlier builds of the same frozen flow are signed off,
 as follows, on the views of their time.
@@ -152,10 +153,13 @@ The top levels' hold figures in this table rest on partition views that were
 later found kind to hold (design review R38, `runs/views_early.rst`). On
 corrected views release 1.0's top misses hold at three endpoints, worst
 −7.1 ps at SS (top-views-1, a timing session on its final database), and the
-ECO top was not timed on corrected views. The two flat-only misses are the
-same finding.
+ECO top at five, worst −8.9 ps at SS and −8.8 ps at FF (top-eco-views-1). So
+neither top level of release 1.0 meets hold on corrected views, although
+`ccm_eco` passed its release run. The two flat-only misses are the same
+finding.
 
-Release 1.1 is `make release` at commit `b8829f8` in a fresh checkout with an
+Release 1.1 is `make release`, started at commit `b8829f8` and now at `34557e9`
+(no layout input changed between them), in a fresh checkout with an
 empty build, started in this session: it takes the frozen partition's SRAM
 read hold fix (one capture clock leaf to SLVT), the corrected views with the
 top's early derate on the partition copies, and an SLVT driver for any top
