@@ -748,6 +748,23 @@ Margins
    * - pointer and flush crossings
      - ``set_max_delay -ignore_clock_latency`` below 941 ps with
        ``set_false_path -hold``
+   * - partition clock pins, transition
+     - core_clk 25 to 45 ps at SS and 15 to 30 ps at FF, mac_clk 45 to 90 ps
+       at SS and 25 to 45 ps at FF, TT from FF's low to SS's high bound. The
+       partition's views are taken within them, and the flat run checks them
+       at every copy
+   * - partition copies at the top, early derate
+     - 0.88 on their delay arcs, in place of 0.95
+
+The partition's timing model gives each clock-to-output arc one value, its
+latest arrival, which hold at the top reads as well. The partition's own
+earliest arrival at an output is at least 0.9322 of its latest at SS (0.9341
+at TT, 0.9457 at FF), with its clock pins at the low and high bounds above
+(run views-early-1). With the partition's own 0.95, the copies' arcs need an
+early derate of at most 0.95 × 0.9322 = 0.886, and 0.88 is used. Each hold
+check of the model is taken with its data pin at 0 ps and its clock at the
+high bound, each setup check with the data at 40 ps and the clock at the low
+bound.
 
 Port delays count from the mean clock arrival at the port registers. The SLVT
 share (at most 35% of cells), starting utilization, channel width, M7
