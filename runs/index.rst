@@ -750,6 +750,56 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - rel11-group-1
+     - ccm_group in release 1.1's build (``make signoff-layout-group`` and ``make release``, flow of b8829f8), from synthesis (record release_1_1)
+     - final database and GDS; detailed route 0 violations after one mending round
+     - +16.3 / 0
+     - +811.2 / 0
+     - +3.4 FF (flow's session)
+     - 0 (global route)
+     - 0 (router)
+     - 29,295
+     - 
+   * - rel11-signoff-group-2
+     - rel11-group-1, ``signoff run signoff/ccm_group.toml -j 4 --record`` by hand after the stale pending rows went (rel11-signoff-group-1 failed on the row alone)
+     - SIGNOFF PASS, 27 checks; clock-pin slew 34.1 ps, port skew 38.1 ps, IR 0.34%, DRC 0, LVS pass
+     - +16.3 / 0
+     - 
+     - +5.4 SS, +3.4 FF
+     - 
+     - 0
+     - 
+     - 5,268.5
+   * - rel11-release-group-2
+     - rel11-group-1, ``signoff run signoff/ccm_group.toml --release -j 4``
+     - SIGNOFF PASS, 28 checks, record comparison passed
+     - +16.3 / 0
+     - 
+     - +5.4 SS, +3.4 FF
+     - 
+     - 0
+     - 
+     - 5,268.5
+   * - rel11-signoff-group-eco-1
+     - the partition ECO of release 1.1's build, ``signoff run signoff/ccm_group_eco.toml -j 4 --record``
+     - SIGNOFF PASS, 28 checks; clock-pin slew 35.5 ps
+     - +11.8 / 0
+     - 
+     - +4.2 SS, +3.9 FF
+     - 
+     - 0
+     - 
+     - 
+   * - rel11-release-group-eco-1
+     - the same, ``--release``
+     - SIGNOFF PASS, 29 checks
+     - +11.8 / 0
+     - 
+     - +4.2 SS, +3.9 FF
+     - 
+     - 0
+     - 
+     - 
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

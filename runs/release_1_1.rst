@@ -91,8 +91,14 @@ Steps
   clock-pin slew 34.1 ps at TT, port skew 38.1 ps, IR drop 0.34%, DRC 0, LVS
   pass, 34.1 mW. The frozen partition is signed off in this build. Its
   release run (rel11-release-group-1) had started before the change and failed
-  on the same item; it was started again by hand at 20:37
-  (rel11-release-group-2).
+  on the same item; it was started again by hand with the step's command
+  (rel11-release-group-2, 20:37 to 20:56 UTC), its step status written:
+
+  .. code-block:: text
+
+     SIGNOFF PASS ccm_group: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+  Both partition levels of release 1.1 pass the release bars.
 - The partition ECO was built (0 banned). Its record run
   (rel11-signoff-group-eco-1) and its release run (rel11-release-group-eco-1)
   are SIGNOFF PASS, 28 and 29 checks: setup +11.8 ps, hold +4.2 ps at SS and

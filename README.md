@@ -163,11 +163,12 @@ Release 1.1 is `make release`, started at commit `b8829f8` and now at `34557e9`
 empty build, started in this session: it takes the frozen partition's SRAM
 read hold fix (one capture clock leaf to SLVT), the corrected views with the
 top's early derate on the partition copies, and an SLVT driver for any top
-register leaf over 72 ps at SS (record `runs/release_1_1.rst`). Its frozen
-partition is **SIGNOFF PASS** (rel11-signoff-group-2: setup +16.3 ps, hold
-+5.4 ps at SS and +3.4 ps at FF, clock-pin slew 34.1 ps), and its partition
-ECO passes its record and release runs (rel11-signoff-group-eco-1,
-rel11-release-group-eco-1). The top was in detailed route when this session
+register leaf over 72 ps at SS (record `runs/release_1_1.rst`). Both of its
+partition levels pass their record and release runs: `ccm_group` is
+**SIGNOFF PASS** in rel11-signoff-group-2 and rel11-release-group-2 (setup
++16.3 ps, hold +5.4 ps at SS and +3.4 ps at FF, clock-pin slew 34.1 ps), and
+`ccm_group_eco` in rel11-signoff-group-eco-1 and rel11-release-group-eco-1
+(setup +11.8 ps, hold +4.2 ps at SS and +3.9 ps at FF). The top was in detailed route when this session
 ended its work; the top levels, the flat run and the remaining release runs
 carry on in the next session with `SIGNOFF_KEEP_PASSED=1`.
 
