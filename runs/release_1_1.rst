@@ -106,9 +106,16 @@ Steps
 - formal: 8 of 12 prove, no_overflow, no_underflow, flush_clears and
   prefetch_ready time out at 1,800 s, as listed; every bad input fails.
 - four-state and bench-underflow fail as listed.
-- The top: synthesis to global route in 41 minutes, global route with
-  setup +10.2 ps and hold +15.1 ps in the flow's session, 29,006 cells;
-  detailed route from 20:14.
+- The top (rel11-top-1): synthesis to global route in 41 minutes, global
+  route with setup +10.2 ps and hold +15.1 ps in the flow's session, 29,006
+  cells. Detailed route from 20:14 took 1 h 08 min (6 threads, peak 28.1 GB)
+  and left 0 violations (19,115 after the first iteration). The swap stage
+  moved 10 register tree cells to RVT (top registers 60.0 ps behind the
+  partitions' at SS and 23.7 ps ahead at FF), one register leaf over 72 ps to
+  SLVT, 87 cells to SLVT for setup and 22 to RVT for hold, and ended at setup
+  +7.6 ps and hold +1.2 ps in the flow's session. The GDS was written at
+  21:28, and the top's floorplan and scan check, the sub-x1 count and the
+  banned count pass.
 
 What the next session runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
