@@ -117,9 +117,17 @@ Steps
   21:28, and the top's floorplan and scan check, the sub-x1 count and the
   banned count pass.
 
+.. image:: ccm_release_1_1.png
+   :alt: release 1.1's top from its GDS, M7 and above hidden
+
+Release 1.1's top from its GDS (rel11-top-1, ``scripts/gds_picture.py``, M7
+and above hidden): as in release 1.0, the band's logic gathers at the centre
+above the eight partitions.
+
 What the next session runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the same checkout and build: ``make release SIGNOFF_KEEP_PASSED=1``. It
 keeps the partition ECO's record run, finishes the top's layout from the
 stage that was cut short, and runs every step that has not passed.
+
