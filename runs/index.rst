@@ -800,6 +800,26 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0
      - 
      - 
+   * - rel11-top-1
+     - ccm in release 1.1's build (flow of b8829f8), on rel11-group-1's corrected views, from synthesis (record release_1_1)
+     - final database and GDS; detailed route 0 violations in 1 h 08 min (6 threads, 28.1 GB); one partition pin at 50.8 ps against 40 at SS
+     - +7.6 / 0 (flow's session)
+     - 
+     - +1.2 FF (sign-off reports); +7.3 SS
+     - 0 (global route)
+     - 0 (router)
+     - 29,006
+     - 4,188.7
+   * - rel11-top-eco-1
+     - ccm_eco on rel11-top-1 and the partition ECO's views (``make ccm_eco``)
+     - 51 swaps, 0 banned; the same partition pin at 48.2 ps (SS)
+     - +5.4 / 0 (flow's session)
+     - 
+     - +3.0 FF, +12.9 SS
+     - 
+     - 
+     - 29,006
+     - 
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

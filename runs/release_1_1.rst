@@ -124,10 +124,41 @@ Release 1.1's top from its GDS (rel11-top-1, ``scripts/gds_picture.py``, M7
 and above hidden): as in release 1.0, the band's logic gathers at the centre
 above the eight partitions.
 
+Steps after the top's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   signoff: top-eco pass 21:43: SLVT share (%)                           1.52       1.67
+   signoff: views-early pass 21:43: views-early: PASS
+   signoff: scan-shift pass 21:44: scan-shift: PASS, every chain of ccm_group and ccm shifts
+   signoff: handoff pass 21:44: handoff: build/handoff/ccm_eco, 12 files
+
+- The top ECO (rel11-top-eco-1) listed 51 swaps, 0 banned, and took setup at
+  SS from −31.8 ps to +5.4 ps and hold at FF from −0.1 ps to +3.0 ps (+12.9 ps
+  at SS) in its own session.
+- ``make views-early`` passes on the frozen and ECO views.
+- The top's record run (rel11-signoff-top-1) started at 21:28 and had not
+  ended when the session's work stopped. Its timing reports were written:
+  hold meets at every corner in both modes (+7.3 ps SS, +5.1 ps TT, +1.2 ps
+  FF, worst paths), and one pin is over its transition limit at SS,
+  ``u_group3/reg_wdata[15]`` at 50.8 ps against the partition data pins'
+  40 ps (38.8 ps at TT, 33.6 ps at FF). The top's swap stage had left it
+  there, and the ECO's slew swaps brought it to 48.2 ps, so both top levels
+  will fail the electrical check on it. The pin is driven by a repeater whose
+  own input sits at 267 ps. A trial on a copy of the routed top moved the
+  repeater and the cell ahead of it to SLVT in the swap stage: 45.6 ps, still
+  over, so the change was not kept. The repair of the global-route stage meets
+  40 ps on estimated wires, and extraction adds 11 ps here; a margin at the
+  partition pins in that repair, or a stronger repeater, needs the top again
+  from global route.
+
 What the next session runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the same checkout and build: ``make release SIGNOFF_KEEP_PASSED=1``. It
-keeps the partition ECO's record run, finishes the top's layout from the
-stage that was cut short, and runs every step that has not passed.
+Fix the slew at ``u_group3/reg_wdata[15]`` first (a change to the top's
+global-route stage), then, in the same checkout and build, ``make release
+SIGNOFF_KEEP_PASSED=1``. Both partition levels keep their passed runs; the
+top is built again from the stage that changed, and the top levels' record
+and release runs, the IR sum, flat timing and the hand-off follow.
 
