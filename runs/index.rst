@@ -820,6 +820,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 29,006
      - 
+   * - rel11-signoff-top-1
+     - rel11-top-1, ``signoff run signoff/ccm.toml -j 8 --record``
+     - SIGNOFF FAIL on electrical alone (u_group3/reg_wdata[15] 50.8 ps against 40 at SS); levels pass; clock-pin slew 57.1 ps, port skew 43.1 ps, IR 1.31%, DRC 0
+     - +7.6 / 0
+     - 
+     - +1.2 FF, +7.3 SS
+     - 
+     - 0
+     - 29,006
+     - 4,188.8
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

@@ -138,10 +138,19 @@ Steps after the top's layout
   SS from −31.8 ps to +5.4 ps and hold at FF from −0.1 ps to +3.0 ps (+12.9 ps
   at SS) in its own session.
 - ``make views-early`` passes on the frozen and ECO views.
-- The top's record run (rel11-signoff-top-1) started at 21:28 and had not
-  ended when the session's work stopped. Its timing reports were written:
-  hold meets at every corner in both modes (+7.3 ps SS, +5.1 ps TT, +1.2 ps
-  FF, worst paths), and one pin is over its transition limit at SS,
+- The top's record run (rel11-signoff-top-1, 21:28 to 22:16 UTC) fails on
+  one check:
+
+  .. code-block:: text
+
+     SIGNOFF FAIL ccm (not signed off): 27 passed; failed: electrical; ...
+     slew/func/SS: 1 pins over; worst u_group3/reg_wdata[15] 0.05082 ns (at most 0.04)
+
+  Everything else passes, levels included: setup +7.6 ps at SS, hold +7.3 ps
+  at SS, +5.1 ps at TT and +1.2 ps at FF in both modes on the corrected views,
+  clock-pin slew 57.1 ps at TT, port skew 43.1 ps, IR drop 1.31% (IR sum
+  1.544% VSS, PASS), DRC 0, 293.9 mW, 185,061 cells. The one pin over its
+  transition limit at SS is
   ``u_group3/reg_wdata[15]`` at 50.8 ps against the partition data pins'
   40 ps (38.8 ps at TT, 33.6 ps at FF). The top's swap stage had left it
   there, and the ECO's slew swaps brought it to 48.2 ps, so both top levels

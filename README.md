@@ -168,11 +168,13 @@ partition levels pass their record and release runs: `ccm_group` is
 **SIGNOFF PASS** in rel11-signoff-group-2 and rel11-release-group-2 (setup
 +16.3 ps, hold +5.4 ps at SS and +3.4 ps at FF, clock-pin slew 34.1 ps), and
 `ccm_group_eco` in rel11-signoff-group-eco-1 and rel11-release-group-eco-1
-(setup +11.8 ps, hold +4.2 ps at SS and +3.9 ps at FF). The top is routed
-(0 violations) and its ECO built; its record run had not ended, and its
-timing reports meet hold at every corner but show one partition data pin,
-`u_group3/reg_wdata[15]`, at 50.8 ps against 40 ps at SS, which both top
-levels must fix before they can pass. The top levels, the flat run and the
+(setup +11.8 ps, hold +4.2 ps at SS and +3.9 ps at FF). The top's record
+run (rel11-signoff-top-1) fails on one check alone: one partition data pin,
+`u_group3/reg_wdata[15]`, reaches 50.8 ps against 40 ps at SS. Everything
+else passes on the corrected views, levels included: setup +7.6 ps, hold
++7.3 ps at SS and +1.2 ps at FF, clock-pin slew 57.1 ps, port skew 43.1 ps,
+IR drop 1.31%. The top ECO leaves the same pin at 48.2 ps, so both top levels
+must fix it before they can pass. The top levels, the flat run and the
 remaining release runs carry on in the next session with
 `SIGNOFF_KEEP_PASSED=1`.
 
