@@ -142,25 +142,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 if {!$placed} {
   clock_transitions low
 }
-set derated {}
-dict for {port clocks} [input_slacks $checked] {
-  dict for {clock slacks} $clocks {
-    if {[dict exists $slacks max]} {
-      dict set derated $port $clock max [dict get $slacks max]
-    }
-  }
-}
+set derated(setup) [input_slacks $checked]
 set_input_transition 0 [all_inputs -no_clocks]
 if {!$placed} {
   clock_transitions high
 }
-dict for {port clocks} [input_slacks $checked] {
-  dict for {clock slacks} $clocks {
-    if {[dict exists $slacks min]} {
-      dict set derated $port $clock min [dict get $slacks min]
-    }
-  }
-}
+set derated(hold) [input_slacks $checked]
 set_input_transition $view_transition [all_inputs -no_clocks]
 
 # Raise each setup and hold value by the slack lost
@@ -177,8 +164,8 @@ foreach line $lines {
     set check $found
   } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
     set delay [expr {$check eq "hold" ? "min" : "max"}]
-    if {[dict exists $plain $pin $clock $delay] && [dict exists $derated $pin $clock $delay]} {
-      set loss [expr {max(0.0, [dict get $plain $pin $clock $delay] - [dict get $derated $pin $clock $delay])}]
+    if {[dict exists $plain $pin $clock $delay] && [dict exists $derated($check) $pin $clock $delay]} {
+      set loss [expr {max(0.0, [dict get $plain $pin $clock $delay] - [dict get $derated($check) $pin $clock $delay])}]
       set line [format "%s%.5f%s" $head [expr {$value + $loss}] $tail]
       dict set worst $check [expr {max([dict get $worst $check], $loss)}]
     }
@@ -246,7 +233,10 @@ dict for {port clock} $outputs {
     }
     set early [dict get $earliest $port $edge]
     set late [dict get $latest $port $edge]
-    if {$late > 0 && $early / $late < $ratio} {
+    if {$late <= 0} {
+      error "views: $edge arrival of $late ps at $port"
+    }
+    if {$early / $late < $ratio} {
       set ratio [expr {$early / $late}]
       set worst_output [list $port $edge $early $late]
     }

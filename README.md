@@ -73,7 +73,9 @@ top-route-9, top-eco-10 and signoff-top-8 (flow of commit `19147b7`, on the
 partition views that commit writes). flat-8 and the scan shift run used the
 checks of `8cf56cb`, flat-9ff the flat check of `9f36ade`, flat-10se the one of `4e0bf53`, the
 refill underflow run (bench-underflow-1) the bench of `c211475`, top-kit-3 the ECO scripts of `19147b7` and top-kit-4
-those of `8759c14`. Every figure that depends on the SRAMs rests on their
+those of `8759c14`. Release 1.0's runs (rel-*) come from its checkout at `996d44d`; top-views-1 and
+top-eco-views-1 time its final databases on views written by the view script of `4193258`
+(record `runs/views_early.rst`). Every figure that depends on the SRAMs rests on their
 typical-only Liberty, so it is an estimate.
 
 | target | requirement | measured | run |
