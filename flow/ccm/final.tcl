@@ -23,6 +23,7 @@ extract_corners $build/6_final.spef
 setup_top
 set_propagated_clock [all_clocks]
 report_top_stage 6_final
+report_check_types -max_slew -max_capacitance -violators >> $build/reports/6_final.rpt
 report_partition_clocks 6_final
 report_clock_skew -scenes slow > $build/reports/6_final_skew.rpt
 report_clock_skew -scenes fast >> $build/reports/6_final_skew.rpt

@@ -61,6 +61,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 
+# Repair slew and capacitance once more on the nets that timing repair and its reroute changed
+# Without it the stage left 74 nets over their limits on its own estimate, among them the partition data
+# pin u_group3/reg_wdata[15] at 65.4 ps against the 40 ps of the partition's view: its repeater, sized
+# for the first routes, drove a longer one. Extracted, the pin was at 50.8 ps (rel11-signoff-top-1). The
+# same repair on that database fixed all 74 with 48 buffers and left the pin at 18.7 ps.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin 25 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/5_1_congestion_slew.rpt
+
 # Fill every gap before detailed routing
 place_fill
 check_placement -verbose
@@ -68,5 +80,6 @@ connect_supplies
 
 estimate_parasitics -global_routing
 report_top_stage 5_1_groute
+report_check_types -max_slew -max_capacitance -violators >> $build/reports/5_1_groute.rpt
 report_partition_clocks 5_1_groute
 save_stage $build/5_1_groute.odb
