@@ -320,6 +320,8 @@ These findings came up while the bench was extended against the mutants
        0.88, at most 0.95 times the smallest ratio. On release 1.0's
        databases the two paths read −7.1 and −13.3 ps at the top (run record
        views_early), harsher than flat; the top is rebuilt on these views.
+       The top's own hand-off models state their early ratio the same way,
+       each partition copy derated by the partition's ratio (top-early-1).
      - ``make views-early`` and ``make views-early-cases``; the flat run's
        clock-pin budget check and its bad input ``budget_narrow``
 

@@ -316,6 +316,9 @@ same names as its frozen one.
    * - ``<cell>_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the timing models of the partition's views
      - timing models written by the hand-off
+   * - ``<cell>_SS.early``, ``_TT.early``, ``_FF.early``
+     - the early ratio of each model's clocked outputs
+     - the early ratio of each model's clocked outputs
    * - ``<cell>.v``
      - the final netlist, with its scan chains
      - the final netlist, with its scan chains
@@ -351,10 +354,15 @@ arrival, and a hold check reads that value too. The partition's views state
 their early ratio beside each model (``ccm_group_CORNER.early``: the
 earliest arrival over the latest, worst over every output and edge), and the
 top's constraints derate every partition copy's delay arcs early by 0.88 to
-cover it (run record views_early). The top's own models do not yet state
-such a ratio: time your hold into the block's outputs with an early derate
-on the block that covers the spread between its earliest and latest
-clock-to-output, or with a flat run. The partition's models are taken with
+cover it (run record views_early). The top's models state theirs the same
+way (``ccm_CORNER.early``), taken with each partition copy derated early by
+the partition's own ratio of that corner. Derate the block's delay arcs early
+by your early cell derate times that ratio when you time hold into the
+block's outputs: ``set_timing_derate -early`` with the product and
+``-cell_delay`` on the block's instance. On release 1.1's first top
+(rel11-top-1, run top-early-1) the ratios were 0.9441 at SS, 0.9453 at TT
+and 0.9543 at FF, worst at ``scan_out[39]`` (531.9 ps earliest against
+563.4 ps latest at SS). The partition's models are taken with
 its clock pins within transition budgets (core_clk 25 to 45 ps at SS, 15 to
 30 ps at FF; mac_clk 45 to 90 ps at SS, 25 to 45 ps at FF), which the flat
 run checks at every copy.

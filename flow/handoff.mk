@@ -40,12 +40,15 @@ endef
 
 # Views of the top, one openroad session for each corner
 # $(1) views folder, $(2) the top's final database, $(3) the partition's views
-top_view_files = $(1)/ccm.lef $(1)/ccm_SS.lib $(1)/ccm_TT.lib $(1)/ccm_FF.lib
+early_files = $(foreach corner,SS TT FF,$(1)/ccm_group_$(corner).early)
+top_view_files = $(1)/ccm.lef $(1)/ccm_SS.lib $(1)/ccm_TT.lib $(1)/ccm_FF.lib $(1)/ccm_SS.early $(1)/ccm_TT.early \
+  $(1)/ccm_FF.early
 
 define top_view_rules
 $(1)/views.stamp: FORCE
-	$$(call require,$(2) $$(basename $(2)).spef $$(call view_files,$(3)))
-	$$(call stamp,$(2) $$(basename $(2)).spef $$(call view_files,$(3)) flow/common/kit.tcl flow/ccm/views.tcl)
+	$$(call require,$(2) $$(basename $(2)).spef $$(call view_files,$(3)) $$(call early_files,$(3)))
+	$$(call stamp,$(2) $$(basename $(2)).spef $$(call view_files,$(3)) $$(call early_files,$(3)) flow/common/kit.tcl \
+	  flow/common/view_early.tcl flow/ccm/views.tcl)
 
 $$(call top_view_files,$(1)) &: $(1)/views.stamp
 	@rm -f $$(call top_view_files,$(1))
@@ -64,6 +67,7 @@ $(eval $(call top_view_rules,$(TOP_ECO_VIEWS),$(TOP_ECO_BUILD)/6_final.odb,$(GRO
 # Files of one level, each as name=source
 # $(1) cell, $(2) build folder, $(3) views folder, $(4) GDS
 handoff_files = $(1).gds=$(4) $(1).lef=$(3)/$(1).lef $(foreach corner,SS TT FF,$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib) \
+  $(foreach corner,SS TT FF,$(1)_$(corner).early=$(3)/$(1)_$(corner).early) \
   $(1).v=$(2)/6_final.v $(foreach corner,SS TT FF,$(1)_$(corner).spef=$(2)/6_final.spef) \
   $(foreach mode,func shift,$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
 handoff_sources = $(sort $(foreach pair,$(call handoff_files,$(1),$(2),$(3),$(4)),$(lastword $(subst =, ,$(pair)))))
@@ -85,7 +89,8 @@ define handoff_copy
 	  echo "The three SPEF files are one extraction of $(3)/6_final.odb, copied once for each corner,"; \
 	  echo "because the kit has one set of extraction rules for every corner ($(6))."; \
 	  echo "The LEF and Liberty views were written by $(7) from that database and its SPEF,"; \
-	  echo "one openroad session for each corner."; \
+	  echo "one openroad session for each corner, each with the early ratio of the model's clocked outputs"; \
+	  echo "(the earliest arrival over the latest, worst over every output and edge) in $(2)_CORNER.early."; \
 	  $(if $(8),echo "They were written with the partition's views in $(8).";) \
 	} >> $$manifest
 	@mv $(HANDOFF_DIR)/$(1).partial $(HANDOFF_DIR)/$(1)

@@ -830,6 +830,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0
      - 29,006
      - 4,188.8
+   * - top-early-1
+     - ``make handoff-ccm handoff-ccm_group`` with the top's early ratio (record views_early) into a scratch folder, on rel11-top-1 and release 1.1's partition
+     - top early ratio 0.9441 SS, 0.9453 TT, 0.9543 FF, worst scan_out[39]; 15 files a level; ``handoff-cases`` stops on all 5 cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

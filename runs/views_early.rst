@@ -215,6 +215,36 @@ Its bad input (``make flat-timing-cases`` with ``budget_narrow.case``, run
 flat-11-narrow) fails as it should: all eight copies' core_clk pins lie
 outside a budget of 1 to 2 ps.
 
-Not done here: the top's own hand-off views (``flow/ccm/views.tcl``) still
-give the chip one clock-to-output value per arc at the latest arrival; the
-integration guide states it.
+The top's own early ratio
+-------------------------
+
+The top's hand-off views (``flow/ccm/views.tcl``) gave the chip one
+clock-to-output value per arc, the latest arrival, like the partition's. They
+now write the same ratio beside each model (``ccm_CORNER.early``), and the
+hand-off copies every level's ratio files with its models (15 files a level).
+The procedures that find the clocked outputs, their arrivals and the ratio
+are shared by both view scripts (``flow/common/view_early.tcl``). In the top's
+session every partition copy is derated early by the partition's own ratio
+of the same corner, read from the file beside the partition's model; a
+missing file, or one for another corner or with a ratio outside 0 to 1,
+stops the session.
+
+top-early-1 is ``make handoff-ccm handoff-ccm_group`` of this change into a
+scratch folder, on release 1.1's first top (rel11-top-1) and its partition
+(rel11-group-1's final database, views as the release wrote them):
+
+.. code-block:: text
+
+   views: early ratio 0.9441 over 1274 outputs, worst scan_out[39] rise (531.9 ps earliest, 563.4 ps latest)
+   views: early ratio 0.9453 over 1274 outputs, worst scan_out[39] rise (387.2 ps earliest, 409.6 ps latest)
+   views: early ratio 0.9543 over 1274 outputs, worst scan_out[39] fall (308.4 ps earliest, 323.2 ps latest)
+   handoff: .../ccm, 15 files
+   handoff: .../ccm_group, 15 files
+
+The partition's views written by the changed script on the same database
+(SS and FF) are byte for byte those of the release's checkout, model,
+abstract and ratio file. ``make handoff-cases`` on the same builds stops the
+hand-off on all five cases, two of them new: the partition's TT ratio file
+dropped (``handoff: missing .../views/ccm_group_TT.early``) and its SS ratio
+raised to 1.2 (``views: no early ratio between 0 and 1 in
+.../views/ccm_group_SS.early``).

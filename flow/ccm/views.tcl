@@ -45,8 +45,10 @@ read_spef [file rootname $source].spef
 # Define the top's clocks, without drivers, loads, derates or uncertainty
 # The chip applies its own. A driving cell on a clock port would be counted into every arc of the model.
 create_clock -name core_clk -period 941 [get_ports core_clk]
+set clock_ports core_clk
 for {set group 0} {$group < 8} {incr group} {
   create_clock -name mac_clk_$group -period 2560 [get_ports mac_clk_$group]
+  lappend clock_ports mac_clk_$group
 }
 set_propagated_clock [all_clocks]
 
@@ -54,6 +56,30 @@ set_propagated_clock [all_clocks]
 set lib $views/ccm_$corner.lib
 write_timing_model -library_name ccm_$corner -cell_name ccm $lib
 puts "views: [file tail $lib]"
+
+# The early ratio of the top's clocked outputs
+# Each register-to-output arc of the model holds the latest arrival, so the chip's hold checks at the
+# top's outputs would read it too. Beside each model goes the earliest arrival over the latest, worst over
+# every clocked output and edge (ccm_CORNER.early), for the chip to derate the block's delay arcs early by.
+# The partition copies' arcs are their latest arrivals too: for the earliest arrival they are derated
+# early by the partition's own ratio of the same corner, which its views wrote beside its model.
+source $::env(FLOW_DIR)/common/view_early.tcl
+set file [open $lib]
+set lines [split [read $file] \n]
+close $file
+set outputs [clocked_outputs $lines $clock_ports]
+dict for {port clock} $outputs {
+  set_output_delay 0 -clock $clock [get_ports $port]
+}
+set group_ratio [read_early [file rootname $::env(GROUP_LIB)].early $corner]
+set_timing_derate -early $group_ratio -cell_delay [get_cells -filter "ref_name == ccm_group" *]
+set earliest [output_arrivals $outputs min]
+set latest [output_arrivals $outputs max]
+lassign [early_ratio $outputs $earliest $latest] ratio worst_output
+write_early $views/ccm_$corner.early \
+  "Written by flow/ccm/views.tcl: the early ratio of the top's clocked outputs, the partitions' ratio $group_ratio taken" \
+  $corner $ratio $worst_output [dict size $outputs]
+unset_timing_derate
 
 # Convert a database distance to microns
 proc um {value} {

@@ -187,70 +187,23 @@ puts [format "views: the input checks of %d pins take the derates, up to %.1f ps
 # clocks at their low bounds over the latest at their high bounds, worst over every output and
 # edge, times the partition's own early derate (make views-early checks the top's factor against it).
 unset_timing_derate
-set outputs {}
-set pin ""
-foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
-    set pin $name
-  } elseif {[regexp {related_pin : "(\w+)"} $line -> clock] && $pin ni {core_clk mac_clk}
-      && [get_property [get_ports $pin] direction] eq "output" && ![dict exists $outputs $pin]} {
-    dict set outputs $pin $clock
-  }
-}
-if {![dict size $outputs]} {
-  error "views: no clocked output in [file tail $lib]"
-}
+source $::env(FLOW_DIR)/common/view_early.tcl
+set outputs [clocked_outputs $lines {core_clk mac_clk}]
 dict for {port clock} $outputs {
   set_output_delay 0 -clock $clock [get_ports $port]
-}
-proc output_arrivals {delay} {
-  set arrivals {}
-  foreach edge {rise fall} {
-    set paths [find_timing_paths -${edge}_to [get_ports [dict keys $::outputs]] -path_delay $delay \
-      -endpoint_path_count 1 -group_path_count [expr {2 * [dict size $::outputs]}]]
-    foreach path $paths {
-      set points [get_property $path points]
-      set last [lindex $points end]
-      dict set arrivals [get_full_name [get_property $last pin]] $edge [get_property $last arrival]
-    }
-  }
-  return $arrivals
 }
 if {!$placed} {
   clock_transitions low
 }
-set earliest [output_arrivals min]
+set earliest [output_arrivals $outputs min]
 if {!$placed} {
   clock_transitions high
 }
-set latest [output_arrivals max]
-set ratio 1.0
-set worst_output {}
-dict for {port clock} $outputs {
-  foreach edge {rise fall} {
-    if {![dict exists $earliest $port $edge] || ![dict exists $latest $port $edge]} {
-      error "views: no $edge arrival at $port"
-    }
-    set early [dict get $earliest $port $edge]
-    set late [dict get $latest $port $edge]
-    if {$late <= 0} {
-      error "views: $edge arrival of $late ps at $port"
-    }
-    if {$early / $late < $ratio} {
-      set ratio [expr {$early / $late}]
-      set worst_output [list $port $edge $early $late]
-    }
-  }
-}
-set file [open $views/ccm_group_$corner.early w]
-puts $file "# Written by flow/ccm_group/views.tcl: the early ratio of the partition's clocked outputs"
-puts $file "corner $corner"
-puts $file [format "early_ratio %.4f" $ratio]
-puts $file [format "worst %s %s %.1f %.1f" {*}$worst_output]
-puts $file "outputs [dict size $outputs]"
-close $file
-puts [format "views: early ratio %.4f over %d outputs, worst %s %s (%.1f ps earliest, %.1f ps latest)" \
-  $ratio [dict size $outputs] {*}$worst_output]
+set latest [output_arrivals $outputs max]
+lassign [early_ratio $outputs $earliest $latest] ratio worst_output
+write_early $views/ccm_group_$corner.early \
+  "Written by flow/ccm_group/views.tcl: the early ratio of the partition's clocked outputs" \
+  $corner $ratio $worst_output [dict size $outputs]
 
 # Drop the clock tree path arcs of a view taken before the clock tree
 # The model's arcs are then taken with ideal clocks, but its clock tree paths run through unbuffered gates
