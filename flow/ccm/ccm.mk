@@ -34,7 +34,8 @@ ccm_group-views: $(VIEW_FILES)
 # One openroad session for each corner
 define view_rules
 $(1)/views.stamp: $(2) FORCE
-	$$(call stamp,$(2) $$(wildcard $$(basename $(2))*.spef) flow/common/kit.tcl flow/common/view_budgets.tcl flow/common/view_early.tcl flow/ccm_group/views.tcl)
+	$$(call stamp,$(2) $$(wildcard $$(basename $(2))*.spef) flow/common/kit.tcl flow/common/view_budgets.tcl flow/common/view_early.tcl flow/ccm_group/views.tcl \
+	  constraints/ccm_group.func.sdc)
 
 $(call view_files,$(1)) &: $(1)/views.stamp
 	@rm -f $(1)/ccm_group*

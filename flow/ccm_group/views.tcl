@@ -132,13 +132,17 @@ foreach {port clock} $checked {
 }
 
 # Time them as the model was taken, then with the partition's derates at each check's worst transitions
+# The derates are the partition's functional constraints' own, taken from the file line by line.
 set plain [input_slacks $checked]
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set file [open $::env(FLOW_DIR)/../constraints/ccm_group.func.sdc]
+set derates [regexp -all -inline -line {^set_timing_derate .*$} [read $file]]
+close $file
+if {![llength $derates]} {
+  error "views: no set_timing_derate line in constraints/ccm_group.func.sdc"
+}
+foreach derate $derates {
+  eval $derate
+}
 if {!$placed} {
   clock_transitions low
 }
