@@ -274,9 +274,13 @@ These findings came up while the bench was extended against the mutants
        frame and the decision's assertion (occupancy 3 or more must give a
        head) fails. Every input is within the interface specification.
      - high
-     - Open. The frozen RTL is not changed in this pass. A refill rule that
-       ranks a channel by its next slot rather than by its occupancy alone
-       would remove the case; it needs an RTL change with its own proof.
+     - Open. The frozen RTL is not changed. A trial rule that grants the
+       channel with the fewest entry pairs or missing words first passes the
+       bench case, but costs 60 ps of setup at placement and the rtl_checks
+       proof, and a cycle model finds a three-channel case in 4x25G that no
+       refill order covers at depth 4 (run record refill_trial). Closing the
+       finding needs a depth of 5, outside the accepted 2 to 4, or an
+       interface rule that spaces a group's slots further.
      - ``make bench-underflow`` (the bench's ``refill_underflow`` run),
        which fails on the RTL for seeds 1 to 24 on the decision's assertion
        and stays listed as a miss. The sign-off bench's refill_turn phase

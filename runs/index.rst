@@ -850,6 +850,36 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - refill-trial-bench
+     - the trial refill rule of record refill_trial (branch of ffaba69, not taken), ``make bench-underflow`` seeds 1 to 24
+     - PASS on every seed; ``make formal`` 7 of 12 (rtl_checks times out)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - refill-trial-place-base
+     - ccm_group at ffaba69, ``make ccm_group-gplace THREADS=1`` (record refill_trial)
+     - global placement
+     - +13.7 / 0
+     - +1,130.7 / 0
+     - core −1.8, mac −5.6
+     - not routed
+     - not run
+     - 23,657
+     - 5,828.0
+   * - refill-trial-place
+     - the same with the trial refill rule (record refill_trial)
+     - global placement
+     - −46.8 / −518.8
+     - +1,250.6 / 0
+     - core −2.9, mac −6.1
+     - not routed
+     - not run
+     - 23,927
+     - 5,856.5
    * - release-group-1
      - ccm_group in the release build (``make release``, commits 6b826ba to 0bd5925), 12 threads, from synthesis
      - threshold swaps on the routed block (5_2_eco); detailed route 0 violations after the mending stage (record release_1)
@@ -958,3 +988,4 @@ Records
    release_1
    views_early
    release_1_1
+   refill_trial

@@ -44,8 +44,13 @@ its prefetch empty at its third slot, when the refill of the cycle after the
 first deletion went to another channel, and an idle block then goes out inside
 a frame. Every input of the case is within the interface specification. The
 bench's `refill_underflow` run (`make bench-underflow`) shows it on every seed
-tried and stays in as a listed miss; the fix needs a change to the refill rule
-that the frozen RTL does not take. The control proofs do not see it because
+tried and stays in as a listed miss. A trial refill rule, not taken into the
+RTL, passes that run on every seed but costs 60 ps of core_clk setup at
+placement and one proof, and a cycle model of the refill finds a case with
+three channels of a group that no refill order covers at the accepted depth
+of 4 (record `runs/refill_trial.rst`). Closing the finding needs a prefetch
+depth of 5 or an interface rule that spaces a group's slots further, both
+outside the specification as it stands. The control proofs do not see it because
 their environment paces each channel's slots at its nominal share of the
 group's, which the interface specification does not require: with the
 interface's own rule a bounded search breaks the decision's check at step 64
