@@ -840,6 +840,56 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - rel11-top-2
+     - ccm in release 1.1's build at 3cb1456, from global route (record release_1_1, section Second session)
+     - detailed route cut off when the machine was replaced; build lost
+     - +9.6 / 0 (global route, flow's session)
+     - 
+     - +15.1 (global route)
+     - 
+     - 
+     - 29,054
+     - 
+   * - rel11-group-2
+     - ccm_group in release 1.1's second build (``make release`` at ffaba69, empty build), from synthesis (record release_1_1, section Third session)
+     - final database and GDS; detailed route 10,912 s in its first stage, 0 violations after the mending stage
+     - +16.3 / 0
+     - +811.2 / 0
+     - +3.4 FF (flow's session)
+     - 0 (global route)
+     - 0 (router)
+     - 29,295
+     - 9,205.5
+   * - rel11-signoff-group-3
+     - rel11-group-2, ``signoff run signoff/ccm_group.toml -j 4 --record`` (the release's step)
+     - SIGNOFF PASS, 27 checks, 51 min; clock-pin slew 34.1 ps, port skew 38.1 ps, IR 0.34%
+     - +16.3 / 0
+     - 
+     - +5.4 SS, +3.4 FF
+     - 
+     - 0
+     - 
+     - 5,268.5
+   * - rel11-signoff-group-eco-2
+     - the partition ECO on rel11-group-2, ``signoff run signoff/ccm_group_eco.toml -j 4 --record``
+     - SIGNOFF PASS, 28 checks; clock-pin slew 35.5 ps, port skew 39.2 ps, 0 banned
+     - +11.8 / 0
+     - 
+     - +4.2 SS, +3.9 FF
+     - 
+     - 0
+     - 
+     - 
+   * - rel11-top-3
+     - ccm in release 1.1's second build (flow of ffaba69) on rel11-group-2's views, from synthesis
+     - global route; detailed route running at the end of the session; no partition pin over its limit
+     - +9.6 / 0 (flow's session)
+     - 
+     - +15.1 (flow's session)
+     - 
+     - 
+     - 29,054
+     - 4,197.9
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

@@ -162,12 +162,82 @@ Steps after the top's layout
   partition pins in that repair, or a stronger repeater, needs the top again
   from global route.
 
+Second session
+--------------
+
+The checkout was moved to ``3cb1456`` (the top's global-route repair of slew
+and capacitance) and ``make release SIGNOFF_KEEP_PASSED=1`` was called again
+at 23:01 UTC, with the status of every step that rested on the old top
+removed by hand. The partition levels kept their passed runs, the views were
+written again byte for byte as before, and only the top's global route ran
+again (rel11-top-2, 23:07 to 23:35). Its stage report, read from the log at the time,
+gave setup +9.6 ps and hold +15.1 ps in the flow's session, 29,054 cells and
+no partition pin over its transition limit. Detailed route started at 23:36
+(16,965 violations after the first iteration, 25 GB). The machine was
+replaced before the route ended, and the build went with it, so nothing of
+this session's top was signed off and no report of it is kept.
+
+Third session
+-------------
+
+``make release`` started again at 00:37 UTC in a fresh checkout at
+``ffaba69`` with an empty build. Over ``3cb1456`` that commit carries the
+top's hand-off early ratio and the views' derates read from the partition's
+constraints, neither of which changes a partition database or view.
+
+The partition was built again from synthesis and came out exactly as in the
+first session: core_clk setup +16.3 ps at SS and hold +3.4 ps at FF in the
+flow's final session, 29,295 cells, utilization 84.6%, SLVT 0.5%, early
+ratios 0.9322 (SS) and 0.9457 (FF). Detailed route took 10,912 s in its first
+stage (6,201 s in the first session), beside the proofs, a CI trial and a
+trial of the refill order (record refill_trial) with 15 to 16 threads busy
+on 15 cores, and left 3 violations after two mending rounds and 0 after the
+mending stage, as before. The views were written at 04:42.
+
+.. code-block:: text
+
+   signoff: bench-underflow fail 00:39: make[3]: *** [flow/bench.mk:29: bench-underflow] Error 1
+   signoff: formal fail 01:28: make[3]: *** [Makefile:250: formal] Error 2
+   signoff: four-state fail 04:47: make[3]: *** [flow/checks.mk:44: four-state] Error 1
+   signoff: group-check pass 04:48: check: all passed
+   signoff: group-eco pass 04:57: SLVT share (%)                       0.45       0.46
+   signoff: group-eco-banned pass 04:58: banned: PASS, 0 banned instances (flip-flop 0, latch 0, clock gate 0, below x1 0)
+
+- formal: 8 of 12 prove as in the first session, and every broken copy
+  fails; four-state and bench-underflow fail as listed.
+- The partition's record run (rel11-signoff-group-3, 04:42 to 05:33 UTC) is
+  SIGNOFF PASS with the figures of rel11-signoff-group-2: setup +16.3 ps at
+  SS, hold +5.4 ps at SS and +3.4 ps at FF in both modes, clock-pin slew
+  34.1 ps at TT, port skew 38.1 ps, IR drop 0.34%, 34.1 mW.
+
+  .. code-block:: text
+
+     SIGNOFF PASS ccm_group: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+- The partition ECO (0 banned instances) is SIGNOFF PASS in its record run
+  (rel11-signoff-group-eco-2, 04:57 to 05:45), 28 checks: setup +11.8 ps,
+  hold +4.2 ps at SS and +3.9 ps at FF, clock-pin slew 35.5 ps, port skew
+  39.2 ps, IR drop 0.34%, as in rel11-signoff-group-eco-1.
+- The release runs of both partition levels started at 05:33 and 05:45 and
+  had not ended when this record was written.
+
+The top (rel11-top-3, flow of ``ffaba69``) started at 04:42 and reached
+global route at 05:50 with the figures that the second session's log had
+shown: setup +9.6 ps and hold +15.1 ps in the flow's session, 29,054 cells,
+SLVT 1.2%. The stage's list of pins over their limits holds 50 pins, every
+one against the flow's own 250 ps design limit (the constant drivers of the
+configuration outputs and the scan outputs, as the sign-off passed before),
+and none at a partition pin, where rel11-top-1 had left
+``u_group3/reg_wdata[15]`` at 65.4 ps estimated. Detailed route started at
+05:50 and was still running when this record was written, so the top's
+layout, its record run and every step after it are not run in this session.
+
 What the next session runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Fix the slew at ``u_group3/reg_wdata[15]`` first (a change to the top's
-global-route stage), then, in the same checkout and build, ``make release
-SIGNOFF_KEEP_PASSED=1``. Both partition levels keep their passed runs; the
-top is built again from the stage that changed, and the top levels' record
-and release runs, the IR sum, flat timing and the hand-off follow.
-
+In the same checkout and build, ``make release SIGNOFF_KEEP_PASSED=1``: the
+partition levels keep their passed runs, and the top goes on from its global
+route database, then the top levels' record and release runs, the IR sum,
+flat timing and the hand-off. If the build is gone, ``make release`` starts
+again from an empty build; on this machine the partition alone took 4 h 05 min
+to its views, so the release takes more than one session.

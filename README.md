@@ -21,9 +21,10 @@ views. The views and the top's constraints are corrected, and on the
 corrected views release 1.0's top misses hold at two endpoints at FF (worst
 −2.6 ps) and one at SS (−7.1 ps, where the flat run reads −3.5 ps), in the
 timing session top-views-1, and its ECO top at five (worst −8.9 ps,
-top-eco-views-1). Release 1.1 (checkout at `34557e9`) takes the
-partition's SRAM read hold fix and the corrected views, and is being built
-from an empty build. Earlier builds of the same frozen flow are signed off,
+top-eco-views-1). Release 1.1 takes the partition's SRAM read hold
+fix and the corrected views; its second build, at `ffaba69` from an empty
+build, has signed off both partition levels and has its top in detailed
+route. Earlier builds of the same frozen flow are signed off,
 as follows, on the views of their time.
 
 Both frozen levels are **signed off** by the sign-off command. The partition `ccm_group` is SIGNOFF PASS in
@@ -165,9 +166,9 @@ neither top level of release 1.0 meets hold on corrected views, although
 `ccm_eco` passed its release run. The two flat-only misses are the same
 finding.
 
-Release 1.1 is `make release`, started at commit `b8829f8` and now at `34557e9`
-(no layout input changed between them), in a fresh checkout with an
-empty build, started in this session: it takes the frozen partition's SRAM
+Release 1.1 is `make release` in a fresh checkout with an empty build. Its
+first build ran from commit `b8829f8` to `34557e9` (no layout input changed
+between them). It takes the frozen partition's SRAM
 read hold fix (one capture clock leaf to SLVT), the corrected views with the
 top's early derate on the partition copies, and an SLVT driver for any top
 register leaf over 72 ps at SS (record `runs/release_1_1.rst`). Both of its
@@ -181,9 +182,23 @@ run (rel11-signoff-top-1) fails on one check alone: one partition data pin,
 else passes on the corrected views, levels included: setup +7.6 ps, hold
 +7.3 ps at SS and +1.2 ps at FF, clock-pin slew 57.1 ps, port skew 43.1 ps,
 IR drop 1.31%. The top ECO leaves the same pin at 48.2 ps, so both top levels
-must fix it before they can pass. The top levels, the flat run and the
-remaining release runs carry on in the next session with
-`SIGNOFF_KEEP_PASSED=1`.
+must fix it before they can pass. The top's global-route stage now repairs
+slew and capacitance once more after its timing repair (`3cb1456`).
+
+The first build of release 1.1 was lost with its machine while the top, on
+that fix, was in detailed route. Release 1.1 was then started again with
+`make release` at `ffaba69` in a fresh checkout with an empty build. The
+partition came out as in the first build, and both partition levels are
+**SIGNOFF PASS** in their record runs, rel11-signoff-group-3 (setup
++16.3 ps, hold +5.4 ps at SS and +3.4 ps at FF) and rel11-signoff-group-eco-2
+(setup +11.8 ps, hold +4.2 ps at SS and +3.9 ps at FF). The top reached global
+route with setup +9.6 ps and hold +15.1 ps in the flow's session and no
+partition pin over its transition limit (rel11-top-3). Its detailed route,
+the top levels' sign-off, the flat run, the IR sum and the release runs were
+not reached in that session: the partition alone took four hours to its
+views on this machine, so a release from an empty build takes more than one
+session. `make release SIGNOFF_KEEP_PASSED=1` in the same build goes on from
+there (record `runs/release_1_1.rst`).
 
 ## RTL freeze
 
