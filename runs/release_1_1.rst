@@ -194,6 +194,13 @@ trial of the refill order (record refill_trial) with 15 to 16 threads busy
 on 15 cores, and left 3 violations after two mending rounds and 0 after the
 mending stage, as before. The views were written at 04:42.
 
+.. image:: ccm_group_release_1_1.png
+   :alt: release 1.1's partition from its GDS, M7 and above hidden
+
+The partition of rel11-group-2 from its GDS (``scripts/gds_picture.py``, M7
+and above hidden): the logic fills the rows above the five SRAMs, which stand
+in one row near the south edge.
+
 .. code-block:: text
 
    signoff: bench-underflow fail 00:39: make[3]: *** [flow/bench.mk:29: bench-underflow] Error 1

@@ -23,7 +23,7 @@ corrected views release 1.0's top misses hold at two endpoints at FF (worst
 timing session top-views-1, and its ECO top at five (worst −8.9 ps,
 top-eco-views-1). Release 1.1 takes the partition's SRAM read hold
 fix and the corrected views; its second build, at `ffaba69` from an empty
-build, has signed off both partition levels and has its top in detailed
+build, has signed off both partition levels, and its top has reached global
 route. Earlier builds of the same frozen flow are signed off,
 as follows, on the views of their time.
 
