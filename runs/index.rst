@@ -881,15 +881,55 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
    * - rel11-top-3
-     - ccm in release 1.1's second build (flow of ffaba69) on rel11-group-2's views, from synthesis
-     - global route; detailed route running at the end of the session; no partition pin over its limit
-     - +9.6 / 0 (flow's session)
+     - ccm in release 1.1's second build (flow of ffaba69) on rel11-group-2's views, from synthesis; detailed route, swap stage, final and GDS in the fourth session (record release_1_1, section Fourth session)
+     - final database and GDS; detailed route 3 h 03 min on 6 threads, peak 26.9 GB, 0 violations; swap stage from −38.5 / −17.4 ps to +5.9 / +0.3 ps (10 register tree cells to RVT, 1 leaf driver and 94 cells to SLVT, 19 cells to RVT)
+     - +5.9 / 0 (swap stage, extracted)
+     - +1,065.9 / 0
+     - +0.3 (swap stage, extracted)
      - 
-     - +15.1 (flow's session)
+     - 0 (router)
+     - 29,054
+     - 4,197.9
+   * - rel11-signoff-top-3
+     - rel11-top-3, ``signoff run signoff/ccm.toml -j 8 --record`` (the release's step, 10:01 to 11:27; record release_1_1, section Fourth session)
+     - SIGNOFF PASS, 28 checks, levels included; IR sum passes
+     - +5.9 / 0
+     - 
+     - +0.1 (worst corner)
+     - 
+     - 0
+     - 
+     - 4,198
+   * - rel11-top-eco-3
+     - ccm_eco on rel11-top-3 and the partition ECO's views (``make ccm_eco``, the release's step)
+     - 0 banned instances, SLVT 1.65%
+     - +5.5 / 0
+     - +1,062.6 / 0
+     - +2.1 FF
      - 
      - 
      - 29,054
-     - 4,197.9
+     - 
+   * - rel11-release-group-3
+     - rel11-group-2, ``signoff run signoff/ccm_group.toml --release -j 4`` (the release's step, 06:44 to 07:42 beside the top's detailed route)
+     - SIGNOFF PASS, 28 checks, record comparison passed
+     - +16.3 / 0
+     - 
+     - +3.4 FF
+     - 
+     - 0
+     - 
+     - 5,268.5
+   * - rel11-release-group-eco-2
+     - the partition ECO on rel11-group-2, ``signoff run signoff/ccm_group_eco.toml --release -j 4`` (06:49 to 07:49)
+     - SIGNOFF PASS, 29 checks, record comparison passed
+     - +11.8 / 0
+     - 
+     - +3.9 FF
+     - 
+     - 0
+     - 
+     - 
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

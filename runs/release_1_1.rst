@@ -239,12 +239,55 @@ and none at a partition pin, where rel11-top-1 had left
 05:50 and was still running when this record was written, so the top's
 layout, its record run and every step after it are not run in this session.
 
+Fourth session
+--------------
+
+The build of the third session was still on the machine. ``make release
+SIGNOFF_KEEP_PASSED=1`` was called again in the same checkout at 06:44 UTC.
+The partition levels kept their passed record runs; the proofs, four-state and
+bench-underflow ran again and fail as listed (formal 8 of 12, as before).
+
+- The partition's release runs passed: rel11-release-group-3 (06:44 to 07:42,
+  beside the top's detailed route), SIGNOFF PASS, 28 checks, setup +16.3 ps,
+  hold +3.4 ps, 34.1 mW; rel11-release-group-eco-2 (06:49 to 07:49), SIGNOFF
+  PASS, 29 checks, setup +11.8 ps, hold +3.9 ps. Both record comparisons
+  passed.
+- The top (rel11-top-3) went on from its global route database. Detailed
+  route took 3 h 03 min on 6 threads (peak 26.9 GB; 19,142 violations after
+  the first iteration, 0 at the end). The swap stage read setup −38.5 ps and
+  hold −17.4 ps on the extracted routed top, moved 10 register tree cells to
+  RVT (top registers 56.3 ps behind the partitions' registers at SS and
+  26.5 ps ahead at FF), one leaf driver over 72 ps and 94 cells to SLVT, and
+  19 cells to RVT for hold, and ended at setup +5.9 ps and hold +0.3 ps in the
+  flow's session, 29,054 cells, SLVT 1.6%. The GDS was written at 10:01.
+- The top's floorplan and scan check, the sub-x1 count, the banned count
+  (0), scan shift, views-early, the top ECO's banned count (0) and the hand-off
+  pass. The top ECO (rel11-top-eco-3) ends at setup +5.5 ps at SS and hold
+  +2.1 ps at FF, 0 banned instances, SLVT 1.65%.
+- The top's record run (rel11-signoff-top-3, 10:01 to 11:27) is
+  **SIGNOFF PASS**, 28 checks, levels included: setup +5.9 ps, hold +0.1 ps
+  at the worst corner, 293.9 mW. The IR sum passes (make ir-total, 11:27).
+
+  .. code-block:: text
+
+     SIGNOFF PASS ccm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+- The top ECO's record run started at 11:27 and had not ended when this record
+  was written, so the flat run and the top levels' release runs are not run in
+  this session.
+
+.. image:: ccm_release_1_1_build2.png
+   :alt: release 1.1's top of the second build from its GDS, M7 and above hidden
+
+The top of rel11-top-3 from its GDS (``scripts/gds_picture.py``, M7 and
+above hidden): as in the first build, the band's logic gathers at the centre
+above the eight partitions.
+
 What the next session runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the same checkout and build, ``make release SIGNOFF_KEEP_PASSED=1``: the
-partition levels keep their passed runs, and the top goes on from its global
-route database, then the top levels' record and release runs, the IR sum,
-flat timing and the hand-off. If the build is gone, ``make release`` starts
+In the same checkout and build, ``make release SIGNOFF_KEEP_PASSED=1``: every
+passed step keeps its outcome, and the top ECO's record run, the flat run and
+the two top release runs follow. If the build is gone, ``make release`` starts
 again from an empty build; on this machine the partition alone took 4 h 05 min
 to its views, so the release takes more than one session.
