@@ -272,9 +272,15 @@ bench-underflow ran again and fail as listed (formal 8 of 12, as before).
 
      SIGNOFF PASS ccm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-- The top ECO's record run started at 11:27 and had not ended when this record
-  was written, so the flat run and the top levels' release runs are not run in
-  this session.
+- The top ECO's record run (rel11-signoff-top-eco-3, 11:27 to 12:50) is
+  SIGNOFF FAIL on the clocks check alone (28 passed): setup +5.5 ps, hold
+  +2.1 ps. The failing item of the clocks check is not yet read out of its
+  report.
+- The flat run passes (12:50 to 13:10): shift hold at FF +6.3 ps, boundary
+  hold +10.3 ps, scan_en hold +4,663.3 ps.
+- The top's release run started at 13:10 and had not ended when this record
+  was written; the top ECO's release run cannot pass until its clocks check
+  does.
 
 .. image:: ccm_release_1_1_build2.png
    :alt: release 1.1's top of the second build from its GDS, M7 and above hidden
@@ -287,7 +293,7 @@ What the next session runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the same checkout and build, ``make release SIGNOFF_KEEP_PASSED=1``: every
-passed step keeps its outcome, and the top ECO's record run, the flat run and
-the two top release runs follow. If the build is gone, ``make release`` starts
+passed step keeps its outcome; the top ECO's clocks failure is read and mended
+first, then its record run and the two top release runs. If the build is gone, ``make release`` starts
 again from an empty build; on this machine the partition alone took 4 h 05 min
 to its views, so the release takes more than one session.
