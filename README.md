@@ -23,8 +23,11 @@ corrected views release 1.0's top misses hold at two endpoints at FF (worst
 timing session top-views-1, and its ECO top at five (worst −8.9 ps,
 top-eco-views-1). Release 1.1 takes the partition's SRAM read hold
 fix and the corrected views; its second build, at `ffaba69` from an empty
-build, has signed off both partition levels, and its top has reached global
-route. Earlier builds of the same frozen flow are signed off,
+build, has signed off both partition levels in their record and release
+runs and the top in its record run (rel11-signoff-top-3: SIGNOFF PASS,
+setup +5.9 ps, hold +0.1 ps); the top ECO's record run fails on its clocks
+check alone, the flat run passes, and the top release runs are not finished
+(`runs/release_1_1.rst`, section Fourth session). Earlier builds of the same frozen flow are signed off,
 as follows, on the views of their time.
 
 Both frozen levels are **signed off** by the sign-off command. The partition `ccm_group` is SIGNOFF PASS in
