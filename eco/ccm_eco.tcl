@@ -33,6 +33,7 @@ foreach name $kit_update_dont_use {
 puts "eco: [llength $kit_update_dont_use] cells banned by the kit update"
 
 source [file join $::env(FLOW_DIR) .. eco shared.tcl]
+source [file join $::env(FLOW_DIR) .. eco widen.tcl]
 
 # Count the banned instances
 proc banned_count {} {
@@ -327,6 +328,20 @@ set clock_repair_slew 72
 set slow_leaves [slow_register_leaves $clock_repair_slew]
 puts "eco: [drive_by_slvt $slow_leaves] clock buffers moved to SLVT on [llength $slow_leaves] leaves over\
   $clock_repair_slew ps (slow)"
+
+# Widen the drivers that are SLVT already into the fill beside them
+# rel11-signoff-top-eco-3 failed on one clock pin, slot_index[15], at 61.3 ps against 60 at TT: its leaf is
+# driven by an SLVT BUFx8 over 33 fF of wire, and no swap is left. Read at TT on that database, a BUFx10
+# gives 56.6 ps and a BUFx12 54.5. A leaf still over the repair slew is widened until its loads read 68 ps
+# at the slow corner, about 55 ps at TT by the ratio above.
+set widen_slew 68
+set widened [widen_into_fill [slow_register_leaves $clock_repair_slew] $widen_slew]
+set file [open $build/5_2_eco_widened.txt w]
+foreach entry $widened {
+  puts $file $entry
+}
+close $file
+puts "eco: [llength $widened] clock drivers widened into fill, listed in $build/5_2_eco_widened.txt"
 
 # Speed up the failing setup paths by SLVT
 puts "eco: [speed_up_paths 200 $setup_margin] cells moved to SLVT for setup"

@@ -95,10 +95,12 @@ ccm_eco: kit-update $(ECO_VIEW_FILES)
 	@echo "eco: deciding the swaps and buffers on $(FROZEN_TOP_ODB) with the updated kit"
 	$(TOP_ECO_ENV) ECO_STEP=decide $(ECO_OPENROAD) eco/ccm_eco.tcl 2>&1 | tee $(TOP_ECO_BUILD)/logs/5_2_eco.log | \
 	  { grep -E "^(eco|keep|constraints):|ERROR" || true; }
-	@test -f $(TOP_ECO_BUILD)/5_2_eco_swaps.txt && test -f $(TOP_ECO_BUILD)/5_2_eco_buffers.txt
+	@test -f $(TOP_ECO_BUILD)/5_2_eco_swaps.txt && test -f $(TOP_ECO_BUILD)/5_2_eco_buffers.txt && \
+	  test -f $(TOP_ECO_BUILD)/5_2_eco_widened.txt
 
 	@echo "eco: applying the swaps to an untouched copy of $(FROZEN_TOP_ODB)"
 	ECO_SOURCE=$(abspath $(FROZEN_TOP_ODB)) ECO_SWAPS=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swaps.txt \
+	  ECO_WIDENED=$(abspath $(TOP_ECO_BUILD))/5_2_eco_widened.txt \
 	  ECO_TARGET=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swapped.odb $(ECO_OPENROAD) flow/common/apply_swaps.tcl 2>&1 | \
 	  tee $(TOP_ECO_BUILD)/logs/5_2_eco_swaps.log | { grep -E "^swaps:|ERROR" || true; }
 	@test -s $(TOP_ECO_BUILD)/5_2_eco_swapped.odb
@@ -128,3 +130,23 @@ ccm_eco: kit-update $(ECO_VIEW_FILES)
 # Count banned instances in the top's ECO netlist
 ccm_eco-banned:
 	python3 scripts/count_banned.py $(TOP_ECO_BUILD)/6_final.v
+
+# Bad inputs of the widening step in apply_swaps.tcl, on the frozen top and the top ECO's swap list
+# fill_kept leaves the fill beside the widened driver in place, master_mismatch names a master that the
+# swaps did not give it; the step must stop on each.
+.PHONY: eco-widen-cases
+ECO_WIDEN_CASES ?= $(wildcard tests/cases/eco_widen/*.txt)
+eco-widen-cases:
+	@[ -n "$(strip $(ECO_WIDEN_CASES))" ] || { echo "eco-widen-cases: FAIL, no case in tests/cases/eco_widen"; exit 1; }
+	@test -s $(TOP_ECO_BUILD)/5_2_eco_swaps.txt || { echo "eco-widen-cases: FAIL, no swap list in $(TOP_ECO_BUILD)"; exit 1; }
+	@for case in $(ECO_WIDEN_CASES); do \
+	  target=$$(mktemp -d)/case.odb; \
+	  if ECO_SOURCE=$(abspath $(FROZEN_TOP_ODB)) ECO_SWAPS=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swaps.txt \
+	      ECO_WIDENED=$(abspath $$case) ECO_TARGET=$$target $(ECO_OPENROAD) flow/common/apply_swaps.tcl \
+	      > $$target.log 2>&1; then \
+	    echo "eco-widen-cases: FAIL, $$case was taken"; exit 1; \
+	  fi; \
+	  grep -q "^Error: apply_swaps.tcl.*swaps:" $$target.log || { echo "eco-widen-cases: FAIL, $$case stopped elsewhere"; cat $$target.log; exit 1; }; \
+	  echo "eco-widen-cases: $$case stopped: $$(grep -o 'swaps: .*' $$target.log | tail -1)"; \
+	  rm -rf $$(dirname $$target); \
+	done; echo "eco-widen-cases: PASS, every case stopped"
