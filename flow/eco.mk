@@ -100,13 +100,18 @@ ccm_eco: kit-update $(ECO_VIEW_FILES)
 
 	@echo "eco: applying the swaps to an untouched copy of $(FROZEN_TOP_ODB)"
 	ECO_SOURCE=$(abspath $(FROZEN_TOP_ODB)) ECO_SWAPS=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swaps.txt \
-	  ECO_WIDENED=$(abspath $(TOP_ECO_BUILD))/5_2_eco_widened.txt \
 	  ECO_TARGET=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swapped.odb $(ECO_OPENROAD) flow/common/apply_swaps.tcl 2>&1 | \
 	  tee $(TOP_ECO_BUILD)/logs/5_2_eco_swaps.log | { grep -E "^swaps:|ERROR" || true; }
 	@test -s $(TOP_ECO_BUILD)/5_2_eco_swapped.odb
 
+	@echo "eco: widening the listed clock drivers into the fill beside them"
+	ECO_SOURCE=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swapped.odb ECO_WIDENED=$(abspath $(TOP_ECO_BUILD))/5_2_eco_widened.txt \
+	  ECO_TARGET=$(abspath $(TOP_ECO_BUILD))/5_2_eco_widened.odb $(ECO_OPENROAD) eco/apply_widened.tcl 2>&1 | \
+	  tee $(TOP_ECO_BUILD)/logs/5_2_eco_widened.log | { grep -E "^widen:|ERROR" || true; }
+	@test -s $(TOP_ECO_BUILD)/5_2_eco_widened.odb
+
 	@echo "eco: placing and routing the buffers on the copy"
-	$(TOP_ECO_ENV) ECO_STEP=place ECO_SOURCE=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swapped.odb \
+	$(TOP_ECO_ENV) ECO_STEP=place ECO_SOURCE=$(abspath $(TOP_ECO_BUILD))/5_2_eco_widened.odb \
 	  ECO_TARGET=$(abspath $(TOP_ECO_BUILD))/$(TOP_ECO_SOURCE) $(ECO_OPENROAD) eco/ccm_eco.tcl 2>&1 | \
 	  tee $(TOP_ECO_BUILD)/logs/5_3_eco.log | { grep -E "^(eco|constraints):|ERROR" || true; }
 	@test -s $(TOP_ECO_BUILD)/$(TOP_ECO_SOURCE)
@@ -131,22 +136,21 @@ ccm_eco: kit-update $(ECO_VIEW_FILES)
 ccm_eco-banned:
 	python3 scripts/count_banned.py $(TOP_ECO_BUILD)/6_final.v
 
-# Bad inputs of the widening step in apply_swaps.tcl, on the frozen top and the top ECO's swap list
+# Bad inputs of the widening step (eco/apply_widened.tcl), on the top ECO's swapped database
 # fill_kept leaves the fill beside the widened driver in place, master_mismatch names a master that the
-# swaps did not give it; the step must stop on each.
+# swaps did not give it; the step must stop on each. The cases name cells of release 1.1's top.
 .PHONY: eco-widen-cases
 ECO_WIDEN_CASES ?= $(wildcard tests/cases/eco_widen/*.txt)
 eco-widen-cases:
 	@[ -n "$(strip $(ECO_WIDEN_CASES))" ] || { echo "eco-widen-cases: FAIL, no case in tests/cases/eco_widen"; exit 1; }
-	@test -s $(TOP_ECO_BUILD)/5_2_eco_swaps.txt || { echo "eco-widen-cases: FAIL, no swap list in $(TOP_ECO_BUILD)"; exit 1; }
+	@test -s $(TOP_ECO_BUILD)/5_2_eco_swapped.odb || { echo "eco-widen-cases: FAIL, no swapped database in $(TOP_ECO_BUILD)"; exit 1; }
 	@for case in $(ECO_WIDEN_CASES); do \
 	  target=$$(mktemp -d)/case.odb; \
-	  if ECO_SOURCE=$(abspath $(FROZEN_TOP_ODB)) ECO_SWAPS=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swaps.txt \
-	      ECO_WIDENED=$(abspath $$case) ECO_TARGET=$$target $(ECO_OPENROAD) flow/common/apply_swaps.tcl \
-	      > $$target.log 2>&1; then \
+	  if ECO_SOURCE=$(abspath $(TOP_ECO_BUILD))/5_2_eco_swapped.odb ECO_WIDENED=$(abspath $$case) ECO_TARGET=$$target \
+	      $(ECO_OPENROAD) eco/apply_widened.tcl > $$target.log 2>&1; then \
 	    echo "eco-widen-cases: FAIL, $$case was taken"; exit 1; \
 	  fi; \
-	  grep -q "^Error: apply_swaps.tcl.*swaps:" $$target.log || { echo "eco-widen-cases: FAIL, $$case stopped elsewhere"; cat $$target.log; exit 1; }; \
-	  echo "eco-widen-cases: $$case stopped: $$(grep -o 'swaps: .*' $$target.log | tail -1)"; \
+	  grep -q "^Error: apply_widened.tcl.*widen:" $$target.log || { echo "eco-widen-cases: FAIL, $$case stopped elsewhere"; cat $$target.log; exit 1; }; \
+	  echo "eco-widen-cases: $$case stopped: $$(grep -o 'widen: .*' $$target.log | tail -1)"; \
 	  rm -rf $$(dirname $$target); \
 	done; echo "eco-widen-cases: PASS, every case stopped"
