@@ -930,6 +930,46 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0
      - 
      - 
+   * - rel11-signoff-top-eco-3
+     - rel11-top-eco-3, ``signoff run signoff/ccm_eco.toml -j 8 --record`` (the release's step, 11:27 to 12:50; record release_1_1, section Fourth session)
+     - SIGNOFF FAIL on clocks alone, 28 passed: slot_index[15]'s clock pin 61.3 ps against 60 at TT, 1 of 1,815 pins, in both modes
+     - +5.5 / 0
+     - 
+     - +2.1 (worst corner)
+     - 
+     - 0
+     - 
+     - 
+   * - rel11-flat-1
+     - flat timing of rel11-top-3's and rel11-group-2's netlists with every copy's SPEF (``make flat-timing``, the release's flat step, 12:50 to 13:10)
+     - PASS: func and shift at every corner, boundary hold +10.3 ps, scan_en hold +4,663.3 ps
+     - 
+     - 
+     - +6.3 (shift, FF)
+     - 
+     - 
+     - 
+     - 
+   * - rel11-release-top-1
+     - rel11-top-3, ``signoff run signoff/ccm.toml --release -j 8`` (the release's step at ffaba69, 13:10 to 14:39; record release_1_1, section Fifth session)
+     - SIGNOFF PASS, 29 checks, record comparison passed (17 items)
+     - +5.9 / 0
+     - 
+     - +0.1 FF
+     - 
+     - 0
+     - 29,055
+     - 4,198.0
+   * - eco-widen-1
+     - the top ECO at 40cdc24 on rel11-top-3 into a scratch folder (``make ccm_eco TOP_ECO_BUILD=...``), then a TT timing session on its final database (record release_1_1, section Fifth session)
+     - final database and GDS; clkbuf_leaf_57_core_clk_regs BUFx8 SLVT to BUFx10 SLVT over one DECAPx10, refilled by a DECAPx6 and a DECAPx2; slot_index[15]'s clock pin 74.5 to 66.7 ps at SS, 56.6 ps at TT; check_placement clean
+     - +5.5 / 0
+     - +1,062.6 / 0
+     - +2.1 FF
+     - 
+     - 
+     - 29,054
+     - 
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

@@ -289,11 +289,86 @@ The top of rel11-top-3 from its GDS (``scripts/gds_picture.py``, M7 and
 above hidden): as in the first build, the band's logic gathers at the centre
 above the eight partitions.
 
-What the next session runs
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Fifth session
+-------------
 
-In the same checkout and build, ``make release SIGNOFF_KEEP_PASSED=1``: every
-passed step keeps its outcome; the top ECO's clocks failure is read and mended
-first, then its record run and the two top release runs. If the build is gone, ``make release`` starts
-again from an empty build; on this machine the partition alone took 4 h 05 min
-to its views, so the release takes more than one session.
+The build of the fourth session was still on the machine.
+
+Where the fourth session stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's release run (rel11-release-top-1, at ``ffaba69``, 13:10 to 14:39)
+  had ended before the stop: **SIGNOFF PASS**, 29 checks, record comparison
+  passed (17 items), setup +5.9 ps at SS, hold +0.1 ps at FF, +2.5 ps at SS,
+  +4.9 ps at TT, clock-pin slew 57.3 ps, port skew 40.6 ps, IR drop 1.31%.
+  The top ECO's release run had started at 14:39 and was cut off.
+
+  .. code-block:: text
+
+     SIGNOFF PASS ccm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+- The top ECO's record run (rel11-signoff-top-eco-3) fails on one item of
+  its clocks check:
+
+  .. code-block:: text
+
+     FAIL  clocks       8 of 10 items passed, 1223 s
+             fail slew/func/TT: 61.255 ps (at most 60), slot_index[15]$_DFF_P_/CLK; 1 of 1815 pins over
+             fail slew/shift/TT: 61.255 ps (at most 60), slot_index[15]$_DFF_P_/CLK; 1 of 1815 pins over
+
+The top ECO's clock pin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Read in a timing session on the ECO's final database at TT with its SPEF
+(updated extraction rules): the pin's leaf, clknet_leaf_57_core_clk_regs, is
+driven by clkbuf_leaf_57_core_clk_regs, a BUFx8 that the frozen top's swap
+stage had already made SLVT, and its five registers lie from x = 599 to
+705 um, so the leaf carries 33.3 fF of wire and 2.5 fF of pins (M2 to M7).
+The ECO stage's own repair of slow leaves (an SLVT driver for any register
+leaf over 72 ps at SS) found this leaf (74.5 ps at SS) and could swap
+nothing, since the driver and the buffer ahead of it were SLVT already. On
+the frozen top the worst clock pin reads 57.3 ps at TT (rel11-release-top-1);
+with the kit update's 8% more capacitance this one reads 61.3 ps.
+
+The same session with the driver replaced, wires unchanged: BUFx10 SLVT
+56.6 ps, BUFx12 54.5 ps, BUFx12f 53.3 ps. The next worst clock pin is
+u_group5/mac_clk at 50.0 ps.
+
+Fix (commits ``40cdc24`` and ``51cf22f``): the top ECO widens a leaf's driver
+in place when no threshold swap is left (``eco/widen.tcl``). A wider drive of
+the same buffer keeps the input pin and the output's rails where the smaller
+cell had them, so the cell may take the fill or decap cells beside it and
+keep its routed wires, provided that every via that lands on one of its pins
+still lands on the new pin metal. The stage reads each via of the driver's
+nets from the routed wires and checks it against the wider cell's pin shapes
+at its new place; a driver whose vias do not all land is left as it is. It
+takes the smallest drive that brings the leaf's loads under 68 ps at SS
+(about 55 ps at TT, by the TT-to-SS ratio of 0.79 to 0.82 measured on
+top-kit-3's leaves). A separate ECO step (``eco/apply_widened.tcl``) applies it
+to the swapped copy: it removes the fill, places the driver and fills the rest
+of the gap; it stops if the new fill does not cover exactly the width that is
+left. ``signoff/ccm_eco.toml`` excepts fill cells from the [frozen] placement
+check, with that reason; no other cell moves. Two bad inputs under
+``tests/cases/eco_widen`` stop the step (``make eco-widen-cases``: the fill left
+in place, and a master that the swaps did not give the driver); both stopped
+in this session.
+
+A first trial put the step into the flow's swap script, which the frozen
+stages also read, and the release's make redid the partition's swap stage
+because of it; the step was moved into its own script at once, and the flow's
+swap script is again as at ``ffaba69``.
+
+eco-widen-1, the top ECO at ``40cdc24`` on rel11-top-3 into a scratch folder:
+
+.. code-block:: text
+
+   eco: 0 clock buffers moved to SLVT on 1 leaves over 72 ps (slow)
+   eco: widen: clkbuf_leaf_57_core_clk_regs BUFx8_ASAP7_75t_SL -> BUFx10_ASAP7_75t_SL over 1 fill cells, load slew 74.5 -> 66.7 ps (slow)
+   eco: estimate: core_clk setup 5.5 ps (SS), hold 12.8 ps (SS) and 2.1 ps (FF), 17 pins over 250 ps of slew
+   swaps: 1 clock drivers widened, 2 fill cells placed
+
+The DECAPx10 beside the driver gave way to a DECAPx6 and a DECAPx2.
+``check_placement`` on the final database reports nothing, and a TT session on
+it reads slot_index[15]'s clock pin at 56.6 ps; setup and hold are as in
+rel11-top-eco-3.
+
