@@ -410,3 +410,110 @@ the changed plan. R29 to R36 are its findings.
      - low
      - The plan quotes SS and FF and names the direction.
      - ``make flat-timing``
+
+The top ECO's clock driver widening (plan, section ECO) was reviewed by a
+reviewer who had no part in it and was given only the requirements and the
+changed plan section. R39 to R51 are its findings, each with the project's
+answer. Findings that rest on a reading of the requirements that the locked
+limits do not share are answered as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R39
+     - The widening is triggered at 72 ps at SS while the limit is 60 ps at
+       TT, so a leaf between 60 and 72 ps at SS is neither widened nor
+       reported, and shift mode is not named.
+     - low
+     - The clock-pin limit is the locked limits' 60 ps at TT, which
+       sign-off reads at every register clock pin in both modes. The 72 ps
+       trigger is only the repair's threshold. It follows from the TT-to-SS
+       ratio of 0.79 to 0.82 measured on the top's leaves, and the widening
+       continues to 68 ps at SS (about 55 ps at TT).
+     - the top ECO's record and release runs (clocks check, func and shift)
+   * - R40
+     - The [frozen] exception covers every fill and decap cell, so fill
+       removed or left out anywhere else would pass the placement check.
+     - medium
+     - The widening step removes only the fill it lists and stops unless the
+       new fill covers exactly the width left. The exception itself is still
+       a pattern. Narrowing it to the listed cells, or comparing all other
+       fill with the frozen layout in the ECO stage, is open.
+     - ``make eco-widen-cases`` for the step. Open for the exception
+   * - R41
+     - A via could land on the wrong pin of the wider cell, or another
+       net's wire could crowd the new cell's metal.
+     - low
+     - Each via is checked against the pin of the same name on the wider
+       cell. The top routes signals on M2 to M7, and fill cells have no pins,
+       so no other net drops onto the area. Spacing is left to the decks.
+     - DRC and LVS of the top ECO's record and release runs
+   * - R42
+     - A leaf that widening cannot mend has no other repair.
+     - low
+     - The stage prints each leaf that it leaves as it is, and sign-off's
+       clocks check then fails, so the miss is listed. Clock buffers
+       (``ECO_BUFFER_LIMIT``) stay off by default.
+     - the top ECO's record run
+   * - R43
+     - A wider driver loads its parent net more and can slow the sibling
+       leaves.
+     - low
+     - Sign-off reads every clock pin. BUFx10 adds 0.39 fF of input
+       capacitance over BUFx8 at TT (0.92 to 1.30 fF in the SLVT Liberty).
+     - the top ECO's record run (clocks check)
+   * - R44
+     - An earlier clock at the widened leaf's registers moves their setup
+       and hold.
+     - low
+     - The widening is made in the deciding session before the setup and
+       hold swaps, which then see it, and sign-off times both corners and
+       modes.
+     - eco-widen-1 (setup +5.5 ps, hold +2.1 ps at FF); the top ECO's
+       record run
+   * - R45
+     - Only SLVT drivers are widened, so SLVT swaps are spent first.
+     - low
+     - The top's SLVT share is 1.65% against 35%, so the cap does not bind.
+     - the SLVT share in the top ECO's table
+   * - R46
+     - A tap cell beside the driver could be removed.
+     - low
+     - Only cells whose master is a fill or decap cell are taken; a tap
+       beside the driver stops the widening.
+     - read of ``eco/widen.tcl``; eco-widen-1 took one DECAPx10
+   * - R47
+     - Decap beside an active clock driver is lost.
+     - low
+     - The rest of the gap is filled by the flow's fill cells, decaps
+       included. eco-widen-1 replaced a DECAPx10 by a DECAPx6 and a DECAPx2.
+     - eco-widen-1
+   * - R48
+     - The partition ECO has no widening step.
+     - low
+     - Not needed: the partition ECO's worst clock pin reads 35.5 ps at TT.
+     - rel11-release-group-eco-2
+   * - R49
+     - The plan's item says fill but the step also takes decap, and does not
+       name the exception or what happens without a gap.
+     - low
+     - The plan names fill and decap cells, the exception, and a leaf left
+       as it is.
+     - read of the plan
+   * - R50
+     - The ECO record must list what the widening changed.
+     - low
+     - The release record lists the widened driver, its masters, the fill
+       taken and placed, and the slew before and after.
+     - the release record, section Fifth session
+   * - R51
+     - The banned count must be taken after the refill.
+     - low
+     - The count reads the final ECO netlist, after the refill.
+     - the top-eco-banned step

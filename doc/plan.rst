@@ -792,7 +792,13 @@ final databases, with the outline, pins, pin order and macros unmoved.
    database, and the partition's own final stage writes the ECO database,
    netlist, SPEF and GDS. ``make ccm_group_eco-views`` writes its views.
 #. ``make ccm_eco`` does the same on the frozen top against those views, and
-   streams the GDS with the ECO partition's layout. Buffers for hold and on
+   streams the GDS with the ECO partition's layout. A register clock leaf
+   that stays over 72 ps at SS behind an SLVT driver gets a wider drive of
+   the same buffer in place, over the fill or decap cells beside it, as long
+   as every routed via on the driver's pins still lands on the same pin of
+   the wider cell. The wires stay, and the rest of the gap is filled again.
+   A leaf without such room is left as it is and reported. The ECO's
+   ``[frozen]`` table excepts fill cells for this. Buffers for hold and on
    register clocks are available (``ECO_BUFFER_LIMIT``) but are off by
    default, because their detailed route of the whole top has not yet run to
    its end.
