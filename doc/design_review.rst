@@ -441,11 +441,13 @@ limits do not share are answered as such.
      - The [frozen] exception covers every fill and decap cell, so fill
        removed or left out anywhere else would pass the placement check.
      - medium
-     - The widening step removes only the fill it lists and stops unless the
-       new fill covers exactly the width left. The exception itself is still
-       a pattern. Narrowing it to the listed cells, or comparing all other
-       fill with the frozen layout in the ECO stage, is open.
-     - ``make eco-widen-cases`` for the step. Open for the exception
+     - The exception is gone. rel11-signoff-top-eco-4 failed on it alone
+       (``frozen.except names that match no change: FILLER_*``), which shows
+       that sign-off's placement check does not count fill cells at all. The
+       widening step removes only the fill it lists and stops unless the new
+       fill covers exactly the width left. No check compares the rest of the
+       fill with the frozen layout, which stays open.
+     - ``make eco-widen-cases`` for the step. Open for the rest of the fill
    * - R41
      - A via could land on the wrong pin of the wider cell, or another
        net's wire could crowd the new cell's metal.

@@ -797,8 +797,9 @@ final databases, with the outline, pins, pin order and macros unmoved.
    the same buffer in place, over the fill or decap cells beside it, as long
    as every routed via on the driver's pins still lands on the same pin of
    the wider cell. The wires stay, and the rest of the gap is filled again.
-   A leaf without such room is left as it is and reported. The ECO's
-   ``[frozen]`` table excepts fill cells for this. Buffers for hold and on
+   A leaf without such room is left as it is and reported. Sign-off's
+   ``[frozen]`` placement check does not count fill cells, so it needs no
+   exception for this. Buffers for hold and on
    register clocks are available (``ECO_BUFFER_LIMIT``) but are off by
    default, because their detailed route of the whole top has not yet run to
    its end.

@@ -39,13 +39,10 @@ rcx = "$kit_update/rcx_patterns.rules"
 # Frozen database
 # The ECO swaps cells between threshold flavours in place, so the ports, the logic, every placed cell,
 # the partitions among them, the pins, the pin order and the outline stay. A clock leaf driver that is SLVT
-# already is widened in place into the fill beside it, which takes out fill or decap cells there; they
-# carry no logic, and new fill closes the rest of the gap.
+# already may be widened in place over the fill beside it, which is a resize that keeps its place.
 [frozen]
 start = "$frozen/6_final.odb"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill and decap cells beside a widened clock driver are taken out for it; they carry no logic"
 
 [[mode]]
 name = "func"
