@@ -970,6 +970,26 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 29,054
      - 
+   * - rel11-top-eco-4
+     - ccm_eco on rel11-top-3 at 51cf22f (``make ccm_eco``, the release's step, 16:28 to 16:42; record release_1_1, section Fifth session)
+     - 0 banned; 36 threshold swaps and clkbuf_leaf_57_core_clk_regs widened BUFx8 to BUFx10 SLVT (74.5 to 66.7 ps at SS), 2 fill cells placed; SLVT 1.65%
+     - +5.5 / 0
+     - +1,062.6 / 0
+     - +2.1 FF
+     - 
+     - 
+     - 29,054
+     - 
+   * - rel11-signoff-top-eco-4
+     - rel11-top-eco-4, ``signoff run signoff/ccm_eco.toml -j 8 --record`` at 51cf22f (the release's step, 16:42 to 18:08)
+     - SIGNOFF FAIL on frozen alone, 28 passed: the fill exception of the [frozen] table matched no change; clocks pass, worst clock pin 56.6 ps at TT
+     - +5.5 / 0
+     - 
+     - +2.0 (worst corner)
+     - 
+     - 0
+     - 29,055
+     - 4,198
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

@@ -372,3 +372,37 @@ The DECAPx10 beside the driver gave way to a DECAPx6 and a DECAPx2.
 it reads slot_index[15]'s clock pin at 56.6 ps; setup and hold are as in
 rel11-top-eco-3.
 
+Runs at the new commit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The checkout was moved to ``51cf22f`` and the statuses of the top ECO's
+steps were removed by hand (top-eco, top-eco-banned, top-eco-signoff,
+handoff, release-top-eco). ``make release SIGNOFF_KEEP_PASSED=1`` ran from
+16:21 UTC. The partition's swap stage was redone once, because the first
+trial had touched the flow's swap script (above), and its database came out
+byte for byte as before: the final stage's stamp, which hashes that database,
+did not change, so nothing after it was redone. Every other passed step kept
+its outcome.
+
+- rel11-top-eco-4 (16:28 to 16:42): as eco-widen-1. 36 threshold swaps
+  (31 to SLVT for setup, 5 to RVT for hold) and the one widened driver, 0
+  banned instances, SLVT 1.65%, setup +5.5 ps at SS and hold +2.1 ps at FF in
+  the stage's own session. The hand-off collected 15 files for each level.
+- rel11-signoff-top-eco-4 (16:42 to 18:08): clocks now pass (worst clock
+  pin 56.6 ps at TT), setup +5.5 ps, hold +2.0 ps at FF, IR drop 1.31%, DRC
+  and LVS clean, 37 cells resized and none added, removed or moved. It fails
+  on one item alone, the fill exception that ``40cdc24`` had added to the
+  [frozen] table:
+
+  .. code-block:: text
+
+     FAIL  frozen       6 of 7 items passed, 415 s
+             fail listed: 1 frozen.except names that match no change: FILLER_*
+     PASS  clocks       10 of 10 items passed, 1261 s
+
+  Sign-off's placement check does not count fill cells, so the exception
+  was never needed. ``421ef79`` removes it, and the checkout was moved there.
+  The figures that this run recorded in ``runs/signoff.csv`` do not depend on
+  the exception.
+- The proofs, four-state and bench-underflow ran again and fail as listed
+  (formal 8 of 12).

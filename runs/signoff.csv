@@ -1,34 +1,34 @@
 name,figure,value
 ccm,bench_cycles,8662
 ccm,bench_throughput_gbps,800
-ccm,cell_area_um2,4188.48
+ccm,cell_area_um2,4197.98
 ccm,core_area_um2,215833
 ccm,die_area_um2,224970
 ccm,excepted_endpoints,152
 ccm,exceptions,8
-ccm,hold_slack_ns,0.001131
+ccm,hold_slack_ns,0.000101
 ccm,max_delays_ns,0.941
 ccm,period_ns,0.941
-ccm,power_mw,293.908
-ccm,setup_slack_ns,0.011692
+ccm,power_mw,293.874
+ccm,setup_slack_ns,0.005877
 ccm,synth_cells,11447
 ccm,timed_endpoints,15032
-ccm,wire_length_um,1.09097e+06
+ccm,wire_length_um,1.09241e+06
 ccm_eco,bench_cycles,8662
 ccm_eco,bench_throughput_gbps,800
-ccm_eco,cell_area_um2,4188.48
+ccm_eco,cell_area_um2,4198
 ccm_eco,core_area_um2,215833
 ccm_eco,die_area_um2,224970
 ccm_eco,excepted_endpoints,152
 ccm_eco,exceptions,8
-ccm_eco,hold_slack_ns,0.003141
+ccm_eco,hold_slack_ns,0.002037
 ccm_eco,max_delays_ns,0.941
 ccm_eco,period_ns,0.941
-ccm_eco,power_mw,295.417
-ccm_eco,setup_slack_ns,0.005734
+ccm_eco,power_mw,295.384
+ccm_eco,setup_slack_ns,0.005543
 ccm_eco,synth_cells,11447
 ccm_eco,timed_endpoints,15032
-ccm_eco,wire_length_um,1.09097e+06
+ccm_eco,wire_length_um,1.09241e+06
 ccm_group,bench_cycles,8662
 ccm_group,bench_throughput_gbps,800
 ccm_group,cell_area_um2,5268.53
@@ -36,7 +36,7 @@ ccm_group,core_area_um2,10883
 ccm_group,die_area_um2,11340.7
 ccm_group,excepted_endpoints,264
 ccm_group,exceptions,34
-ccm_group,hold_slack_ns,-0.000355
+ccm_group,hold_slack_ns,0.00342
 ccm_group,max_delays_ns,0.8
 ccm_group,period_ns,0.941
 ccm_group,power_mw,34.1336
