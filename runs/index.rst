@@ -990,6 +990,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0
      - 29,055
      - 4,198
+   * - rel11-release-top-eco-1
+     - rel11-top-eco-4, ``signoff run signoff/ccm_eco.toml --release -j 8`` at 421ef79 (the release's step, run by hand, 18:29 to 19:50; record release_1_1, section Fifth session)
+     - SIGNOFF PASS, 30 checks, record comparison passed (17 items); frozen 6 of 6; worst clock pin 56.6 ps at TT; port skew 42.4 ps; IR drop 1.31%
+     - +5.5 / 0
+     - 
+     - +2.0 FF
+     - 
+     - 0
+     - 29,055
+     - 4,198
    * - bench-underflow-1
      - the bench's refill_underflow run on the frozen RTL (``make bench-underflow``, Verilator), seeds 1 to 24 (record bench_mutants, section Refill underflow test)
      - FAIL as listed: the decision's assertion at 9,809 to 14,215 ns, 274 underflows in all with the stop lifted

@@ -406,3 +406,54 @@ its outcome.
   the exception.
 - The proofs, four-state and bench-underflow ran again and fail as listed
   (formal 8 of 12).
+- The top ECO's release run (rel11-release-top-eco-1) ran at ``421ef79``
+  by hand with the release's own command, ``signoff run signoff/ccm_eco.toml
+  --release -j 8 --out build/signoff/release_ccm_eco``, from 18:29 to 19:50:
+  **SIGNOFF PASS**, 30 checks, frozen 6 of 6, record comparison 17 of 17.
+
+  .. code-block:: text
+
+     PASS  frozen       6 of 6 items passed, 386 s
+     PASS  clocks       10 of 10 items passed, 1108 s
+     PASS  record       17 of 17 items passed, 0 s
+     SIGNOFF PASS ccm_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Release 1.1 at the end of the fifth session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - record run
+     - release run
+     - setup (SS)
+     - hold (worst corner)
+     - clock-pin slew (TT)
+   * - ccm_group
+     - PASS (rel11-signoff-group-3)
+     - PASS (rel11-release-group-3)
+     - +16.3 ps
+     - +3.4 ps
+     - 34.1 ps
+   * - ccm_group_eco
+     - PASS (rel11-signoff-group-eco-2)
+     - PASS (rel11-release-group-eco-2)
+     - +11.8 ps
+     - +3.9 ps
+     - 35.5 ps
+   * - ccm
+     - PASS (rel11-signoff-top-3)
+     - PASS (rel11-release-top-1)
+     - +5.9 ps
+     - +0.1 ps
+     - 57.3 ps
+   * - ccm_eco
+     - FAIL on the fill exception alone (rel11-signoff-top-eco-4)
+     - PASS (rel11-release-top-eco-1)
+     - +5.5 ps
+     - +2.0 ps
+     - 56.6 ps
+
+The top ECO's record run was started again at 19:58 on ``421ef79`` so that
+its record run also stands without the exception; it had not ended when this
+record was written. The proofs, four-state and bench-underflow fail as listed.

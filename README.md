@@ -8,39 +8,33 @@ calendar and sends them out on four 256-bit segment lanes, with every frame's
 start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 `ccm_group` partitions (five two-clock 64x64 SRAMs each) under the `ccm` top.
 
-![The top ccm of top-eco-10 from its GDS, M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_final.png)
+![Release 1.1's top ccm from its GDS (rel11-top-3), M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_release_1_1_build2.png)
 
-Release 1.0 is not released (section Release): in its clean build both ECO
-levels pass their release runs, while the frozen partition misses hold by
-0.4 ps at SS on one SRAM read and the top fails on it. After those runs the
-partition's timing views were found kind to hold at the top (design review
-R38, `runs/views_early.rst`): each clock-to-output arc held the partition's
-latest arrival, and the input checks were taken at an ideal clock edge. Every
-top-level hold figure below, release 1.0's included, was signed off on such
-views. The views and the top's constraints are corrected, and on the
-corrected views release 1.0's top misses hold at two endpoints at FF (worst
-−2.6 ps) and one at SS (−7.1 ps, where the flat run reads −3.5 ps), in the
-timing session top-views-1, and its ECO top at five (worst −8.9 ps,
-top-eco-views-1). Release 1.1 takes the partition's SRAM read hold
-fix and the corrected views; its second build, at `ffaba69` from an empty
-build, has signed off both partition levels in their record and release
-runs and the top in its record run (rel11-signoff-top-3: SIGNOFF PASS,
-setup +5.9 ps, hold +0.1 ps); the top ECO's record run fails on its clocks
-check alone, the flat run passes, and the top release runs are not finished
-(`runs/release_1_1.rst`, section Fourth session). Earlier builds of the same frozen flow are signed off,
-as follows, on the views of their time.
+Release 1.1 is built from an empty build at commit `ffaba69` (layout, flow,
+constraints and RTL), with the top's kit-update ECO stage of `51cf22f` and
+its sign-off configuration of `421ef79` (section Release). The frozen
+partition `ccm_group`, its ECO `ccm_group_eco` and the frozen top `ccm` are **SIGNOFF PASS** in both their record and
+release runs: the partition with setup +16.3 ps and hold +3.4 ps
+(rel11-release-group-3), its ECO with +11.8 ps and +3.9 ps
+(rel11-release-group-eco-2), and the top with +5.9 ps and +0.1 ps
+(rel11-release-top-1), each at its worst corner. The flat run of both
+netlists passes (rel11-flat-1), and so do the IR sum (1.643% VDD, 1.544% VSS
+against 2%), scan shift through every chain, the banned-cell counts (0) and
+the hand-off. The top ECO `ccm_eco` failed its first record run on one clock
+pin (61.3 ps against 60 ps at TT, rel11-signoff-top-eco-3); its ECO stage now
+widens that leaf's SLVT driver into the fill beside it (56.6 ps at TT,
+eco-widen-1), and its release run is **SIGNOFF PASS** (rel11-release-top-eco-1:
+30 checks, setup +5.5 ps at SS, hold +2.0 ps at FF, clock-pin slew 56.6 ps,
+0 banned instances). So all four levels of release 1.1 pass their release
+runs. The top ECO's record run on the widened leaf failed on one line of its
+own configuration, a fill exception that matched no change, which was then
+removed (rel11-signoff-top-eco-4).
 
-Both frozen levels are **signed off** by the sign-off command. The partition `ccm_group` is SIGNOFF PASS in
-signoff-8 (group-route-6's database, with the shift constraints of this
-pass), and the top `ccm` is SIGNOFF PASS in signoff-top-8 on top-eco-10: 29
-checks, setup +5.2 ps and hold +0.5 ps at the worst corner, port skew 39.6 ps
-against 47.05 ps. The top was built again from synthesis with port registers
-left out of the useful-skew step and hold searched at both corners in its
-swap stage (top-route-9). The partition's kit-update ECO `ccm_group_eco` is
-SIGNOFF PASS (signoff-group-eco-3). The top's kit-update ECO `ccm_eco` is
-not signed off: signoff-top-eco-4 on top-kit-3 failed clock-pin slew on one
-pin (62.7 ps against 60 at TT), which the ECO stage now mends (top-kit-4,
-59.6 ps in a partial run) without a full sign-off run yet.
+Release 1.1 replaces release 1.0, which was not released: its frozen
+partition missed hold by 0.4 ps at SS on one SRAM read, and its partition
+views were later found kind to hold at the top (design review R38,
+`runs/views_early.rst`), so its top levels do not meet hold on corrected
+views. Release 1.1 takes the SRAM read hold fix and the corrected views.
 
 The RTL has one known functional fault, open at high severity in the design
 review (R27): in 4x25G a channel that deletes in two slots in a row can find
@@ -61,147 +55,115 @@ interface's own rule a bounded search breaks the decision's check at step 64
 (`runs/formal.rst`). Run again without that pacing, seven proofs still
 pass, prefetch_ready fails and rtl_checks is undecided (formal-relax-1).
 
-Three more of the project's own checks stay open, each on a row of
-`signoff/pending` with its figure and cause. The flat timing run misses setup
-by 5.4 ps on one request path, which the partition's views read kinder for
-lack of the partition's own on-chip variation (the view script now adds it,
-for the next build). Its hold miss on 64 top output ports came from the
-check's own port reference, which now takes the top's registers as the top's
-sign-off does (func hold +0.5 ps at FF, flat-9ff). Four of the twelve control proofs stay
-undecided, and the netlist run from unknown flops fails on one flop's reset
-logic. Release 1.0 is under way and not signed off (`runs/release_1.rst`).
-`runs/route_6.rst` records the last closure pass.
+Three of the project's own checks stay open, each on a row of
+`signoff/pending` with its figure and cause: four of the twelve control proofs
+stay undecided, the netlist run from unknown flops fails on one flop's reset
+logic (the run from known power-up states passes), and the refill underflow
+run above fails. No test pattern generation has been run for the scan chains.
+`runs/release_1_1.rst` records the release build session by session.
 
 ## Targets and results
 
-Figures are from the runs named in the table, which `runs/index.rst` lists.
-The partition's come from group-route-6 and signoff-8 (flow of commit
-`47d1e46`, RTL of `1b4b325`, its ECO stage run again at `bcdf569` with the same
-swaps; signed off with the constraints of `a8ba6a0`). The top's come from
-top-route-9, top-eco-10 and signoff-top-8 (flow of commit `19147b7`, on the
-partition views that commit writes). flat-8 and the scan shift run used the
-checks of `8cf56cb`, flat-9ff the flat check of `9f36ade`, flat-10se the one of `4e0bf53`, the
-refill underflow run (bench-underflow-1) the bench of `c211475`, top-kit-3 the ECO scripts of `19147b7` and top-kit-4
-those of `8759c14`. Release 1.0's runs (rel-*) come from its checkout at `996d44d`; top-views-1 and
-top-eco-views-1 time its final databases on views written by the view script of `4193258`
-(record `runs/views_early.rst`). Every figure that depends on the SRAMs rests on their
-typical-only Liberty, so it is an estimate.
+Figures are from release 1.1's build (record `runs/release_1_1.rst`), whose
+runs `runs/index.rst` lists: the layout, flow, constraints and RTL of commit
+`ffaba69`, the top ECO's stage of `51cf22f` and its configuration of
+`421ef79`. rel11-group-2 and rel11-top-3
+are the partition's and the top's layouts, rel11-signoff-* the record runs
+and rel11-release-* the release runs of `signoff run`; both kinds judge the
+same databases. The own checks (flat, IR sum, scan shift, banned counts,
+hand-off) ran as steps of the same `make release`. Every figure that depends
+on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +15.5 ps, extracted | signoff-8 |
-| mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +807.6 ps, extracted | group-route-6 |
-| hold, partition | 10 ps uncertainty, every corner | +3.1 ps at FF, +6.4 ps at SS | signoff-8 |
-| shift mode, partition | 100 MHz | setup +465.7 ps against the crossings' 800 ps bound, hold +3.1 ps | signoff-8 |
-| clock-pin slew, partition | 60 ps at TT | 36.1 ps, 0 of 8,309 pins over | signoff-6 |
-| port skew, partition | 47.05 ps core_clk, 128 ps mac_clk | 26.2 ps and 38.1 ps at SS | signoff-6 |
-| core_clk setup, top | 941 ps, SS | +5.2 ps, +202.6 ps at TT, +266.9 ps at FF | signoff-top-8 |
-| hold, top | 10 ps uncertainty, every corner | +0.5 ps at FF, +2.2 ps at SS, +4.2 ps at TT, in both modes | signoff-top-8 |
-| clock-pin slew, top | 60 ps at TT | 58.6 ps (slot_index[15]) | signoff-top-8 |
-| slew, top | the kit's 320 ps, 40 ps at partition inputs | 0 pins over | signoff-top-8 |
-| port skew, top | 47.05 ps core_clk | 39.6 ps at SS, 29.5 ps at TT, 24.2 ps at FF | signoff-top-8 |
-| PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | signoff-8, signoff-top-8 |
-| port buffers, top | a buffer between each port and logic | every port: 2,344 south ports under the partitions, 1,289 more at their pins | signoff-top-8 |
-| SLVT share | at most 35% of cells | 0.4% partition, 1.3% top | group-route-6, top-eco-10 |
-| SLVT flip-flops, latches and clock gates | none, ahead of the kit update | 0 at both levels | banned count on the final netlists |
-| partition starting utilization | 53% | 53.06% at the floorplan, 59.6% routed | group-route-1, signoff-6 |
-| plain channels | at most 10 um | 4.32 um, no cells | top-route-5 |
-| band above the partitions | at least 60 um | 143.10 um | top-route-5 |
-| M7 reserved for chip routes | one third | 4,280 of 12,840 tracks | top-route-5 |
-| outline | about 3:1, at most the freeze's area | 821.718 x 273.780 um, 3.00:1; partition 96.336 x 117.720 um | signoff-top-8, signoff-8 |
-| logic cells below x1 | 0 | 0 at both levels | banned count on the final netlists |
-| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.34% VDD, 0.32% VSS; top 1.31% VDD, 1.22% VSS; sums 1.64% and 1.54% | signoff-8, signoff-top-8, make ir-total |
-| DRC and LVS | kit deck clean | 0 violations and LVS pass at both levels | signoff-8, signoff-top-8 |
-| throughput | 800 Gb/s | 800.000 Gb/s | bench workload, signoff-6 |
-| refill underflow | no idle block inside a frame | fails: the `refill_underflow` run stops on the decision's assertion for seeds 1 to 24 (open, R27) | `make bench-underflow` |
-| bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | signoff-8, signoff-top-8 |
-| mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control (partition, mutants-6), 100% and 90% (top) | mutants-6, signoff-top-8 |
-| gate-level simulation, top | every run from random and all-one starts | passes | signoff-top-8 |
-| scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +1,965.6 ps at SS, hold +4,433.8 ps, at 68,749 of 68,749 SE pins | flat-10se |
-| scan shift | every chain shifts | 42 chains of the top and 5 of the partition at their traced lengths, 68,287 flops | make scan-shift on top-eco-10 |
-| flat timing | the levels agree | release 1.0: setup +16.3 ps at SS; hold fails on two boundary paths that the top passed (−3.5 ps SS, −7.8 ps FF shift), traced to the partition views (R38); on the corrected views the top reads both harsher than flat (−7.1 and −13.3 ps) | rel-flat-1, top-views-1 |
-| partition cells | about 23,000 | 23,349 synthesized, 29,464 routed | signoff-6 |
-| top cells | about 17,000 | 11,447 synthesized, 28,962 routed, without the partitions | top-eco-10 |
-| kit update, banned instances | 0 after the ECO | 0 of 60,121 (partition ECO) and 0 of 435,435 (top ECO) | group-kit-2, top-kit-3 |
-| kit update, partition | every target | SIGNOFF PASS: setup +8.3 ps, hold +2.9 ps, clock-pin slew 37.5 ps | signoff-group-eco-3 |
-| kit update, top | every target | 49 threshold swaps (top-kit-3): setup +9.8 ps at SS, hold +7.5 ps at SS and +2.7 ps at FF, 0 banned; signoff-top-eco-4 passes slack and port skew and fails clock-pin slew on one pin, 62.7 ps at TT (open); top-kit-4 adds one SLVT clock buffer, and a partial run passes clocks (59.6 ps) and slack, with no full sign-off yet | top-kit-3, signoff-top-eco-4, top-kit-4 |
-| hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 12 files at each of the four levels, from signoff-8's partition, top-eco-10, group-kit-2 and top-kit-3 | this pass |
+| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +16.3 ps at SS, +262.8 ps at TT, +364.9 ps at FF | rel11-release-group-3 |
+| mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +811.2 ps, extracted | rel11-group-2 (final stage) |
+| hold, partition | 10 ps uncertainty, every corner | +3.4 ps at FF, +5.4 ps at SS, +9.7 ps at TT, in both modes | rel11-release-group-3 |
+| shift mode, partition | 100 MHz | setup +539.6 ps at SS, hold as above | rel11-release-group-3 |
+| clock-pin slew, partition | 60 ps at TT | 34.1 ps | rel11-release-group-3 |
+| port skew, partition | 47.05 ps core_clk, 128 ps mac_clk | 38.1 ps at worst | rel11-release-group-3 |
+| core_clk setup, top | 941 ps, SS | +5.9 ps, +202.2 ps at TT, +267.6 ps at FF | rel11-release-top-1 |
+| hold, top | 10 ps uncertainty, every corner | +0.1 ps at FF, +2.5 ps at SS, +4.9 ps at TT, in both modes | rel11-release-top-1 |
+| clock-pin slew, top | 60 ps at TT | 57.3 ps | rel11-release-top-1 |
+| slew, top | the kit's 320 ps, 40 ps at partition inputs | 0 pins over (electrical check) | rel11-release-top-1 |
+| port skew, top | 47.05 ps core_clk | 40.6 ps | rel11-release-top-1 |
+| PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | rel11-release-group-3, rel11-release-top-1 |
+| port buffers, top | a buffer between each port and logic | 2,344 of 2,344 south ports buffered once below their partition; the electrical check passes | top-check step, rel11-release-top-1 |
+| SLVT share | at most 35% of cells | 0.5% partition, 1.6% top; ECO top 1.65% | rel11-group-2, rel11-top-3, rel11-top-eco-3 |
+| SLVT flip-flops, latches and clock gates | none, ahead of the kit update | 0 at both levels | banned step on the final netlists |
+| partition starting utilization | 53% | 53.06% at the floorplan, 59.5% routed (sign-off's utilisation) | group-route-1, rel11-release-group-3 |
+| plain channels | at most 10 um | 4.32 um, no cells | top-route-5 (floorplan script unchanged since) |
+| band above the partitions | at least 60 um | 143.10 um | top-route-5 (floorplan script unchanged since) |
+| M7 reserved for chip routes | one third | 4,280 of 12,840 tracks | top-route-5 (floorplan script unchanged since) |
+| outline | about 3:1, at most the freeze's area | 821.718 x 273.780 um, 3.00:1 (224,970 um²); partition 96.336 x 117.720 um (11,340.7 um²) | rel11-release-top-1, rel11-release-group-3 |
+| logic cells below x1 | 0 | 0 at both levels | sub-x1 and banned steps |
+| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.336% VDD, 0.321% VSS; top 1.307% VDD, 1.223% VSS; sums 1.643% and 1.544% | rel11-signoff-group-3, rel11-signoff-top-3, ir-total step |
+| DRC and LVS | kit deck clean | 0 violations and LVS pass at all four levels | rel11-release-group-3, rel11-release-group-eco-2, rel11-release-top-1, rel11-release-top-eco-1 |
+| throughput | 800 Gb/s | 800.000 Gb/s | bench workload, rel11-release-top-1 |
+| refill underflow | no idle block inside a frame | fails: the `refill_underflow` run stops on the decision's assertion for seeds 1 to 24 (open, R27) | bench-underflow step |
+| bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | rel11-release-group-3, rel11-release-top-1 |
+| mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control at both levels | rel11-release-group-3, rel11-release-top-1 |
+| gate-level simulation, top | every run from random and all-one starts | passes | rel11-release-top-1 |
+| scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +1,933.8 ps at SS, hold +4,400.2 ps at SS and +4,663.3 ps at FF | rel11-flat-1 |
+| scan shift | every chain shifts | 42 chains of the top and 5 of the partition | scan-shift step |
+| flat timing | the levels agree | passes at every corner and mode: func setup +11.7 ps, func hold +0.1 ps at FF, shift hold +6.0 ps at SS and +6.3 ps at FF, boundary hold +6.0 ps | rel11-flat-1 |
+| partition cells | about 23,000 | 23,349 synthesized, 29,297 placed | rel11-release-group-3 |
+| top cells | about 17,000 | 11,447 synthesized, 29,055 placed, without the partitions; 185,061 logic cells over both levels | rel11-release-top-1 |
+| kit update, banned instances | 0 after the ECO | 0 at both ECO levels | group-eco-banned and top-eco-banned steps |
+| kit update, partition | every target | SIGNOFF PASS: setup +11.8 ps, hold +3.9 ps at FF and +4.2 ps at SS, clock-pin slew 35.5 ps | rel11-release-group-eco-2 |
+| kit update, top | every target | SIGNOFF PASS: setup +5.5 ps at SS, hold +2.0 ps at FF and +12.8 ps at SS, clock-pin slew 56.6 ps (one leaf driver widened from BUFx8 to BUFx10), port skew 42.4 ps, IR drop 1.31%, 37 cells resized and none added, moved or removed | rel11-release-top-eco-1, rel11-top-eco-4 |
+| hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 15 files at each of the four levels | handoff step |
 
 ## Release
 
-Release 1.0 is `make release` from a clean checkout at the release commit:
+A release is `make release` from a clean checkout at the release commit:
 `make signoff`, whose four sign-off runs (`ccm_group`, `ccm`, `ccm_group_eco`
 and `ccm_eco`) record their figures in `runs/signoff.csv`, then `signoff run
 --release` on each of the four, which compares its figures with that record
 (the command refuses `--release` and `--record` in one run). On this machine
-the layout takes about four hours and each top-level run one and a half,
-longer than one session, so the call may be made again in the same checkout
-and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are redone only where
-their inputs changed, and steps that passed keep their outcome. The record
-that the release compares with is then committed.
+the partition takes about four hours to its views, the top's detailed route
+three, and each top-level sign-off run one and a half, so a release from an
+empty build takes more than one session. The call may then be made again in
+the same checkout and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are
+redone only where their inputs changed, and steps that passed keep their
+outcome. The record that the release compares with is then committed.
 
-State: release 1.0 is not released. Its checkout stands at commit `996d44d`
-(no flow, constraint or RTL file changed after `0bd5925`), and three sessions
-of `make release` ran in it (record `runs/release_1.rst`). Figures of the
-release build:
+Release 1.1 ran in one checkout with one build over five sessions (record
+`runs/release_1_1.rst`). The checkout stood at `ffaba69` until the top's
+release run had passed, and was then moved to `51cf22f` and `421ef79`,
+whose changes from `ffaba69` are the top ECO's clock driver widening
+(`eco/`, `flow/eco.mk`, a test case), one line of `signoff/ccm_eco.toml`,
+the removal of the flat timing pending row, and documents. No layout, flow,
+constraint or RTL input of the frozen levels changed, so their layouts and
+passed steps stand.
 
 | level | record run | release run | setup (SS) | hold | clock-pin slew (TT) | IR drop |
 |---|---|---|---|---|---|---|
-| `ccm_group` | OPEN (rel-signoff-group-2): hold −0.4 ps at SS on one SRAM read, listed | FAIL on slack (rel-release-group-2) | +16.3 ps | −0.4 ps SS, +3.4 ps FF | 34.1 ps | 0.34% |
-| `ccm_group_eco` | **PASS** (rel-signoff-group-eco-2) | **PASS** (rel-release-group-eco-2) | +11.8 ps | +4.2 ps SS, +3.9 ps FF | 35.5 ps | 0.34% |
-| `ccm` | OPEN on levels (rel-signoff-top-2) | FAIL on levels (rel-release-top-1) | +11.7 ps | +1.1 ps FF, +6.9 ps SS | 59.0 ps | 1.31% |
-| `ccm_eco` | **PASS** (rel-signoff-top-eco-2) | **PASS** (rel-release-top-eco-1) | +5.7 ps | +3.1 ps FF, +9.1 ps SS | 59.9 ps | 1.31% |
-| flat | FAIL (rel-flat-1): hold −3.5 ps SS and −7.8 ps FF shift on two boundary paths; setup +16.3 ps | | | | | |
+| `ccm_group` | **PASS** (rel11-signoff-group-3) | **PASS** (rel11-release-group-3) | +16.3 ps | +3.4 ps FF, +5.4 ps SS | 34.1 ps | 0.34% |
+| `ccm_group_eco` | **PASS** (rel11-signoff-group-eco-2) | **PASS** (rel11-release-group-eco-2) | +11.8 ps | +3.9 ps FF, +4.2 ps SS | 35.5 ps | 0.34% |
+| `ccm` | **PASS** (rel11-signoff-top-3) | **PASS** (rel11-release-top-1) | +5.9 ps | +0.1 ps FF, +2.5 ps SS | 57.3 ps | 1.31% |
+| `ccm_eco` | FAIL on one configuration line (rel11-signoff-top-eco-4), see below | **PASS** (rel11-release-top-eco-1) | +5.5 ps | +2.0 ps FF, +12.8 ps SS | 56.6 ps | 1.31% |
+| flat | **PASS** (rel11-flat-1): func setup +11.7 ps, hold +0.1 ps FF, shift hold +6.0 ps SS and +6.3 ps FF | | | | | |
 
-Both ECO levels pass the release bars. The frozen levels do not: the
-partition misses hold by 0.4 ps at SS on an SRAM read, because the SRAM's
-typical-only view leaves its reads worst at SS while the frozen swap stage
-searched FF only, and a release run admits nothing open. The IR sum passes
-(1.643% VDD, 1.544% VSS), scan shift passes, and the hand-off holds 12 files
-at each level.
+Every level of release 1.1 passes its release run, which compares its
+figures with the record in `runs/signoff.csv`. The top ECO's first record
+run (rel11-signoff-top-eco-3) failed clock-pin slew on one pin (61.3 ps), and
+its second (rel11-signoff-top-eco-4, on the widened leaf) failed only because
+the [frozen] table carried a fill exception that matched no change. Its
+figures, which the release run compared with, do not depend on that line.
+The flat run, the IR sum, scan shift, the banned counts (0 at every level)
+and the hand-off (15 files at each level) pass in the same build. The
+proofs (8 of 12), the run from unknown flops and the refill underflow run
+fail as listed in `signoff/pending`. One `make release` from an empty build
+does not fit in one session on this machine: the partition alone took
+4 h 05 min to its views and the top's detailed route 3 h 03 min (rel11-group-2,
+rel11-top-3).
 
-The top levels' hold figures in this table rest on partition views that were
-later found kind to hold (design review R38, `runs/views_early.rst`). On
-corrected views release 1.0's top misses hold at three endpoints, worst
-−7.1 ps at SS (top-views-1, a timing session on its final database), and the
-ECO top at five, worst −8.9 ps at SS and −8.8 ps at FF (top-eco-views-1). So
-neither top level of release 1.0 meets hold on corrected views, although
-`ccm_eco` passed its release run. The two flat-only misses are the same
-finding.
-
-Release 1.1 is `make release` in a fresh checkout with an empty build. Its
-first build ran from commit `b8829f8` to `34557e9` (no layout input changed
-between them). It takes the frozen partition's SRAM
-read hold fix (one capture clock leaf to SLVT), the corrected views with the
-top's early derate on the partition copies, and an SLVT driver for any top
-register leaf over 72 ps at SS (record `runs/release_1_1.rst`). Both of its
-partition levels pass their record and release runs: `ccm_group` is
-**SIGNOFF PASS** in rel11-signoff-group-2 and rel11-release-group-2 (setup
-+16.3 ps, hold +5.4 ps at SS and +3.4 ps at FF, clock-pin slew 34.1 ps), and
-`ccm_group_eco` in rel11-signoff-group-eco-1 and rel11-release-group-eco-1
-(setup +11.8 ps, hold +4.2 ps at SS and +3.9 ps at FF). The top's record
-run (rel11-signoff-top-1) fails on one check alone: one partition data pin,
-`u_group3/reg_wdata[15]`, reaches 50.8 ps against 40 ps at SS. Everything
-else passes on the corrected views, levels included: setup +7.6 ps, hold
-+7.3 ps at SS and +1.2 ps at FF, clock-pin slew 57.1 ps, port skew 43.1 ps,
-IR drop 1.31%. The top ECO leaves the same pin at 48.2 ps, so both top levels
-must fix it before they can pass. The top's global-route stage now repairs
-slew and capacitance once more after its timing repair (`3cb1456`).
-
-The first build of release 1.1 was lost with its machine while the top, on
-that fix, was in detailed route. Release 1.1 was then started again with
-`make release` at `ffaba69` in a fresh checkout with an empty build. The
-partition came out as in the first build, and both partition levels are
-**SIGNOFF PASS** in their record runs, rel11-signoff-group-3 (setup
-+16.3 ps, hold +5.4 ps at SS and +3.4 ps at FF) and rel11-signoff-group-eco-2
-(setup +11.8 ps, hold +4.2 ps at SS and +3.9 ps at FF). The top reached global
-route with setup +9.6 ps and hold +15.1 ps in the flow's session and no
-partition pin over its transition limit (rel11-top-3). Its detailed route,
-the top levels' sign-off, the flat run, the IR sum and the release runs were
-not reached in that session: the partition alone took four hours to its
-views on this machine, so a release from an empty build takes more than one
-session. `make release SIGNOFF_KEEP_PASSED=1` in the same build goes on from
-there (record `runs/release_1_1.rst`).
+Release 1.0 (checkout `996d44d`, record `runs/release_1.rst`) was not
+released: its frozen partition missed hold by 0.4 ps at SS on one SRAM read,
+and on corrected partition views its top missed hold at three endpoints
+(worst −7.1 ps at SS, top-views-1) and its ECO top at five (worst −8.9 ps,
+top-eco-views-1).
 
 ## RTL freeze
 
@@ -271,7 +233,8 @@ take turns, for memory. `make release` is the same call with the runs
 recorded, followed by the four release runs.
 Each of these checks fails on the bad inputs kept under `tests/cases`
 (`make scan-shift-cases`, `four-state-cases`, `flat-timing-cases`,
-`banned-cases`, `pin-order-cases`, `handoff-cases`, `views-early-cases`).
+`banned-cases`, `pin-order-cases`, `handoff-cases`, `views-early-cases`,
+and `eco-widen-cases` on the top ECO's build).
 
 Both levels end their back end with threshold swaps on the routed database,
 decided on its extracted wires (`make ccm_group-eco`, `make ccm-eco`). The
@@ -300,7 +263,10 @@ The kit update of the requirements is taken on the frozen final databases:
 `signoff/ccm_group_eco.toml` and `signoff/ccm_eco.toml` sign the ECO levels
 off with the updated extraction rules at every corner and a `[frozen]` table
 on the frozen databases. The top's ECO swaps cells between threshold flavours
-by default. With `ECO_BUFFER_LIMIT` above zero it also places clock and hold
+by default, and where a register clock leaf stays over 72 ps at SS with an
+SLVT driver, it widens the driver in place into the fill beside it, checking
+that every routed via still lands on the wider cell's pins
+(`eco/widen.tcl`, `eco/apply_widened.tcl`). With `ECO_BUFFER_LIMIT` above zero it also places clock and hold
 buffers and routes their nets, which has not yet run to its end (its detailed
 route needs about 25 GB).
 `make pin-order` writes the pin tables of `doc/pin_order.rst` from the final
