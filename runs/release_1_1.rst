@@ -457,3 +457,15 @@ Release 1.1 at the end of the fifth session:
 The top ECO's record run was started again at 19:58 on ``421ef79`` so that
 its record run also stands without the exception; it had not ended when this
 record was written. The proofs, four-state and bench-underflow fail as listed.
+
+.. image:: ccm_eco_release_1_1.png
+   :alt: release 1.1's ECO top from its GDS, M7 and above hidden
+
+The ECO top of rel11-top-eco-4 from its GDS (``scripts/gds_picture.py``, M7
+and above hidden). It matches the frozen top, since the ECO resizes 37 cells
+in place and moves none.
+
+The widening mends the leaf at its driver because the frozen flow stays as
+it is. The leaf's cause lies in the frozen top's clock tree, which gave five
+registers spread over 106 um one BUFx8. A later build of the frozen top
+would do better to cap a leaf's span at the tree stage.
