@@ -33,10 +33,10 @@ role = "fast"
 rcx = "$kit_update/rcx_patterns.rules"
 
 # Frozen database
-# The ECO swaps cells in place on the frozen database, so its pins, pin order and outline stay.
+# The ECO swaps cells in place on the frozen database, so its cells, macros, pins, pin order and outline stay.
 [frozen]
 start = "$frozen/6_final.odb"
-keep = ["pins", "pin_order", "outline"]
+keep = ["placement", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
