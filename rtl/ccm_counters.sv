@@ -4,7 +4,7 @@ module ccm_counters (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        flushing,
+  input  logic        overflow_mask,
 
   input  logic [3:0]  sent,
   input  logic [3:0]  deleted,
@@ -29,9 +29,8 @@ module ccm_counters (
     toggle_q <= overflow_toggle;
   end
 
-  // The write side clears its toggles during the flush handshake, so edges
-  // seen while flushing are not events.
-  assign overflow = (overflow_toggle ^ toggle_q) & {4{!flushing}};
+  // The write side clears its toggles as a flush ends, so those edges are not events
+  assign overflow = (overflow_toggle ^ toggle_q) & {4{!overflow_mask}};
 
   // Count events
   logic [KINDS-1:0] count_event [4];

@@ -25,11 +25,13 @@ module ccm_decision (
   input  logic [3:0]        next_idle,
   input  logic [3:0]        next_bad,
   input  logic [3:0]        next_open,
+  input  logic [3:0]        spare,
   input  logic [3:0][11:0]  head_flags,
   input  logic [3:0][11:0]  next_flags,
   output logic [3:0]        slot_channel,
   output logic [3:0]        pop_one,
   output logic [3:0]        pop_two,
+  output logic [3:0]        backlog,
 
   output logic              word_valid,
   output logic [1:0]        word_channel,
@@ -90,7 +92,9 @@ module ccm_decision (
     end
   end
 
-  // Decide for every channel, then act on the slot's one
+  // Decide for every channel, then act on the slot's one. A deletion takes two
+  // entries, so it waits until the prefetch holds a third for the channel's next
+  // slot, which can come two cycles later while both refills are in flight.
   logic [6:0]      occupancy_q [4];
   logic [3:0]      in_frame_q;
   logic [3:0]      delete;
@@ -105,12 +109,13 @@ module ccm_decision (
       above_critical = occupancy_q[c] > {1'b0, critical_mark[c]};
       above_high     = occupancy_q[c] > {1'b0, high_mark[c]};
       below_low      = occupancy_q[c] < {1'b0, low_mark[c]};
-      delete[c] = head_valid[c] && head_idle[c] && !head_bad[c] && next_valid[c]
+      delete[c] = head_valid[c] && head_idle[c] && !head_bad[c] && next_valid[c] && spare[c]
                && (above_critical || (above_high && next_idle[c] && !next_bad[c]));
       insert[c] = !delete[c] && (!head_valid[c] || (below_low && !in_frame_q[c] && !head_bad[c]));
       send[c]   = !delete[c] && !insert[c];
       pop_one[c] = slot_channel[c] && send[c];
       pop_two[c] = slot_channel[c] && delete[c];
+      backlog[c] = occupancy_q[c] >= 7'd3;
     end
   end
 

@@ -9,11 +9,13 @@ module ccm_flush_ctrl (
   output logic flush_request,
   output logic flushing,
   output logic load,
-  output logic busy
+  output logic busy,
+  output logic overflow_mask
 );
 
   logic       request_q;
   logic       drop_q;
+  logic       drop_delay_q;
   logic       pending_q;
   logic       flushing_q;
   logic       idle;
@@ -38,9 +40,8 @@ module ccm_flush_ctrl (
   assign idle = !request_q && !drop_q;
 
   // Start from idle, or chain a flush that was asked for during this one. A mac
-  // reset in the drop phase clears the acknowledge early, and its request arrives
-  // with the falling acknowledge, so it must chain here too. Otherwise the core
-  // side leaves the flush for a cycle and can take a stale write pointer with it.
+  // reset in the drop phase raises its request before it drops the acknowledge,
+  // so the request is seen no later than the falling acknowledge and chains here.
   assign restart = (idle && (pending_q || flush_start || mac_flush_request))
                 || (drop_q && !flush_ack && (pending_q || flush_start || mac_flush_request));
 
@@ -62,9 +63,21 @@ module ccm_flush_ctrl (
     end
   end
 
+  // Hide the overflow toggles that the write side clears as it drops the
+  // acknowledge. The clear can be seen a cycle after the acknowledge, and drops
+  // from before the flush are all seen by the cycle that the drop phase starts.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      drop_delay_q <= 1'b0;
+    end else begin
+      drop_delay_q <= drop_q;
+    end
+  end
+
   assign flush_request = request_q;
   assign flushing      = flushing_q;
   assign load          = request_q && acknowledged;
   assign busy          = flushing_q || pending_q;
+  assign overflow_mask = drop_delay_q;
 
 endmodule

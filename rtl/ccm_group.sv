@@ -152,6 +152,7 @@ module ccm_group #(
   logic flushing;
   logic flush_load;
   logic flush_busy;
+  logic overflow_mask;
 
   ccm_flush_ctrl u_flush_ctrl (
     .core_clk          (core_clk),
@@ -162,7 +163,8 @@ module ccm_group #(
     .flush_request     (core_flush_request),
     .flushing          (flushing),
     .load              (flush_load),
-    .busy              (flush_busy)
+    .busy              (flush_busy),
+    .overflow_mask     (overflow_mask)
   );
 
   // Registers and counters
@@ -207,7 +209,7 @@ module ccm_group #(
     .core_clk        (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
-    .flushing        (flushing),
+    .overflow_mask   (overflow_mask),
     .sent            (sent),
     .deleted         (deleted),
     .inserted        (inserted),
@@ -232,6 +234,8 @@ module ccm_group #(
   logic [3:0]       next_idle;
   logic [3:0]       next_bad;
   logic [3:0]       next_open;
+  logic [3:0]       spare;
+  logic [3:0]       backlog;
   logic [3:0][11:0] head_flags;
   logic [3:0][11:0] next_flags;
   logic [3:0]       slot_channel;
@@ -246,6 +250,7 @@ module ccm_group #(
     .write_pointer    (write_pointer),
     .pop_one          (pop_one),
     .pop_two          (pop_two),
+    .backlog          (backlog),
     .head_valid       (head_valid),
     .head_idle        (head_idle),
     .head_bad         (head_bad),
@@ -254,6 +259,7 @@ module ccm_group #(
     .next_idle        (next_idle),
     .next_bad         (next_bad),
     .next_open        (next_open),
+    .spare            (spare),
     .head_flags       (head_flags),
     .next_flags       (next_flags),
     .word             (read_word),
@@ -288,11 +294,13 @@ module ccm_group #(
     .next_idle     (next_idle),
     .next_bad      (next_bad),
     .next_open     (next_open),
+    .spare         (spare),
     .head_flags    (head_flags),
     .next_flags    (next_flags),
     .slot_channel  (slot_channel),
     .pop_one       (pop_one),
     .pop_two       (pop_two),
+    .backlog       (backlog),
     .word_valid    (word_valid),
     .word_channel  (word_channel),
     .word_inserted (word_inserted),

@@ -12,6 +12,7 @@ module ccm_prefetch #(
 
   input  logic [3:0]       pop_one,
   input  logic [3:0]       pop_two,
+  input  logic [3:0]       backlog,
 
   output logic [3:0]       head_valid,
   output logic [3:0]       head_idle,
@@ -21,6 +22,7 @@ module ccm_prefetch #(
   output logic [3:0]       next_idle,
   output logic [3:0]       next_bad,
   output logic [3:0]       next_open,
+  output logic [3:0]       spare,
   output logic [3:0][11:0] head_flags,
   output logic [3:0][11:0] next_flags,
   output logic [287:0]     word,
@@ -64,10 +66,12 @@ module ccm_prefetch #(
   logic [6:0]       fetch_q [4];
   logic [WIDTH-1:0] entries [4][DEPTH];
 
-  // Choose the channel to refill. A channel holding at most one word goes first,
-  // because its next slot can come two cycles after a deletion. Ties go round robin.
+  // Choose the channel to refill. A channel holding at most one entry goes first,
+  // and among those one with three words or more, because its next slot can come
+  // two cycles after its last and must find a head. Ties go round robin.
   logic [3:0] need;
   logic [3:0] urgent;
+  logic [3:0] starving;
   logic [3:0] grant;
   logic [1:0] grant_channel;
   logic       granted;
@@ -80,8 +84,10 @@ module ccm_prefetch #(
       for (int i = 0; i < DEPTH; i++) begin
         held += int'(allocated_q[c][i]);
       end
-      need[c]   = !flushing && !allocated_q[c][tail_q[c]] && fetch_q[c] != write_pointer[c];
-      urgent[c] = need[c] && held <= 1;
+      need[c]     = !flushing && !allocated_q[c][tail_q[c]] && fetch_q[c] != write_pointer[c];
+      urgent[c]   = need[c] && held <= 1;
+      starving[c] = urgent[c] && backlog[c];
+      spare[c]    = held >= 3;
     end
     grant         = 4'd0;
     grant_channel = 2'd0;
@@ -89,6 +95,12 @@ module ccm_prefetch #(
 
     // Keep the index unsigned so that it wraps. A size cast of a signed sum stays
     // signed, and channels 2 and 3 would then be read out of range as X.
+    for (int offset = 0; offset < 4; offset++) begin
+      if (!granted && starving[turn_q + 2'(offset)]) begin
+        granted       = 1'b1;
+        grant_channel = turn_q + 2'(offset);
+      end
+    end
     for (int offset = 0; offset < 4; offset++) begin
       if (!granted && urgent[turn_q + 2'(offset)]) begin
         granted       = 1'b1;

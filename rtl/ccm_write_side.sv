@@ -85,6 +85,7 @@ module ccm_write_side (
   // Flush handshake, mac side. A reset raises the request to the core side and
   // holds the flush until that side has run a whole handshake.
   logic       ack_q;
+  logic       ack_out_q;
   logic       mac_request_q;
   logic       in_flush;
   logic [1:0] mode_q;
@@ -95,24 +96,30 @@ module ccm_write_side (
   assign ack_fall = ack_q && !flush_request;
   assign in_flush = mac_request_q || ack_q;
 
+  // A reset drops the acknowledge to the core side one edge after it raises the
+  // request. The two cross in separate synchronizers, and the core side must see
+  // the request no later than the falling acknowledge to stay in the flush.
   always_ff @(posedge mac_clk) begin
     if (!rst_n) begin
       ack_q         <= 1'b0;
+      ack_out_q     <= ack_q;
       mac_request_q <= 1'b1;
       mode_q        <= 2'd0;
     end else begin
       if (ack_rise) begin
         ack_q         <= 1'b1;
+        ack_out_q     <= 1'b1;
         mac_request_q <= 1'b0;
       end
       if (ack_fall) begin
-        ack_q  <= 1'b0;
-        mode_q <= core_mode;
+        ack_q     <= 1'b0;
+        ack_out_q <= 1'b0;
+        mode_q    <= core_mode;
       end
     end
   end
 
-  assign flush_ack         = ack_q;
+  assign flush_ack         = ack_out_q;
   assign mac_flush_request = mac_request_q;
 
   // Channel of the word
@@ -242,9 +249,11 @@ module ccm_write_side (
     for (int c = 0; c < 4; c++) begin
       read_pointer_q[c] <= gray_to_binary(read_gray[c]);
       write_gray[c]     <= write_pointer_q[c] ^ (write_pointer_q[c] >> 1);
+      if (ack_fall) begin
+        overflow_toggle[c] <= 1'b0;
+      end
       if (ack_q) begin
-        write_pointer_q[c]  <= 7'd0;
-        overflow_toggle[c]  <= 1'b0;
+        write_pointer_q[c] <= 7'd0;
       end else if (channel == 2'(c)) begin
         if (write) begin
           write_pointer_q[c] <= write_pointer_q[c] + 7'd1;
