@@ -118,7 +118,7 @@ Resets
    * - reset
      - clock
      - minimum low time
-     - flush that follows
+     - flush that follows, from the release at the pin
    * - ``core_rst_n``
      - ``core_clk``
      - 4 cycles of ``core_clk``

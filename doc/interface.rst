@@ -237,7 +237,7 @@ mac_clk domain, ports on the north edge in the core_clk domain.
      - in
      - 1
      - north
-     - the calendar gives this group a slot
+     - the calendar gives this group a slot, at most once in two cycles
    * - ``slot_index``
      - in
      - 2
@@ -365,7 +365,12 @@ with ``pcs_valid`` low are ignored. Channel c of a group owns a part of the
 A word that arrives while its channel is full is dropped and counted as an
 overflow. Each input must carry at least one all-idle word in every 2,048
 words of each channel, and the mac_clk must stay within ±100 ppm of its
-nominal rate. Within those bounds no channel overflows or underflows.
+nominal rate. Within those bounds no channel overflows or underflows, as long
+as each channel's watermarks meet the bounds of :doc:`plan` (Watermarks), the
+calendar is the reset one or paces each channel as evenly, and the PCS sends a
+group's channels in turn. You may write watermarks outside those bounds, and
+the decision uses them as written, but a channel can then overflow or
+underflow.
 
 Watermarks and the decision
 ---------------------------
@@ -391,15 +396,25 @@ of the channel's prefetch:
    * - otherwise
      - send the head, read pointer +1
 
+Either deletion also needs the channel's prefetch to hold a third entry, valid
+or on its way, because the channel's next slot can come two cycles later.
+Without it the slot sends the head and the deletion waits for a later slot.
+A deletion that waits sends its all-idle head, and the channel deletes at its
+next all-idle word. :doc:`plan` (Prefetch refill) gives the calendars at which
+no deletion waits.
+
 A channel is between frames when the last word sent for it ended outside a
-frame. A channel is empty at a slot when its prefetch holds no word. A word
-reaches the prefetch within three core cycles after its write pointer is seen,
-so a slot in that window can find a counted word not yet there. Below L and
-between frames the channel sends inserted idle words until later input raises
-the occupancy to L. A slot that finds its channel empty while the channel is inside a frame
-is counted as an underflow, and its inserted idle word is counted as inserted
-too. A head with bad parity is never deleted and never
-has an idle word inserted ahead of it. It is sent with ``seg_err[0]`` set.
+frame. The write side follows frames over every word of a channel that it
+takes, words dropped as overflow included. A channel is empty at a slot when
+its prefetch holds no word. A word reaches the prefetch three core cycles
+after its refill, which can wait behind other channels' refills, so a slot can
+find a counted word not yet there. A slot always finds a head when the channel
+holds three words or more. Below L and between frames the channel sends
+inserted idle words until later input raises the occupancy to L. A slot that
+finds its channel empty while the channel is inside a frame is counted as an
+underflow, and its inserted idle word is counted as inserted too. A head with
+bad parity is never deleted and never has an idle word inserted ahead of it.
+It is sent with ``seg_err[0]`` set.
 
 Between H and K a deletion needs two all-idle words in a row, so the gap ahead
 of the next start keeps at least four whole idle blocks.
@@ -430,7 +445,10 @@ write side leaves the flush only after it holds the new mode. A mode or flush
 write that arrives during a flush starts another flush once the current one
 ends. A reset during a flush extends it until both sides have run the
 handshake again after the reset, and the group's slots return no segment in
-between.
+between. A ``mac_rst_n`` acts at the third or fourth mac_clk edge after its pin
+falls. One that acts after the write side has left a flush starts a new flush
+once the current one ends, and the group's slots can return segments between
+the two.
 
 While a channel is flushed its slots return no segment and its PCS words are
 dropped. After the flush the write side drops the channel's words until its
@@ -499,7 +517,8 @@ exactly one response on ``cfg_out``, in request order. The response header carri
    * - 15:0
      - address of the request
 
-A read response with status 0 has a second beat with the data in bits 31:0.
+A read response with status 0 has a second beat with the data in bits 31:0
+and 0 in bits 63:32.
 Every other response is the header alone. ``cfg_out_last`` is set on the last
 beat. A request with an unknown opcode, a read of more than one beat, or a
 write of other than two beats is malformed: its beats are taken up to and
@@ -557,15 +576,19 @@ spacing rule below can reach. Two entries of one group must be at least six
 positions apart, counted across the wrap from entry 31 to entry 0, so that a
 group's slots are at least two cycles apart. When ``CONTROL`` bit 0 is 0 the
 calendar issues no slot and keeps its position and its credit. Only enabled
-entries stop the calendar early.
+entries stop the calendar early. After ``core_rst_n`` the calendar starts at
+entry 0 with no credit, and its first slot goes to lane 0.
 
 Group registers
 ---------------
 
 Requests to a group pass the group's ``reg_*`` port. The top issues one
-request at a time. The partition registers the request at its pins, and
-``reg_rvalid`` with ``reg_rdata`` answer exactly two cycles after the request
-is at the pins.
+request at a time. A request driven onto the partition's pins in cycle n is
+answered in cycle n+2 with ``reg_rvalid`` and ``reg_rdata``. The request acts
+in cycle n+1, and the rows of When requests meet refer to that cycle. After
+``core_rst_n`` rises, the partition ignores requests at its pins at the first
+two core_clk edges, may take one at the third, and answers every request from
+the fourth on.
 
 .. list-table::
    :header-rows: 1
@@ -598,12 +621,15 @@ is at the pins.
      - read, write
      - mode 0 defaults
      - watermarks of channel c: bits 5:0 L, 13:8 H, 21:16 K. Reads return
-       the shadow value.
+       the shadow value for every c.
    * - ``0x20`` + 8c + k
      - ``COUNT[c][k]``
      - read, write
      - 0
      - 32-bit counter k of channel c. A write clears it.
+
+Registers 0x03, 0x08 to 0x1F and 0x20 + 8c + 7 read as 0 and ignore writes,
+with status 0.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -625,7 +651,10 @@ is at the pins.
    * - 6
      - frames sent unaligned
 
-Counters wrap. Addresses 0x20 + 8c + 7 and channels above N - 1 read as 0.
+Counters wrap. Counters 0, 1, 2, 4 and 5 count in C2 of their slot, and
+counter 6 in C3 of the slot whose segment carries the frame's start. Counters
+of channels above N − 1 read as 0, keep their values through mode changes, and
+are cleared by a write.
 
 .. list-table:: Watermark defaults
    :header-rows: 1
@@ -673,7 +702,7 @@ When requests meet
    * - a mode write after a watermark write in the same flush
      - the mode's defaults replace the written watermarks
    * - ``cfg_out_ready`` held low
-     - responses wait in order, ``cfg_in_ready`` falls once the decoder holds
-       a request that it cannot answer, and no beat is lost
+     - responses wait in order, the block takes at most two beats after the
+       request whose response waits, and no beat is lost
    * - a PCS word and a flush in the same mac cycle
      - the word is dropped

@@ -229,8 +229,8 @@ Pipeline
 A segment leaves four cycles after its slot, one under the five that the
 requirements allow (the requirements, Fixed latencies). You can spend that
 cycle on a register stage above each partition or in the middle of the
-crossbar if layout shows a need. A group register request is registered at
-the partition pins and answered exactly two cycles later.
+crossbar if layout shows a need. A group register request driven onto the
+partition's pins in cycle n is answered in cycle n+2.
 
 Resets
 ------
@@ -272,7 +272,7 @@ Flush handshake and mode loading
 --------------------------------
 
 The core side leads. Each crossing is one ``ccm_sync`` of two flops, which
-takes two or three cycles of the receiving clock.
+takes at most three cycles of the receiving clock.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +308,8 @@ takes two or three cycles of the receiving clock.
      - 3 mac
    * - 7
      - mac
-     - takes the mode, leaves the flush, drops the acknowledge
+     - takes the mode, clears the overflow toggles, leaves the flush, drops
+       the acknowledge
      - 1 mac
    * - 8
      - core
@@ -320,9 +321,8 @@ takes two or three cycles of the receiving clock.
      - 1 core
 
 A flush takes 9 core and 8 mac cycles at worst, 8,469 + 20,480 = 28,949 ps or
-31 core cycles. At best each crossing takes two cycles, which gives 7 core and
-6 mac cycles, 21,947 ps or 24 core cycles. A flush that ``mac_rst_n`` starts
-adds up to three core cycles while the mac side's request crosses.
+31 core cycles. A flush that ``mac_rst_n`` starts adds up to three core cycles
+while the mac side's request crosses. Only these upper bounds are promised.
 
 The mode reaches the mac side without a synchronizer of its own. It is written
 in step 5 and not used until step 7, at least two mac cycles after the request
@@ -331,13 +331,23 @@ pointers on entry, and the other side sees the cleared pointer through its
 synchronizer before it leaves. A mode or flush write that arrives during a
 flush sets a pending bit, and another flush starts after step 9.
 
+Each word dropped as overflow flips a toggle that crosses to the counters.
+They ignore toggle edges in the cycles in which the core side waits for the
+acknowledge to fall (steps 6 to 8), delayed by one cycle (``overflow_mask``).
+This hides the clear of step 7 and still counts every word dropped before the
+write side entered the flush.
+
 The request that the mac side raises in its own reset chains a flush in the
-same way. A ``mac_rst_n`` during steps 6 to 8 clears the acknowledge before
-the mac side has seen the request fall, and its request reaches the core side
-together with the falling acknowledge. The core side then goes from step 9
-straight to step 1 of the next flush and stays in the flush. Leaving it for a
-cycle would answer a slot and could carry out a write pointer that is still
-crossing.
+same way. The acknowledge to the core side comes from ``ack_out_q``, which
+changes with the internal acknowledge and, in reset, follows it one mac edge
+late. A ``mac_rst_n`` that acts in step 6, before the write side has seen the
+request fall, therefore raises the request at the reset's first edge and drops
+the acknowledge to the core side at the next. The two cross in separate
+synchronizers, and a mac cycle is longer than two core cycles, so the core
+side sees the request no later than the falling acknowledge, whichever way the
+synchronizers resolve. The core side then goes from step 9 straight to step 1
+of the next flush and stays in the flush. Leaving it for a cycle would answer
+a slot and could carry out a write pointer that is still crossing.
 
 Watermarks
 ----------
@@ -472,12 +482,36 @@ would join the one-cycle decision loop.
      - data caught into the prefetch, 218 ps after ``rclk`` (240 ps with the
        10% derate)
 
-The slot in cycle k+2 needs a head while both refills are still in flight, so
-the prefetch must hold one entry beyond the two that the deletion took.
-``PREFETCH_DEPTH`` is therefore at least 3. The first synthesis count chooses 3
-or 4, whichever places the partition nearer 23,000 cells. At depth 3 a second
-deletion in cycle k+2 finds no next entry and sends the head instead, which
-only postpones the deletion.
+The channel's next slot can come in cycle k+2, before the refills of the two
+entries can arrive, so it needs an entry that the prefetch held before the
+deletion. An entry is held from the refill's grant until its word is sent or
+deleted. A deletion therefore waits until the channel holds three entries,
+valid or in flight, and the slot in cycle k+2 finds the third as its head.
+``PREFETCH_DEPTH`` is at least 3. The first synthesis count chooses 3 or 4,
+whichever places the partition nearer 23,000 cells.
+
+The slots after that depend on the refill order. A channel needs a refill when
+it holds fewer entries than the depth and a word seen by the read side has not
+been fetched yet. Each cycle the group's one read goes to the first of these
+classes that has a channel, round robin within the class from the channel
+after the last one refilled:
+
+#. a channel that needs a refill, holds at most one entry and has an
+   occupancy of three words or more,
+#. any channel that needs a refill and holds at most one entry,
+#. any channel that needs a refill.
+
+A cycle model of the group's refill (``make refill-model``) covers every order
+of slots at least two cycles apart over one to four channels, words seen at the
+rate of the mac clock with one cycle of synchronizer skew, and depths 3 and 4.
+It finds no slot without a head at an occupancy of three words or more. The
+same model holds one channel's slots at least 10, 5 or 2 core cycles apart, as
+a calendar that paces it at its nominal share in 4x25G, 2x50G or 1x100G does,
+and leaves the group's other channels any slots. With up to three channels a
+deletion of that channel at four or more unread words never waits. With four,
+where the three others take slots faster than their own shares, some do. A
+deletion that waits sends its all-idle head, and the channel deletes at its
+next all-idle word.
 
 Alignment gap
 -------------
