@@ -218,13 +218,20 @@ FORCE:
 # The function checks draw mutants at both levels. The flow takes the partition through
 # global placement; the top is judged early on its synthesized netlist, over views of
 # that placement.
-.PHONY: ci ci-model ci-function ci-sub-x1 ci-top-early ci-views-early
+.PHONY: ci ci-model ci-function ci-sub-x1 ci-top-early ci-views-early ci-refill
 SIGNOFF_JOBS ?= 8
 
-ci: ci-model ci-flow ci-top-early ci-sub-x1 ci-views-early ci-function
+ci: ci-model ci-flow ci-top-early ci-sub-x1 ci-views-early ci-function ci-refill
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
+
+# The partition's directed bench on the current RTL and on the RTL before the refill, overflow and flush
+# mends, and the refill cycle model
+ci-refill:
+	$(MAKE) group-bench
+	$(MAKE) group-bench-frozen
+	$(MAKE) refill-model
 
 ci-function:
 	signoff run signoff/ccm_group.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_ccm_group
@@ -264,13 +271,14 @@ formal:
 # step always runs, and make redoes its stages only where their inputs changed. A kept outcome holds only
 # while no layout input changed between the calls: after such a change, call without it.
 -include flow/checks.mk flow/flat.mk flow/kit_update.mk flow/docs.mk flow/eco.mk flow/bench.mk
+include flow/group_bench.mk
 .PHONY: signoff signoff-layout-group signoff-steps release
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_KEEP_PASSED ?= 0
 STEP_DIR := build/signoff/steps
 SIGNOFF_STEPS := layout-top group group-eco formal four-state group-check top top-eco group-eco-banned \
   group-eco-signoff top-eco-banned top-eco-signoff flat ir-total top-check sub-x1 banned scan-shift handoff \
-  bench-underflow views-early
+  bench-underflow group-bench refill-model views-early
 
 # Cores for each sign-off run: the partition's beside other steps, the top's alone among the runs
 GROUP_SIGNOFF_JOBS ?= 4
@@ -329,6 +337,10 @@ signoff-step-views-early: signoff-step-top-eco signoff-layout-group
 	$(call run_step,views-early,$(MAKE) views-early VIEWS_EARLY_DIRS="$(GROUP_VIEWS) $(ECO_VIEWS)")
 signoff-step-bench-underflow:
 	$(call run_step,bench-underflow,$(MAKE) bench-underflow)
+signoff-step-group-bench:
+	$(call run_step,group-bench,$(MAKE) group-bench && $(MAKE) group-bench-frozen)
+signoff-step-refill-model:
+	$(call run_step,refill-model,$(MAKE) refill-model)
 signoff-step-group-eco: signoff-layout-group
 	$(call run_step,group-eco,$(MAKE) ccm_group_eco)
 signoff-step-group-eco-banned: signoff-step-group-eco

@@ -36,3 +36,28 @@ bench-underflow: $(BENCH_UNDERFLOW_BUILD)/obj/bench
 	  { grep -E "BENCH ERROR|%Error|watchdog|BENCH FAIL" $(BENCH_UNDERFLOW_BUILD)/run.log || tail -n 6 $(BENCH_UNDERFLOW_BUILD)/run.log; } | tail -n 6; \
 	  echo "bench-underflow: FAIL, exit status $$status, log in $(BENCH_UNDERFLOW_BUILD)/run.log"; exit 1; \
 	fi
+
+# Refill cycle model
+# The current refill and deletion rules at depths 3 and 4 over up to four channels must leave every slot a
+# head at an occupancy of three or more, and must never hold back a deletion for a channel paced at its
+# nominal share in each mode. The frozen rules are run as the bad input and must lose a slot.
+.PHONY: refill-model
+REFILL_MODEL_BUILD ?= build/refill_model
+
+$(REFILL_MODEL_BUILD)/refill_model: scripts/refill_model.cpp
+	@mkdir -p $(@D)
+	g++ -O2 -std=c++17 -o $@ $<
+
+refill-model: $(REFILL_MODEL_BUILD)/refill_model
+	$< --depth 3 --channels 4
+	$< --depth 4 --channels 4
+	$< --depth 3 --channels 3 --pace 10
+	$< --depth 4 --channels 3 --pace 10
+	$< --depth 3 --channels 2 --pace 5
+	$< --depth 4 --channels 2 --pace 5
+	$< --depth 3 --channels 1 --pace 2
+	$< --depth 4 --channels 1 --pace 2
+	@echo "refill-model: the frozen rules must lose a slot"
+	! $< --depth 4 --channels 2 --frozen
+	! $< --depth 3 --channels 2 --frozen
+	@echo "refill-model: PASS"
