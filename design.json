@@ -137,7 +137,8 @@
       "+test=parity +corrupt_ram=u_ram4 +corrupt_write=400 +corrupt_bit=36",
       "+test=alignment",
       "+test=prefetch",
-      "+test=config"
+      "+test=config",
+      "+test=refill_underflow"
     ]
   },
   "spec": "doc/interface.rst",

@@ -272,22 +272,18 @@ These findings came up while the bench was extended against the mutants
        That channel gets the refill, and channel 3 finds no head at its third
        slot with words still in its FIFO: an idle block goes out inside a
        frame and the decision's assertion (occupancy 3 or more must give a
-       head) fails. Every input is within the interface specification.
+       head) fails. 2x50G and the partition at depth 3 fail the same way.
+       Every input is within the interface specification.
      - high
-     - Open. The frozen RTL is not changed. A trial rule that grants the
-       channel with the fewest entry pairs or missing words first passes the
-       bench case, but costs 60 ps of setup at placement and the rtl_checks
-       proof, and a cycle model finds a three-channel case in 4x25G that no
-       refill order covers at depth 4 (run record refill_trial). Closing the
-       finding needs a depth of 5, outside the accepted 2 to 4, or an
-       interface rule that spaces a group's slots further.
-     - ``make bench-underflow`` (the bench's ``refill_underflow`` run),
-       which fails on the RTL for seeds 1 to 24 on the decision's assertion
-       and stays listed as a miss. The sign-off bench's refill_turn phase
-       steers around the case. The control proofs pass only because their
-       environment paces each channel at its nominal share of slots; a
-       bounded search with the interface's group rule instead breaks
-       rtl_checks at step 64 on this case
+     - A deletion waits until the prefetch holds three entries of the
+       channel, valid or in flight, and the refill order serves first a
+       channel that holds at most one entry and has three words or more
+       (plan, Prefetch refill).
+     - ``make refill-model`` (no slot without a head at depths 3 and 4 with
+       up to four channels; the old rules lose slots), ``make group-bench``
+       (refill at depths 3 and 4 in 4x25G and 2x50G, failing on the RTL
+       before the mend with ``make group-bench-frozen``), and the top
+       bench's ``refill_underflow`` run, a run of the sign-off bench
    * - R28
      - The partition's timing views hold scalar setup and hold arcs, taken
        at 40 ps of input transition. A data pin that the top drives sharper
@@ -519,3 +515,59 @@ limits do not share are answered as such.
      - low
      - The count reads the final ECO netlist, after the refill.
      - the top-eco-banned step
+
+RTL repair
+----------
+
+These findings came from directed cases at the partition's pins after the
+layout of release 1.1. Each has a test that fails on the RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R52
+     - Words dropped as overflow in the last few cycles before a FLUSH write
+       are not counted, because the counters ignored every overflow toggle
+       edge while the group was flushing, and a drop's toggle reaches them
+       through a synchronizer.
+     - medium
+     - The write side clears its toggles as it drops the acknowledge, and the
+       counters ignore toggle edges only in the drop phase and one cycle
+       after.
+     - ``make group-bench`` (overflow_flush: every mode, drops 0 to 24
+       cycles ahead of the write)
+   * - R53
+     - A ``mac_rst_n`` late in a flush drops the acknowledge and raises the
+       mac side's request on one edge. The two cross in separate
+       synchronizers, so the core side can see the acknowledge fall a cycle
+       early and leave the flush for that cycle, answering a slot.
+     - medium
+     - In a reset the acknowledge to the core side falls one mac edge after
+       the request rises (``ack_out_q``), so the core side sees the request
+       first whatever the synchronizers do.
+     - ``make group-bench`` (flush_reset_skew, with the request's
+       synchronizer a cycle behind the acknowledge's)
+   * - R54
+     - The partition ECO's sign-off did not hold its cells and SRAM macros
+       to the frozen placement.
+     - medium
+     - ``placement`` is in the ``[frozen]`` keep list of
+       ``signoff/ccm_group_eco.toml``.
+     - the partition ECO's sign-off run
+   * - R55
+     - With four channels in 4x25G, where three take slots faster than their
+       nominal shares, a deletion of the fourth channel can wait even though
+       that channel is paced at its share. A waiting deletion sends its
+       all-idle head, so the channel drifts until its next all-idle word.
+     - low
+     - Open. The refill model holds only one channel to its share. Whether a
+       deletion can wait when every channel of the group is paced at its
+       share has not been checked.
+     - ``make refill-model`` (no wait with up to three channels)
+

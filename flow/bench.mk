@@ -23,7 +23,7 @@ $(BENCH_UNDERFLOW_BUILD)/obj/bench: $(BENCH_MODELS) $(BENCH_SOURCES) flow/bench.
 	  > $(BENCH_UNDERFLOW_BUILD)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_UNDERFLOW_BUILD)/build.log; echo "bench-underflow: FAIL, the build stopped"; exit 1; }
 
-# Run the refill underflow test. The RTL as it stands fails it.
+# Run the refill underflow test on its own, at any seed
 bench-underflow: $(BENCH_UNDERFLOW_BUILD)/obj/bench
 	@echo "bench-underflow: running +test=refill_underflow with seed $(BENCH_UNDERFLOW_SEED)"
 	@status=0; \

@@ -500,3 +500,51 @@ No RTL without the fault exists, so the target has not been seen to pass on
 one. The case that the record of mutants-6 describes, with the turn at channel
 1 after a refill of channel 0 and channel 1 not urgent, did not occur in these
 runs. The underflow remains open.
+
+Refill underflow mended
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the deletion held back until the prefetch holds three entries and the
+starving refill class (RTL of ``f8cca4f``), ``+test=refill_underflow`` is the
+twelfth run of the sign-off bench at both levels. It sets up the change
+request's cases in six groups at once, every channel a target somewhere, and
+sweeps the cycle at which the other channels' first words ask for refills.
+The steering of the prefetch run is gone: its 4x25G gaps now hold 4 to 15
+idle blocks, and ``refill_turn`` is removed, because run 12 covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL before the mend (``7093877``)
+     - RTL of ``f8cca4f``
+   * - ``+test=refill_underflow``, seeds 1 to 24
+     - fails on every seed, on the decision's assertion within 1.2 us
+     - passes on every seed
+   * - ``make bench-underflow``, seeds 1 to 24
+     - fails on every seed
+     - passes on every seed, 28,785 to 28,808 cycles
+   * - ``+test=prefetch``, seeds 1 to 6
+     - fails seeds 2, 4 and 6 in ``refill_order``
+     - passes seeds 1 to 8
+
+.. code-block:: text
+
+   ccm_group: bench 16 of 16, lines 98.953%, branches 99.405%, mutants 28 of 30, control 17 of 20
+   ccm:       bench 23 of 23, lines 99.28%,  branches 99.611%, mutants 30 of 30, control 18 of 20
+
+The partition's survivors are 96 and 97 as before, and three in the refill
+order. Mutant 93 (the turn never advances) is no longer caught:
+``tests/cases/bench/refill_turn_held.patch`` fails no run, and the refill
+model with the turn held finds no slot without a head at depths 3 and 4 with
+up to four channels, so the fixed order breaks nothing that the interface
+states. Mutants 1 and 15 on the urgent pass only let a channel with fewer
+than three words wait, which the interface allows, except that 15 can also
+put an urgent channel ahead of a starving one. The refill model loses slots
+with that order at depth 3, but no bench input built so far reaches it: it
+needs four slots two cycles apart and two lost refills in a row. The
+per-case hits on the RTL before the mend depend on the seed (group 0's exact
+case failed 5 of 8 seeds); the run as a whole failed on every seed.
+
+These runs were made with a bench build of 2 Verilator jobs beside the
+partition's layout, outside ``make signoff``.

@@ -221,6 +221,8 @@ module ccm_tb;
   int watch_word [GROUPS][CHANNELS];
   int watch_word_r [GROUPS][CHANNELS];
   bit watch_word_hit [GROUPS][CHANNELS];
+  int start_segment [GROUPS][CHANNELS];
+  int term_segment [GROUPS][CHANNELS];
   longint seg_times [GROUPS][$];
   int gap_idle_blocks [GROUPS][CHANNELS];
   bit allow_gaps [GROUPS];
@@ -704,6 +706,7 @@ module ccm_tb;
         in_frame[g][c] = 1'b1;
         frame_unaligned[g][c] = !aligned;
         fresh[g][c] = 1'b0;
+        start_segment[g][c] = j;
       end else begin
         if (!in_frame[g][c] && !resync[g][c]) fail($sformatf("group %0d channel %0d: block outside a frame", g, c));
         if (d != shift[g][c] && !resync[g][c]) begin
@@ -711,7 +714,10 @@ module ccm_tb;
                          g, c, entry.frame, d, shift[g][c]));
         end
         if (frame_unaligned[g][c]) need_err1 = 1'b1;
-        if (kind == KIND_TERM) in_frame[g][c] = 1'b0;
+        if (kind == KIND_TERM) begin
+          in_frame[g][c] = 1'b0;
+          term_segment[g][c] = j;
+        end
       end
       last_r[g][c] = r;
       last_r_valid[g][c] = 1'b1;
@@ -2273,8 +2279,9 @@ module ccm_tb;
       logic [31:0] low;
       fill = wmark_value(10, 11, 12);
       low = wmark_value(5, 6, 7);
-      // Gaps of 4 to 7 blocks in 4x25G hold at most one idle word, so a deletion sends a start
-      for (int g = 0; g < GROUPS; g++) set_policy(g, 9, 30, (modes[g] == 0) ? 8 : 4, (modes[g] == 0) ? 16 : 7);
+      // Gaps of 4 to 15 blocks in 4x25G hold up to three idle words, so that a channel
+      // deletes either once, sending a start, or in two slots in a row
+      for (int g = 0; g < GROUPS; g++) set_policy(g, 9, 30, (modes[g] == 0) ? 8 : 4, (modes[g] == 0) ? 16 : 15);
       chan_seq[1] = '{2, 0, 2, 3};
       chan_seq[2] = '{2, 1, 2, 3};
       chan_seq[4] = '{3, 1, 3, 2};
@@ -2314,14 +2321,13 @@ module ccm_tb;
         if (counter_value[g][c][COUNT_DELETED] < ((modes[g] == 0) ? 20 : 10)) fail($sformatf("group %0d channel %0d deleted only %0d words", g, c, counter_value[g][c][COUNT_DELETED]));
       end
       refill_order();
-      refill_turn();
     endtask
 
     // Every group in 4x25G with three entries of channel 3 six positions apart and
     // one entry of channel 0. Channel 3 gets three slots two cycles apart and
-    // deletes in them while channel 0 takes refills in between. If the refill order
-    // passes over channel 3 after a refill of channel 0, its third slot finds no
-    // head inside a frame and the segment carries idle blocks.
+    // deletes in them while channel 0 takes refills in between. Its gaps hold up to
+    // three idle words, so it can delete in two slots in a row, the second sending a
+    // start. If its third slot then finds no head, an idle block goes out inside a frame.
     task refill_order();
       int modes [GROUPS] = '{2, 2, 2, 2, 2, 2, 2, 2};
       int entry_group [32] = '{6, 5, 1, 2, 4, 7, 6, 3, 0, 2, 4, 1, 5, 3, 0, 2, 4, 7, 6, 3, 0, 5, 1, 7, 2, 3, 6, 5, 1, 7, 4, 0};
@@ -2329,12 +2335,14 @@ module ccm_tb;
       logic [31:0] deleted_before [GROUPS];
       logic [31:0] fill;
       logic [31:0] low;
-      fill = wmark_default(2);
-      low = wmark_value(1, 2, 3);
+      logic [31:0] short;
+      fill = wmark_value(9, 12, 14);
+      low = wmark_value(4, 5, 6);
+      short = wmark_value(1, 2, 3);
       note("4x25G, channel 3 in three slots two cycles apart, channel 0 in one");
       for (int g = 0; g < GROUPS; g++) begin
         deleted_before[g] = (mode_now[g] == 2) ? counter_value[g][3][COUNT_DELETED] : 32'd0;
-        set_policy(g, 9, 30, 4, 7);
+        set_policy(g, 9, 30, 4, 15);
         chan_seq[g] = '{3, 3, 3, 0};
       end
       set_modes(modes);
@@ -2343,16 +2351,24 @@ module ccm_tb;
         cfg_write(ADDR_CAL + 16'(i), 32'(cal_entry[i]));
       end
       for (int g = 0; g < GROUPS; g++) begin
-        for (int c = 0; c < CHANNELS; c++) reg_write(g, REG_WMARK + c, fill);
+        reg_write(g, REG_WMARK + 0, short);
+        reg_write(g, REG_WMARK + 3, fill);
       end
-      start_traffic(1'b0);
+
+      // Channel 0 carries idle words only. At L = 1 it holds a word or two, so each of
+      // its words asks for a refill as urgent.
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int c = 0; c < CHANNELS; c++) stream_init(g, c, 1'b0, 1'b0);
+        plan_push(g, 0, PLAN_GAP, 1 << 20, 0);
+        gen_stop[g] = 1'b0;
+        gen_on[g] = 1'b1;
+      end
+      cfg_write(ADDR_CONTROL, 32'd1);
       wait_cycles(600);
 
       // Swing the marks so that channel 3 deletes down from L
       for (int phase = 0; phase < 8; phase++) begin
-        for (int g = 0; g < GROUPS; g++) begin
-          for (int c = 0; c < CHANNELS; c++) void'(cfg_post(OP_WRITE, group_addr(g, REG_WMARK + c), (phase % 2 == 0) ? low : fill, 2));
-        end
+        for (int g = 0; g < GROUPS; g++) void'(cfg_post(OP_WRITE, group_addr(g, REG_WMARK + 3), (phase % 2 == 0) ? low : fill, 2));
         wait_cycles(300);
       end
       finish_run();
@@ -2362,77 +2378,6 @@ module ccm_tb;
         note($sformatf("group %0d channel 3 deleted %0d words in three close slots", g, deleted));
         if (deleted < 5) fail($sformatf("group %0d channel 3 deleted only %0d words in three close slots", g, deleted));
       end
-    endtask
-
-    // Group 0 alone in 4x25G. Its calendar entries, six positions apart, serve
-    // channel 2, then channel 3 three times, then channel 0, and the group takes one
-    // word of channel 2, two of channel 3 and one of channel 0 in every four. Channels
-    // 0 and 2 carry idle words only. Channel 2 keeps six words or more, so each of
-    // its slots is followed by a refill, while channel 0 keeps two or three, all in
-    // its prefetch, so each of its words is fetched as soon as it is seen. Every gap
-    // of channel 3 holds three whole idle words, so channel 3 can delete in its first
-    // two slots, the second sending a start. Its third slot then needs the refill
-    // asked for in the cycle after the first, when a word of channel 0 can ask too.
-    // After channel 2's refill the turn gives that refill to channel 3; a fixed order
-    // would give it to channel 0, and the third slot would find channel 3 empty
-    // inside a frame. The entries move one position at a time, so that channel 0's
-    // words meet every phase of the slots.
-    task refill_turn();
-      int order [5] = '{2, 3, 3, 3, 0};
-      logic [31:0] deleted_before;
-      logic [31:0] deleted;
-      logic [31:0] fill;
-      logic [31:0] low;
-      fill = wmark_value(9, 20, 24);
-      low = wmark_value(3, 5, 6);
-      note("group 0 alone, channel 3 in three slots two cycles apart between channel 2 and channel 0");
-      deleted_before = counter_value[0][3][COUNT_DELETED];
-      set_policy(0, 9, 12, 15, 15);
-      chan_seq[0] = '{3, 2, 3, 0};
-      for (int i = 0; i < 32; i++) begin
-        cal_entry[i] = (i % 6 == 0 && i < 30) ? {1'b1, 3'd0, 2'(order[i / 6])} : 6'd0;
-        cfg_write(ADDR_CAL + 16'(i), 32'(cal_entry[i]));
-      end
-      reg_write(0, REG_WMARK + 0, wmark_value(3, 20, 24));
-      reg_write(0, REG_WMARK + 2, wmark_value(6, 20, 24));
-      reg_write(0, REG_WMARK + 3, fill);
-
-      // Start group 0 only, with idle words on channels 0 and 2
-      start_group0_idle(0, 2);
-
-      for (int offset = 0; offset < 32; offset++) begin
-        // Move the entries with channel 3 held off deleting, and let channels 0 and 2
-        // shed the words of the slots lost meanwhile. An entry is cleared before its
-        // neighbour is set, so that the group's entries stay six positions apart.
-        if (offset > 0) begin
-          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 3), fill, 2));
-          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 0), wmark_value(1, 2, 3), 2));
-          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 2), wmark_value(6, 7, 8), 2));
-          for (int k = 4; k >= 0; k--) begin
-            int from;
-            int to;
-            from = (offset - 1 + 6 * k) % 32;
-            to = (offset + 6 * k) % 32;
-            cal_entry[from] = 6'd0;
-            cfg_write(ADDR_CAL + 16'(from), 32'd0);
-            cal_entry[to] = {1'b1, 3'd0, 2'(order[k])};
-            cfg_write(ADDR_CAL + 16'(to), 32'(cal_entry[to]));
-          end
-          wait_cycles(40);
-          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 0), wmark_value(3, 20, 24), 2));
-          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 2), wmark_value(6, 20, 24), 2));
-        end
-
-        // Swing channel 3's marks so that it deletes down from its fill level
-        for (int phase = 0; phase < 8; phase++) begin
-          void'(cfg_post(OP_WRITE, group_addr(0, REG_WMARK + 3), (phase % 2 == 0) ? low : fill, 2));
-          wait_cycles(30);
-        end
-      end
-      finish_run();
-      deleted = counter_value[0][3][COUNT_DELETED] - deleted_before;
-      note($sformatf("group 0 channel 3 deleted %0d words", deleted));
-      if (deleted < 150) fail($sformatf("group 0 channel 3 deleted only %0d words", deleted));
     endtask
 
     // Run 11: configuration
@@ -2812,14 +2757,194 @@ module ccm_tb;
       note($sformatf("group 1 lost %0d slots to one flush, %0d to two", missing[0][1], missing[1][1]));
     endtask
 
-    // Run 12: the first form of the refill_turn phase, which the sign-off bench
-    // leaves out because the RTL as it stands fails it. Group 0 runs alone in 4x25G
-    // with entries six positions apart for channel 3 three times, then channels 1
-    // and 0. Channel 3 takes six words in eight, channels 1 and 0 one idle word each.
-    // When a word of channel 1 or 0 asks for a refill in the cycle after channel 3's
-    // first deletion, and the turn favours it or it holds one word or less, it takes
-    // the refill that channel 3's third slot needs. If the second deletion sent a
-    // start, that slot then finds no head inside a frame.
+    // Run 12: refill underflow. A channel that deletes in two slots two cycles apart
+    // must still find a head at its third slot while other channels ask for refills.
+
+    // Refill cases on groups 0 to 5 at once. Each group's five calendar entries are
+    // six positions apart, group 0's at 2, 8, 14, 20 and 26, and no group stops the
+    // calendar early, so every group's slots come as they would if it ran alone. The
+    // entries of group g serve its target channel, 2 + g in 4x25G and 1 + g in 2x50G
+    // (mod the channel count), so that every channel is a target.
+    // With the calendar stopped, every group's target channel takes its idle words
+    // and a frame. 120 cycles later the group's other channels take an idle word each
+    // mac cycle in turn, and the calendar starts lag cycles after them (before them
+    // if negative), so that their refills meet the target's first slots.
+    localparam int CASE_GROUPS = 6;
+
+    int case_kinds [2] = '{COUNT_DELETED, COUNT_UNDERFLOW};
+    logic [31:0] case_counts [CASE_GROUPS][2];
+    logic [31:0] case_marks [CASE_GROUPS];
+
+    function int case_target(int mode, int g);
+      return (mode == 2) ? (2 + g) % 4 : (1 + g) % 2;
+    endfunction
+
+    task read_case_counts(int mode, output logic [31:0] values [CASE_GROUPS][2]);
+      int ids [CASE_GROUPS][2];
+      for (int g = 0; g < CASE_GROUPS; g++) begin
+        for (int k = 0; k < 2; k++) ids[g][k] = cfg_post(OP_READ, count_addr(g, case_target(mode, g), case_kinds[k]), 32'd0, 1);
+      end
+      for (int g = 0; g < CASE_GROUPS; g++) begin
+        for (int k = 0; k < 2; k++) begin
+          cfg_wait(ids[g][k]);
+          values[g][k] = rsp_data.exists(ids[g][k]) ? rsp_data[ids[g][k]] : 32'hDEAD_BEEF;
+        end
+      end
+    endtask
+
+    task refill_round(int mode, int idle_words [CASE_GROUPS], int lag [CASE_GROUPS]);
+      int n;
+      int total;
+      int target [CASE_GROUPS];
+      int segment_base [CASE_GROUPS];
+      logic [31:0] now [CASE_GROUPS][2];
+      int ids [$];
+      int first;
+      int last;
+      longint limit;
+      n = channel_count(mode);
+      total = (mode == 2) ? 15 : 29;
+      for (int g = 0; g < CASE_GROUPS; g++) target[g] = case_target(mode, g);
+
+      // Flush the groups
+      for (int g = 0; g < CASE_GROUPS; g++) begin
+        sb_flush_group(g, cycle);
+        ids.push_back(cfg_post(OP_WRITE, group_addr(g, REG_FLUSH), 32'd1, 2));
+      end
+      foreach (ids[i]) cfg_wait(ids[i]);
+      ids.delete();
+      for (int g = 0; g < CASE_GROUPS; g++) wait_flush_done(g);
+
+      // A frame shorter than L would wait between frames for more input, so L is
+      // dropped for it. Any insertion ahead of the start is then a fault.
+      for (int g = 0; g < CASE_GROUPS; g++) begin
+        logic [31:0] marks;
+        marks = wmark_default(mode);
+        if (total - idle_words[g] < int'(marks[5:0])) marks[5:0] = 6'd0;
+        if (marks != case_marks[g]) void'(cfg_post(OP_WRITE, group_addr(g, REG_WMARK + target[g]), marks, 2));
+        case_marks[g] = marks;
+      end
+
+      // Write each target's idle words and frame
+      for (int g = 0; g < CASE_GROUPS; g++) begin
+        for (int c = 0; c < CHANNELS; c++) stream_init(g, c, 1'b1, 1'b0);
+        plan_push(g, target[g], PLAN_GAP, 4 * idle_words[g], 0);
+        plan_push(g, target[g], PLAN_FRAME, 4 * (total - idle_words[g]), $urandom_range(7, 0));
+        for (int c = 0; c < n; c++) plan_push(g, c, PLAN_GAP, 1 << 20, 0);
+        segment_base[g] = seg_index[g][target[g]];
+        chan_seq[g] = '{target[g]};
+        gen_rr[g] = 0;
+        gen_stop[g] = 1'b0;
+        word_budget[g] = total;
+        gen_on[g] = 1'b1;
+      end
+      for (int g = 0; g < CASE_GROUPS; g++) while (gen_on[g]) @(posedge core_clk);
+      wait_cycles(120);
+
+      // Start the other channels and the calendar; the budget keeps them from overflowing
+      first = 0;
+      last = 0;
+      for (int g = 0; g < CASE_GROUPS; g++) begin
+        if (-lag[g] < first) first = -lag[g];
+        if (-lag[g] > last) last = -lag[g];
+        chan_seq[g].delete();
+        for (int k = 1; k < n; k++) chan_seq[g].push_back((target[g] + k) % n);
+        gen_rr[g] = 0;
+        word_budget[g] = 5 * (n - 1);
+      end
+      for (int t = first; t <= last; t++) begin
+        if (t == 0) ids.push_back(cfg_post(OP_WRITE, ADDR_CONTROL, 32'd1, 2));
+        for (int g = 0; g < CASE_GROUPS; g++) if (-lag[g] == t) gen_on[g] = 1'b1;
+        wait_cycles(1);
+      end
+      foreach (ids[i]) cfg_wait(ids[i]);
+      ids.delete();
+
+      // Wait for the frames to end, then stop the calendar
+      limit = cycle + 1000;
+      for (int g = 0; g < CASE_GROUPS; g++) begin
+        while (term_segment[g][target[g]] < segment_base[g] && cycle < limit) @(posedge core_clk);
+      end
+      cfg_write(ADDR_CONTROL, 32'd0);
+      for (int g = 0; g < CASE_GROUPS; g++) while (gen_on[g]) @(posedge core_clk);
+      wait_cycles(12);
+      read_case_counts(mode, now);
+
+      // Every segment ahead of the start carries an idle word of the channel. The
+      // segments before the start took the idle words less the deletions.
+      for (int g = 0; g < CASE_GROUPS; g++) begin
+        int c;
+        int deleted;
+        int early;
+        c = target[g];
+        deleted = int'(now[g][0] - case_counts[g][0]);
+        if (term_segment[g][c] < segment_base[g] || start_segment[g][c] < segment_base[g]) begin
+          fail($sformatf("group %0d channel %0d: the frame after %0d idle words never ended", g, c, idle_words[g]));
+          continue;
+        end
+        early = start_segment[g][c] - segment_base[g] - idle_words[g] + deleted;
+        note($sformatf("group %0d, %0d idle words, lag %0d: %0d deleted, %0d inserted ahead of the start",
+                       g, idle_words[g], lag[g], deleted, early));
+        if (early != 0) begin
+          fail($sformatf("group %0d channel %0d: %0d idle words inserted ahead of the start after %0d idle words (lag %0d)",
+                         g, c, early, idle_words[g], lag[g]));
+        end
+        if (now[g][1] != case_counts[g][1]) begin
+          fail($sformatf("group %0d channel %0d: %0d underflows after %0d idle words (lag %0d)",
+                         g, c, now[g][1] - case_counts[g][1], idle_words[g], lag[g]));
+        end
+      end
+      case_counts = now;
+    endtask
+
+    // Every refill case in 4x25G, then in 2x50G. The lags cover the cycles in which
+    // the other channels' first words ask for refills.
+    task refill_cases();
+      int modes [GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+      int idle [CASE_GROUPS];
+      int lag [CASE_GROUPS];
+      for (int mode = 2; mode >= 1; mode--) begin
+        for (int g = 0; g < CASE_GROUPS; g++) modes[g] = mode;
+        set_modes(modes);
+        for (int g = 0; g < CASE_GROUPS; g++) case_marks[g] = wmark_default(mode);
+        read_case_counts(mode, case_counts);
+        for (int i = 0; i < 32; i++) begin
+          int g;
+          g = (i % 6 + 4) % 6;
+          cal_entry[i] = (i < 30) ? {1'b1, 3'(g), 2'(case_target(mode, g))} : 6'd0;
+          void'(cfg_post(OP_WRITE, ADDR_CAL + 16'(i), 32'(cal_entry[i]), 2));
+        end
+
+        // Three idle words ahead of the frame. Only the first two slots delete, so every
+        // lag is taken from a window of 12 (4x25G) or 8 cycles (2x50G) in which the
+        // other channels' first words ask for refills.
+        note($sformatf("groups 0 to 5 in mode %0d, each target channel with three idle words and a frame", mode));
+        for (int round = 0; round < 4; round++) begin
+          for (int g = 0; g < CASE_GROUPS; g++) begin
+            idle[g] = 3;
+            lag[g] = (mode == 2) ? 6 + (CASE_GROUPS * round + g) % 12 : 2 + (CASE_GROUPS * round + g) % 8;
+          end
+          refill_round(mode, idle, lag);
+        end
+
+        // More idle words ahead of the frame, each count at a new lag in every round.
+        // These delete in more slots, and the window is 24 (4x25G) or 16 cycles (2x50G).
+        note($sformatf("each target channel with %0d to %0d idle words and a frame", (mode == 2) ? 8 : 22, (mode == 2) ? 13 : 27));
+        for (int round = 0; round < 4; round++) begin
+          for (int g = 0; g < CASE_GROUPS; g++) begin
+            idle[g] = ((mode == 2) ? 8 : 22) + (g + round) % CASE_GROUPS;
+            lag[g] = (mode == 2) ? CASE_GROUPS * round + g : -6 + (CASE_GROUPS * round + g) % 16;
+          end
+          refill_round(mode, idle, lag);
+        end
+      end
+    endtask
+
+    // After the cases, group 0 runs alone in 4x25G with entries six positions apart
+    // for channel 3 three times, then channels 1 and 0. Channel 3 takes six words in
+    // eight, channels 1 and 0 one idle word each, and every channel's marks swing. A
+    // word of channel 1 or 0 that asks for a refill in the cycle after channel 3's
+    // first deletion wins it when it holds one word or less or the turn favours it.
     task test_refill_underflow();
       int modes [GROUPS] = '{2, 0, 0, 0, 0, 0, 0, 0};
       int order [5] = '{3, 3, 3, 1, 0};
@@ -2829,6 +2954,7 @@ module ccm_tb;
       logic [31:0] short_low;
       logic [31:0] deleted;
       bring_up();
+      refill_cases();
       set_modes(modes);
       note("group 0 alone, channel 3 in three slots two cycles apart ahead of channels 1 and 0");
       for (int i = 0; i < 32; i++) begin
@@ -2988,6 +3114,8 @@ module ccm_tb;
         watch_hit[g][c] = 1'b0;
         watch_word[g][c] = -1;
         watch_word_hit[g][c] = 1'b0;
+        start_segment[g][c] = -1;
+        term_segment[g][c] = -1;
       end
     end
 
@@ -3021,10 +3149,10 @@ module ccm_tb;
     case (test_name)
       "workload": watchdog_limit = 25000;
       "reset_sweep": watchdog_limit = 40000;
-      "prefetch": watchdog_limit = 40000;
+      "prefetch": watchdog_limit = 25000;
       "resets": watchdog_limit = 50000;
       "config": watchdog_limit = 20000;
-      "refill_underflow": watchdog_limit = 30000;
+      "refill_underflow": watchdog_limit = 45000;
       "mode_change": watchdog_limit = 50000;
       default: watchdog_limit = 16000;
     endcase
