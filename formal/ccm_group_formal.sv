@@ -518,7 +518,7 @@ module ccm_group_formal #(
     if (steady) begin
       lemma_steady_quiet: assert (!u_dut.u_flush_ctrl.request_q && !u_dut.u_flush_ctrl.drop_q
         && !u_dut.u_flush_ctrl.pending_q && u_dut.u_flush_ctrl.settle_q == 3'd7
-        && !u_dut.u_write_side.ack_q && !u_dut.u_write_side.mac_request_q
+        && !u_dut.u_write_side.ack_q && !u_dut.u_write_side.ack_out_q && !u_dut.u_write_side.mac_request_q
         && !u_dut.u_flush_request_sync.meta_q && !u_dut.u_flush_request_sync.sync_q
         && !u_dut.u_flush_ack_sync.meta_q && !u_dut.u_flush_ack_sync.sync_q
         && !u_dut.u_mac_request_sync.meta_q && !u_dut.u_mac_request_sync.sync_q);
@@ -528,6 +528,8 @@ module ccm_group_formal #(
   // Handshake when the resets are taken only at the start. The request and the
   // acknowledge travel round the ring of synchronizers as one run of ones or
   // zeros, and the mac side's own request is gone once it has acknowledged.
+  // The ring holds the acknowledge as it leaves the mac side (ack_out_q), which
+  // differs from ack_q only in the mac edge after a reset takes effect.
   logic       core_request;
   logic       core_drop;
   logic       core_idle;
@@ -539,7 +541,7 @@ module ccm_group_formal #(
   assign core_request   = u_dut.u_flush_ctrl.request_q;
   assign core_drop      = u_dut.u_flush_ctrl.drop_q;
   assign core_idle      = !core_request && !core_drop && u_dut.core_rst_sync_n;
-  assign mac_ack        = u_dut.u_write_side.ack_q;
+  assign mac_ack        = u_dut.u_write_side.ack_out_q;
   assign mac_request    = u_dut.u_write_side.mac_request_q;
   assign handshake_ring = {core_request, u_dut.u_flush_request_sync.meta_q, u_dut.u_flush_request_sync.sync_q,
                            mac_ack, u_dut.u_flush_ack_sync.meta_q, u_dut.u_flush_ack_sync.sync_q};
@@ -559,7 +561,8 @@ module ccm_group_formal #(
       && (!u_dut.u_flush_ctrl.pending_q || core_request || core_drop)
       && (!(u_dut.core_rst_sync_n && u_dut.u_flush_ctrl.settle_q != 3'd7) || core_request)
       && (u_dut.core_rst_sync_n || (u_dut.u_flush_ctrl.settle_q == 3'd0 && !core_drop && !u_dut.u_flush_ctrl.pending_q))
-      && (u_dut.mac_rst_sync_n || !mac_ack));
+      && (u_dut.mac_rst_sync_n || !mac_ack)
+      && u_dut.u_write_side.ack_q == mac_ack);
     lemma_handshake_mac: assert (!(mac_request && mac_ack)
       && !(u_dut.u_mac_request_sync.meta_q && u_dut.u_flush_ack_sync.meta_q)
       && !(u_dut.u_mac_request_sync.sync_q && u_dut.u_flush_ack_sync.sync_q)
@@ -778,8 +781,10 @@ module ccm_group_formal #(
     assign occupancy_reference = seen_history_q[0][c] - read_pointer[c];
     assign refilled_words      = seen_history_q[REFILL_CYCLES-1][c] - read_pointer[c];
 
-    // Decision table of the interface, in its order
+    // Decision table of the interface, in its order. A deletion also waits for
+    // a third entry in the prefetch, which the channel's next slot can need.
     assign delete_due = head_valid[c] && head_idle[c] && !head_bad[c] && next_valid[c]
+                     && g_prefetch[c].held >= 3'd3
                      && (occupancy[c] > {1'b0, critical_mark[c]}
                       || (occupancy[c] > {1'b0, high_mark[c]} && next_idle[c] && !next_bad[c]));
     assign insert_due = !delete_due

@@ -1147,3 +1147,61 @@ Open work
 
 The open items are listed under run formal-5. The traffic slice covers 4x25G
 only.
+
+Run formal-6: the proofs on the mended RTL
+------------------------------------------
+
+The RTL of ``f8cca4f`` (record rtl_repair) holds a deletion back until the
+prefetch holds three entries, adds a refill class ahead of the urgent one,
+and drives the acknowledge to the core side from ``ack_out_q``. The harness
+follows: delete_rule's ``delete_due`` needs the harness's own count of held
+entries to be three or more, the handshake ring carries ``ack_out_q`` with a
+lemma that it equals ``ack_q`` when resets come only at the start, and the
+steady-state lemma adds it. Every broken copy was made again on the new RTL
+with the same fault.
+
+``make formal`` with 2 jobs took 104 minutes beside the partition's detailed
+route, which kept the machine at a load of 14 to 17 on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - formal-5
+     - formal-6
+   * - gray_step, delete_rule, insert_rule, occupancy_tracks,
+       pointer_lemmas, pop_order, fifo_bounds
+     - proved
+     - proved (8 to 624 s)
+   * - rtl_checks
+     - proved
+     - undecided at 1,801 s
+   * - prefetch_ready, flush_clears, no_overflow, no_underflow
+     - undecided
+     - undecided at 1,801 s (pdr at frames 11, 43 and 34)
+
+All twelve broken copies fail their property (12 to 751 s).
+
+rtl_checks was run again alone on a quieter machine and undecided again: the
+base case reached step 40 and the induction 18 steps back, an induction-only
+run at depth 40 stopped at 18 as well, and abc pdr with the lemmas assumed
+reached frame 19 in 1,200 s. A 12-step induction gives a counterexample in
+74 s from a state in which a channel holds no entry with two words to fetch
+and waits behind the other channels' refills until its occupancy reaches
+three, a couple of cycles before its slot. That state may not be reachable
+from reset, and no lemma bounds how long the refill order can keep such a
+channel waiting.
+
+With env_slot_rate removed and only the interface's group rule (slots two
+cycles apart) kept, a bounded search of the rtl_checks slice (abc bmc3, a
+scratch set-up not kept) finds no failure on the mended RTL through step 68
+in 4x25G and step 71 in 2x50G within 1,800 s each, where the RTL before the
+mend fails at step 64 in both. The harness keeps env_slot_rate.
+
+prefetch_ready still states that a word reaches the prefetch within three
+core cycles of being seen. The interface no longer promises that, since a
+refill can wait behind other channels', so the property may be false on the
+mended RTL; it was not restated. No property covers the counters, so the
+toggle clear and ``overflow_mask`` are left to the partition bench, and the
+crossing slice's ideal synchronizers do not model the skew behind
+``ack_out_q``.
