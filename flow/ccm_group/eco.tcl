@@ -79,6 +79,85 @@ puts "5_2_eco: [slow_down_cells $cells $setup_margin] cells moved to RVT for hol
 set read_ends [macro_read_ends [find_timing_paths -path_delay min -scenes slow -group_path_count 100 \
   -endpoint_path_count 1 -slack_max $hold_margin]]
 puts "5_2_eco: [advance_capture_clocks $read_ends $setup_margin $hold_margin] capture clock buffers moved to SLVT for SRAM read hold"
+
+# Mend the hold paths still under margin at FF on their capture clocks
+# A scan input's hold buffers are RVT already, and its capture register can sit on a gated leaf 40 ps later
+# than the port's reference register: scan_in[3] to a prefetch entry missed by 9.9 ps at FF (build 2).
+set hold_ends [lmap path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
+  -endpoint_path_count 1 -slack_max $hold_margin] {get_property $path_end endpoint}]
+puts "5_2_eco: [advance_capture_clocks $hold_ends $setup_margin $hold_margin] capture clock buffers moved to SLVT for hold"
+
+# Advance the rest of a capture register's gated tree where hold still misses at FF
+# The two buffers between the clock gate and the leaf go to SLVT, and the register takes an RVT flop,
+# whose hold time at FF is 2.8 ps shorter. Every register under the gate must keep the setup margin and
+# meet hold at each corner, or all the swaps of that register are undone.
+set tree_swaps 0
+foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
+  -slack_max 0] {
+  set register [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]]
+  if {[$register findITerm CLK] eq "NULL"} {
+    continue
+  }
+
+  # Walk up from the leaf's driver to the clock gate
+  set chain {}
+  set net [[$register findITerm CLK] getNet]
+  while {[set driver [driver_of $net]] ne "" && ![regexp {^ICG} [[$driver getMaster] getName]]} {
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength $chain] < 3} {
+    continue
+  }
+
+  # Find every register under the gate
+  set registers {}
+  set nets [list [[[lindex $chain end] findITerm A] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers [get_cells [$inst getName]]
+      } elseif {[$iterm isInputSignal] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+
+  set swapped {}
+  foreach inst [lrange $chain 1 2] {
+    set before [$inst getMaster]
+    if {[swap_vt $inst SL]} {
+      lappend swapped $inst $before
+    }
+  }
+  set before [$register getMaster]
+  if {[swap_vt $register R]} {
+    lappend swapped $register $before
+  }
+  set setup [lmap path [find_timing_paths -to $registers -path_delay max -scenes slow -group_path_count 1] {
+    get_property $path slack
+  }]
+  set hold {}
+  foreach scene {fast typical slow} {
+    foreach path [find_timing_paths -from $registers -path_delay min -scenes $scene -group_path_count 1] {
+      lappend hold [get_property $path slack]
+    }
+    foreach path [find_timing_paths -to $registers -path_delay min -scenes $scene -group_path_count 1] {
+      lappend hold [get_property $path slack]
+    }
+  }
+  if {![llength $setup] || ![llength $hold]
+      || [tcl::mathfunc::min {*}$setup] < $setup_margin || [tcl::mathfunc::min {*}$hold] < 0} {
+    foreach {inst master} $swapped {
+      $inst swapMaster $master
+    }
+  } else {
+    incr tree_swaps [expr {[llength $swapped] / 2}]
+  }
+}
+puts "5_2_eco: $tree_swaps cells of gated capture trees moved for hold"
 report_stage 5_2_eco_swapped
 
 # Report hold at SS too
