@@ -1090,6 +1090,96 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0 (kit deck)
      - 29,466
      - 
+   * - rtl-repair-1
+     - ccm_group, RTL of f8cca4f against 1b4b325, ``make group-bench`` and ``group-bench-frozen`` (record rtl_repair)
+     - refill at depths 3 and 4, overflow_flush, flush_reset_skew: 0 of 480, 480, 225 and 32 cases fail; before the mend 157, 92, 28 and 32 fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - refill-model-1
+     - the refill cycle model, ``make refill-model`` (record rtl_repair)
+     - mended rules: no slot without a head at depths 3 and 4 with up to four channels, no waiting deletion of a paced channel with up to three; the old rules lose 766 and 574 states
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - bench12-group
+     - ccm_group, RTL of f8cca4f, ``signoff run --only design,bench,coverage,mutants -j 2`` with +test=refill_underflow as the twelfth run (record bench_mutants)
+     - PASS: bench 16 of 16, lines 98.95%, branches 99.41%, mutants 28 of 30, control 17 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - bench12-top
+     - ccm, the same
+     - PASS: bench 23 of 23, lines 99.28%, branches 99.61%, mutants 30 of 30, control 18 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - formal-6
+     - ``make formal`` on the RTL of f8cca4f, 2 jobs (record formal)
+     - 7 PASS; rtl_checks, prefetch_ready, flush_clears, no_overflow and no_underflow TIMEOUT at 1,801 s; all 12 broken copies fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-b2-1
+     - ``.ci/run`` on a clean clone of 024e5b1 with an empty HOME, beside the partition's detailed route
+     - exit 0, 36 min 43 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - build2-group-1
+     - ccm_group from synthesis at f8cca4f, empty build (record build_2)
+     - final database and GDS; detailed route 10,762 s in its first stage, 0 violations
+     - +11.4 / 0
+     - +785.2 / 0
+     - −9.9 (flow's session)
+     - 0 (global route)
+     - 0 (router)
+     - 29,451
+     - 9,205.5
+   * - b2-group-slack-1
+     - build2-group-1's first final database, ``signoff run signoff/ccm_group.toml --only slack -j 4``
+     - FAIL: hold −9.9 ps at FF and −4.0 ps at TT, scan_in[3] to u_prefetch.entries[2995], 1 of 16,986 endpoints
+     - +11.4 / 0
+     - 
+     - −9.9
+     - 
+     - 
+     - 
+     - 
+   * - build2-group-2
+     - the partition's swap stage again with the gated-tree hold step (``make ccm_group-final`` at 2386ec5)
+     - final database and GDS
+     - +11.4 / 0
+     - +785.2 / 0
+     - +0.7 (flow's session)
+     - 
+     - 0 (router)
+     - 29,451
+     - 9,205.5
 
 Function runs
 -------------
@@ -1149,3 +1239,5 @@ Records
    views_early
    release_1_1
    refill_trial
+   rtl_repair
+   build_2

@@ -1,0 +1,89 @@
+Build 2
+=======
+
+Build 2 lays the partition and the top out again from the mended RTL of
+``f8cca4f`` (record rtl_repair), in an empty build, and signs every level
+off with ``make release``. The flow, constraints and floorplan are those of
+release 1.1, apart from the partition ECO's hold step below.
+
+Partition
+---------
+
+``make signoff-layout-group`` started at 04:32 UTC at ``f8cca4f``
+(build2-group-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk setup (SS)
+     - hold (FF)
+     - notes
+   * - synthesis
+     -
+     -
+     - 23,366 cells, 8,311 flops (two more than release 1.1: ``ack_out_q`` and the drop phase's delayed copy)
+   * - clock tree
+     - +4.2 ps
+     - +2.0 ps
+     - 29,384 cells, 372 s and 147 s
+   * - global route
+     - +0.1 ps
+     - +5.4 ps
+     - 0 overflow, worst clock-pin slew 41.1 ps, 1,000 s
+   * - detailed route, first stage
+     -
+     -
+     - 10,762 s on 12 threads beside other runs; 20,116 violations after the first iteration, 0 after 17
+   * - swaps on the routed block
+     - +11.4 ps
+     - −12.9 ps before, +1.2 ps after
+     - see below
+   * - final
+     - +11.4 ps
+     - +0.7 ps
+     - 29,451 cells, utilization 84.6%, SLVT 0.5%
+
+Hold at FF after detailed route
+-------------------------------
+
+The first final database missed hold at FF by 9.9 ps on one path, and
+sign-off's slack check agreed (b2-group-slack-1):
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.009889 ns (at least 0), scan_in[3] to u_prefetch.entries[2995]$_DFF_P_/SI; 1 of 16986 endpoints miss
+   fail hold/shift/TT: -0.003995 ns (at least 0), scan_in[3] to u_prefetch.entries[2995]$_DFF_P_/SI
+
+The scan input runs through two RVT buffers (31 ps at FF) to the first
+register of its chain, a prefetch entry whose gated clock arrives at
+198.7 ps, 39 ps after the register that the port's input delay refers to.
+The global route's estimate had kept this path above zero, and the swap
+stage could only move one buffer to RVT (−9.3 ps).
+
+The swap stage now moves the capture leaf's driver to SLVT for any hold path
+under margin at FF, as it did for SRAM reads alone (two leaves, −5.4 ps),
+and where hold still misses, the two buffers between the clock gate and the
+leaf to SLVT and the capture register to an RVT flop, whose hold time at FF
+is 1.8 ps against 4.6 ps. Each is kept only while every register under the
+gate keeps the setup margin and meets hold at every corner. A scratch
+session on the swapped database showed the steps one at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - swap
+     - scan_in[3] hold at FF
+   * - leaf driver to SLVT
+     - −5.4 ps
+   * - buffer ahead of the leaf to SLVT
+     - −2.9 ps
+   * - buffer after the clock gate to SLVT
+     - −1.6 ps
+   * - clock gate to LVT
+     - not taken: the flow's dont-use list holds every ICG master, so no swap is made
+   * - capture register to an RVT flop
+     - +1.2 ps
+
+In the flow the stage reads setup +11.4 ps and hold +1.2 ps at FF (3 cells
+of the gated tree moved), and the final database +0.7 ps.

@@ -10,65 +10,56 @@ start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 
 ![Release 1.1's top ccm from its GDS (rel11-top-3), M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_release_1_1_build2.png)
 
-Release 1.1 is built from an empty build at commit `ffaba69` (layout, flow,
+The RTL is frozen at `f8cca4f`, which mends three faults of the RTL that
+release 1.1 was built from (record `runs/rtl_repair.rst`, design review R27,
+R52 and R53). A channel whose slots came two cycles apart could delete twice
+and find no head at its third slot inside a frame. A deletion now waits until
+the prefetch holds a third entry of the channel, and the refill order serves
+a nearly empty channel with three words or more first. Overflow drops just
+before a FLUSH write went uncounted, and the counters now ignore overflow
+toggles only in the drop phase of the handshake. A `mac_rst_n` late in a
+flush could end the flush for a cycle, so the write side now drops its
+acknowledge a mac edge after it raises its request. Each mend has a test that fails on the RTL
+before it (`make group-bench-frozen`), the refill model finds no slot without
+a head at prefetch depths 3 and 4 (`make refill-model`), and the sign-off
+bench's twelve runs, its coverage and its mutants pass at both levels.
+
+Build 2 lays both levels out again from the frozen RTL with `make release`
+in an empty build (record `runs/build_2.rst`). The partition is laid out:
+setup +11.4 ps at SS and hold +0.7 ps at FF in the flow's final session, 0
+routing violations, 29,451 cells (build2-group-2), after its swap stage
+gained a hold step for capture registers under clock gates (the first final
+database missed hold at FF by 9.9 ps on one scan input, b2-group-slack-1).
+Its sign-off runs, the partition ECO, the top's layout and ECO, and the
+top's sign-off runs are still to come, so no level of build 2 is signed off
+yet, and `make release` has to be called again in the same build with
+`SIGNOFF_KEEP_PASSED=1`, or from an empty build, to finish it. The
+partition's own steps that have run pass: the directed bench on the RTL
+before and after the mends, the refill model and the refill underflow run.
+
+Release 1.1 is the last release whose four levels are signed off. It was
+built from the RTL before the mends at commit `ffaba69` (layout, flow,
 constraints and RTL), with the top's kit-update ECO stage of `51cf22f` and
-its sign-off configuration of `421ef79` (section Release). The frozen
-partition `ccm_group`, its ECO `ccm_group_eco` and the frozen top `ccm` are **SIGNOFF PASS** in both their record and
-release runs: the partition with setup +16.3 ps and hold +3.4 ps
-(rel11-release-group-3), its ECO with +11.8 ps and +3.9 ps
-(rel11-release-group-eco-2), and the top with +5.9 ps and +0.1 ps
-(rel11-release-top-1), each at its worst corner. The flat run of both
-netlists passes (rel11-flat-1), and so do the IR sum (1.643% VDD, 1.544% VSS
-against 2%), scan shift through every chain, the banned-cell counts (0) and
-the hand-off. The top ECO `ccm_eco` failed its first record run on one clock
-pin (61.3 ps against 60 ps at TT, rel11-signoff-top-eco-3); its ECO stage now
-widens that leaf's SLVT driver into the fill beside it (56.6 ps at TT,
-eco-widen-1), and its release run is **SIGNOFF PASS** (rel11-release-top-eco-1:
-30 checks, setup +5.5 ps at SS, hold +2.0 ps at FF, clock-pin slew 56.6 ps,
-0 banned instances). So all four levels of release 1.1 pass their release
-runs. The top ECO's record run on the widened leaf failed on one line of its
-own configuration, a fill exception that matched no change, which was then
-removed (rel11-signoff-top-eco-4).
+its sign-off configuration of `421ef79` (section Release): every level passes
+its release run, and the flat run, the IR sum, scan shift, the banned counts
+and the hand-off pass in the same build. The table below gives its figures.
 
-Release 1.1 replaces release 1.0, which was not released: its frozen
-partition missed hold by 0.4 ps at SS on one SRAM read, and its partition
-views were later found kind to hold at the top (design review R38,
-`runs/views_early.rst`), so its top levels do not meet hold on corrected
-views. Release 1.1 takes the SRAM read hold fix and the corrected views.
-
-The RTL has one known functional fault, open at high severity in the design
-review (R27): in 4x25G a channel that deletes in two slots in a row can find
-its prefetch empty at its third slot, when the refill of the cycle after the
-first deletion went to another channel, and an idle block then goes out inside
-a frame. Every input of the case is within the interface specification. The
-bench's `refill_underflow` run (`make bench-underflow`) shows it on every seed
-tried and stays in as a listed miss. A trial refill rule, not taken into the
-RTL, passes that run on every seed but costs 60 ps of core_clk setup at
-placement and one proof, and a cycle model of the refill finds a case with
-three channels of a group that no refill order covers at the accepted depth
-of 4 (record `runs/refill_trial.rst`). Closing the finding needs a prefetch
-depth of 5 or an interface rule that spaces a group's slots further, both
-outside the specification as it stands. The control proofs do not see it because
-their environment paces each channel's slots at its nominal share of the
-group's, which the interface specification does not require: with the
-interface's own rule a bounded search breaks the decision's check at step 64
-(`runs/formal.rst`). Run again without that pacing, seven proofs still
-pass, prefetch_ready fails and rtl_checks is undecided (formal-relax-1).
-
-Three of the project's own checks stay open, each on a row of
-`signoff/pending` with its figure and cause: four of the twelve control proofs
-stay undecided, the netlist run from unknown flops fails on one flop's reset
-logic (the run from known power-up states passes), and the refill underflow
-run above fails. No test pattern generation has been run for the scan chains.
-`runs/release_1_1.rst` records the release build session by session.
+Two of the project's own checks stay open, each on a row of
+`signoff/pending` with its figure and cause: seven of the twelve control
+proofs pass and five stay undecided (run formal-6), and the netlist run from
+unknown flops fails on one flop's reset logic (the run from known power-up
+states passes). A deletion can wait when three channels of a group take
+slots faster than their shares, and whether one can wait at a calendar that
+paces all four has not been checked (R55). No test pattern generation has
+been run for the scan chains.
 
 ## Targets and results
 
 Figures are from release 1.1's build (record `runs/release_1_1.rst`), whose
 runs `runs/index.rst` lists: the layout, flow, constraints and RTL of commit
 `ffaba69`, the top ECO's stage of `51cf22f` and its configuration of
-`421ef79`. rel11-group-2 and rel11-top-3
-are the partition's and the top's layouts, rel11-signoff-* the record runs
+`421ef79`, except in the rows that name the RTL of `f8cca4f`.
+rel11-group-2 and rel11-top-3 are the partition's and the top's layouts, rel11-signoff-* the record runs
 and rel11-release-* the release runs of `signoff run`; both kinds judge the
 same databases. The own checks (flat, IR sum, scan shift, banned counts,
 hand-off) ran as steps of the same `make release`. Every figure that depends
@@ -100,9 +91,9 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 | static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.336% VDD, 0.321% VSS; top 1.307% VDD, 1.223% VSS; sums 1.643% and 1.544% | rel11-signoff-group-3, rel11-signoff-top-3, ir-total step |
 | DRC and LVS | kit deck clean | 0 violations and LVS pass at all four levels | rel11-release-group-3, rel11-release-group-eco-2, rel11-release-top-1, rel11-release-top-eco-1 |
 | throughput | 800 Gb/s | 800.000 Gb/s | bench workload, rel11-release-top-1 |
-| refill underflow | no idle block inside a frame | fails: the `refill_underflow` run stops on the decision's assertion for seeds 1 to 24 (open, R27) | bench-underflow step |
-| bench, coverage | every run passes, 90% lines and branches | 98.9% and 99.4% (partition), 99.3% and 99.6% (top) | rel11-release-group-3, rel11-release-top-1 |
-| mutants | 26 of 30, and 14 of 20 in control | 100% and 90% in control at both levels | rel11-release-group-3, rel11-release-top-1 |
+| refill underflow | no idle block inside a frame | RTL of `f8cca4f`: the sign-off bench's `refill_underflow` run and `make bench-underflow` pass for seeds 1 to 24, and `make group-bench` at depths 3 and 4; release 1.1's RTL fails all three | bench12-group, bench12-top, rtl-repair-1 |
+| bench, coverage | every run passes, 90% lines and branches | RTL of `f8cca4f`, 12 runs: 98.95% and 99.41% (partition), 99.28% and 99.61% (top) | bench12-group, bench12-top |
+| mutants | 26 of 30, and 14 of 20 in control | RTL of `f8cca4f`: 28 of 30 and 17 of 20 in control (partition), 30 of 30 and 18 of 20 (top) | bench12-group, bench12-top |
 | gate-level simulation, top | every run from random and all-one starts | passes | rel11-release-top-1 |
 | scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +1,933.8 ps at SS, hold +4,400.2 ps at SS and +4,663.3 ps at FF | rel11-flat-1 |
 | scan shift | every chain shifts | 42 chains of the top and 5 of the partition | scan-shift step |
@@ -152,9 +143,9 @@ its second (rel11-signoff-top-eco-4, on the widened leaf) failed only because
 the [frozen] table carried a fill exception that matched no change. Its
 figures, which the release run compared with, do not depend on that line.
 The flat run, the IR sum, scan shift, the banned counts (0 at every level)
-and the hand-off (15 files at each level) pass in the same build. The
-proofs (8 of 12), the run from unknown flops and the refill underflow run
-fail as listed in `signoff/pending`. One `make release` from an empty build
+and the hand-off (15 files at each level) pass in the same build. On that
+RTL the proofs (8 of 12), the run from unknown flops and the refill
+underflow run failed. One `make release` from an empty build
 does not fit in one session on this machine: the partition alone took
 4 h 05 min to its views and the top's detailed route 3 h 03 min (rel11-group-2,
 rel11-top-3).
@@ -167,11 +158,12 @@ top-eco-views-1).
 
 ## RTL freeze
 
-The RTL is frozen at commit `5dc1476`. That commit carries the two fixes that
-the partition's control proofs called for (`runs/rtl_fixes.rst`), together
-with the partition's corrected PCS hold budget and its scan_en buffer tree.
-Any later change to the RTL needs a reason from a report, a review or a
-failing test. Both layouts in the table were built from the frozen RTL.
+The RTL is frozen at commit `f8cca4f`, which mends the refill underflow, the
+overflow counts lost before a flush and the one-cycle exit from a flush on a
+mac reset (`runs/rtl_repair.rst`). Any later change to the RTL needs a reason
+from a report, a review or a failing test. Release 1.1's layouts were built
+from the RTL before these mends (`1b4b325`, the same as at `ffaba69`), and
+build 2's from the frozen RTL.
 
 The outlines join the specification's limits at the freeze: the partition's
 die is 96.336 x 117.720 um (11,340.7 um²) and the top's is 821.718 x
@@ -193,7 +185,10 @@ lock,design,bench,coverage,mutants` on both levels, the partition's flow
 through global placement with its floorplan and scan check and `signoff run
 --early`, the top's synthesis with `signoff run --early`, the sub-x1 cell
 count, and the check of the top's early derate against the partition views
-that CI writes, with its bad inputs (`make views-early`, `views-early-cases`).
+that CI writes, with its bad inputs (`make views-early`, `views-early-cases`),
+the partition's directed bench on the current RTL and on the RTL before the
+refill, overflow and flush mends (`make group-bench`, `group-bench-frozen`),
+and the refill model (`make refill-model`).
 
 The layout, level by level, and the whole sign-off:
 
@@ -217,7 +212,9 @@ power-up states (`make four-state`), flat timing of both netlists with each
 partition copy's parasitics at every corner and mode, scan_en's own change
 included in shift (`make flat-timing`),
 the two levels' IR drops added against 2% (`make ir-total`), the proofs,
-the refill underflow run (`make bench-underflow`), and the top's early derate
+the refill underflow run (`make bench-underflow`), the partition's directed
+bench on the current RTL and on the RTL before the mends (`make group-bench`,
+`group-bench-frozen`), the refill model (`make refill-model`), and the top's early derate
 on the partition copies against the frozen and ECO views (`make views-early`).
 The flat run also checks every copy's clock pins against the transition
 budgets that the views are taken at (`flow/common/view_budgets.tcl`).
