@@ -87,3 +87,13 @@ session on the swapped database showed the steps one at a time:
 
 In the flow the stage reads setup +11.4 ps and hold +1.2 ps at FF (3 cells
 of the gated tree moved), and the final database +0.7 ps.
+
+Sign-off's slack check on the new final database passes (b2-group-slack-2):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 430 s
+   figures: period_ns=0.941 setup_slack_ns=0.011362 hold_slack_ns=0.000593
+
+Hold is met with 0.6 ps to spare at its worst corner, against 3.4 ps in
+release 1.1.

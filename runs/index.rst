@@ -1180,6 +1180,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0 (router)
      - 29,451
      - 9,205.5
+   * - b2-group-slack-2
+     - build2-group-2's final database, ``signoff run signoff/ccm_group.toml --only slack -j 2``
+     - PASS, 36 of 36 items, 430 s; worst hold +0.6 ps
+     - +11.4 / 0
+     - 
+     - +0.6 (worst corner)
+     - 
+     - 
+     - 
+     - 
 
 Function runs
 -------------

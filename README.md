@@ -29,7 +29,8 @@ in an empty build (record `runs/build_2.rst`). The partition is laid out:
 setup +11.4 ps at SS and hold +0.7 ps at FF in the flow's final session, 0
 routing violations, 29,451 cells (build2-group-2), after its swap stage
 gained a hold step for capture registers under clock gates (the first final
-database missed hold at FF by 9.9 ps on one scan input, b2-group-slack-1).
+database missed hold at FF by 9.9 ps on one scan input, b2-group-slack-1),
+and sign-off's slack check on it passes with hold +0.6 ps (b2-group-slack-2).
 Its sign-off runs, the partition ECO, the top's layout and ECO, and the
 top's sign-off runs are still to come, so no level of build 2 is signed off
 yet, and `make release` has to be called again in the same build with
