@@ -97,3 +97,25 @@ Sign-off's slack check on the new final database passes (b2-group-slack-2):
 
 Hold is met with 0.6 ps to spare at its worst corner, against 3.4 ps in
 release 1.1.
+
+Release steps
+-------------
+
+``make release`` started at 09:03 UTC at ``2386ec5`` in the same build. By
+10:08 these steps had passed: group-bench, refill-model, bench-underflow,
+group-eco (0 banned, setup +6.7 ps and hold +1.4 ps in its own session),
+group-check, group-eco-banned, and the partition's record run
+(b2-signoff-group-1):
+
+.. code-block:: text
+
+   SIGNOFF PASS ccm_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=34.219 period_ns=0.941 setup_slack_ns=0.011362 hold_slack_ns=0.000593
+
+The partition ECO's record run had passed its ``[frozen]`` check with the
+placement kept (4 of 4 items), slack and every other check it had reached,
+and was still running. The top's layout step was at its clock tree. The
+formal and four-state steps had not ended. The session's stop ends these
+runs, and the record of ``runs/signoff.csv`` that the partition's run wrote
+is not committed, since the other three levels' rows are still release
+1.1's.

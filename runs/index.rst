@@ -1190,6 +1190,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - b2-signoff-group-1
+     - build2-group-2, ``signoff run signoff/ccm_group.toml -j 4 --record`` (the release's step, started 09:13)
+     - SIGNOFF PASS, 28 checks, 50 min; 34.2 mW
+     - +11.4 / 0
+     - 
+     - +0.6 (worst corner)
+     - 
+     - 0 (kit deck)
+     - 
+     - 
 
 Function runs
 -------------

@@ -31,9 +31,10 @@ routing violations, 29,451 cells (build2-group-2), after its swap stage
 gained a hold step for capture registers under clock gates (the first final
 database missed hold at FF by 9.9 ps on one scan input, b2-group-slack-1),
 and sign-off's slack check on it passes with hold +0.6 ps (b2-group-slack-2).
-Its sign-off runs, the partition ECO, the top's layout and ECO, and the
-top's sign-off runs are still to come, so no level of build 2 is signed off
-yet, and `make release` has to be called again in the same build with
+The partition's record run is **SIGNOFF PASS** (b2-signoff-group-1, 28
+checks), and its ECO is built with 0 banned instances. The partition ECO's
+record run, the top's layout and ECO, the top's sign-off runs and the
+release runs are still to come, so build 2 is not released yet, and `make release` has to be called again in the same build with
 `SIGNOFF_KEEP_PASSED=1`, or from an empty build, to finish it. The
 partition's own steps that have run pass: the directed bench on the RTL
 before and after the mends, the refill model and the refill underflow run.
