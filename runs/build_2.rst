@@ -44,6 +44,13 @@ Partition
      - +0.7 ps
      - 29,451 cells, utilization 84.6%, SLVT 0.5%
 
+.. image:: ccm_group_build_2.png
+   :alt: build 2's partition from its GDS, M7 and above hidden
+
+Build 2's partition from its final GDS (build2-group-2, commit ``2386ec5``,
+``scripts/gds_picture.py``, M7 and above hidden): the logic above, the five
+SRAMs in a band near the south edge.
+
 Hold at FF after detailed route
 -------------------------------
 
