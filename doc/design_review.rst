@@ -559,7 +559,8 @@ layout of release 1.1. Each has a test that fails on the RTL before its fix.
      - medium
      - ``placement`` is in the ``[frozen]`` keep list of
        ``signoff/ccm_group_eco.toml``.
-     - the partition ECO's sign-off run
+     - the partition ECO's sign-off run (b2-signoff-group-eco-1: placement
+       0 changes, SIGNOFF PASS)
    * - R55
      - With four channels in 4x25G, where three take slots faster than their
        nominal shares, a deletion of the fourth channel can wait even though

@@ -126,3 +126,31 @@ formal and four-state steps had not ended. The session's stop ends these
 runs, and the record of ``runs/signoff.csv`` that the partition's run wrote
 is not committed, since the other three levels' rows are still release
 1.1's.
+
+Second call of the release
+--------------------------
+
+``make release SIGNOFF_KEEP_PASSED=1`` started again at 14:30 UTC at
+``6998b9f`` (the partition's record row committed, no layout input
+changed) in the same build. The passed steps were kept, the partition's
+stages and views were found up to date, and the top's layout resumed at
+its global route.
+
+The partition ECO's record run (b2-signoff-group-eco-1) passed in 44
+minutes, with the frozen placement kept:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 166 s
+   PASS  macros       7 of 7 items passed, 980 s
+   PASS  slack        36 of 36 items passed, 673 s
+   SIGNOFF PASS ccm_group_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=34.318 period_ns=0.941 setup_slack_ns=0.006727 hold_slack_ns=0.001438
+
+Its [frozen] items (placement, pins, pin order, outline) each read 0
+changes: no cell was added, removed or moved, the five SRAMs among them, and
+15 cells were resized. Setup is +6.7 ps at SS, hold +1.4 ps at FF (scan_in[3]
+to u_prefetch.entries[2995], the path that the frozen partition's hold step
+mended) and +3.3 ps at SS, clock-pin slew 31.9 ps at TT, port skew 31.4 ps
+on core_clk and 44.3 ps on mac_clk at SS, IR drop 0.34% on VDD and 0.32% on
+VSS.

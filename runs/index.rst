@@ -1200,6 +1200,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0 (kit deck)
      - 
      - 
+   * - b2-signoff-group-eco-1
+     - build 2's partition ECO (6_1_eco of build2-group-2), ``signoff run signoff/ccm_group_eco.toml -j 4 --record`` (the release's step, started 14:30 UTC at ``6998b9f``)
+     - SIGNOFF PASS, 29 checks, 44 min; [frozen] placement, pins, pin order and outline 0 changes, 15 cells resized; 34.3 mW
+     - +6.7 / 0
+     - 
+     - +1.4 (+3.3 at SS)
+     - 
+     - 0 (kit deck)
+     - 
+     - 
 
 Function runs
 -------------

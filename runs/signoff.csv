@@ -46,16 +46,16 @@ ccm_group,timed_endpoints,34764
 ccm_group,wire_length_um,239753
 ccm_group_eco,bench_cycles,8662
 ccm_group_eco,bench_throughput_gbps,800
-ccm_group_eco,cell_area_um2,5268.53
+ccm_group_eco,cell_area_um2,5287.86
 ccm_group_eco,core_area_um2,10883
 ccm_group_eco,die_area_um2,11340.7
 ccm_group_eco,excepted_endpoints,264
 ccm_group_eco,exceptions,34
-ccm_group_eco,hold_slack_ns,0.003856
+ccm_group_eco,hold_slack_ns,0.001438
 ccm_group_eco,max_delays_ns,0.8
 ccm_group_eco,period_ns,0.941
-ccm_group_eco,power_mw,34.2292
-ccm_group_eco,setup_slack_ns,0.011842
-ccm_group_eco,synth_cells,23349
-ccm_group_eco,timed_endpoints,34756
-ccm_group_eco,wire_length_um,239609
+ccm_group_eco,power_mw,34.3177
+ccm_group_eco,setup_slack_ns,0.006727
+ccm_group_eco,synth_cells,23361
+ccm_group_eco,timed_endpoints,34764
+ccm_group_eco,wire_length_um,239753

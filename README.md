@@ -32,9 +32,11 @@ gained a hold step for capture registers under clock gates (the first final
 database missed hold at FF by 9.9 ps on one scan input, b2-group-slack-1),
 and sign-off's slack check on it passes with hold +0.6 ps (b2-group-slack-2).
 The partition's record run is **SIGNOFF PASS** (b2-signoff-group-1, 28
-checks), and its ECO is built with 0 banned instances. The partition ECO's
-record run, the top's layout and ECO, the top's sign-off runs and the
-release runs are still to come, so build 2 is not released yet, and `make release` has to be called again in the same build with
+checks). Its ECO is built with 0 banned instances, and the ECO's record run
+is **SIGNOFF PASS** with the frozen placement kept: no cell or SRAM added,
+removed or moved, 15 cells resized (b2-signoff-group-eco-1, 29 checks). The
+top's layout and ECO, the top's sign-off runs and the release runs are still
+to come, so build 2 is not released yet, and `make release` has to be called again in the same build with
 `SIGNOFF_KEEP_PASSED=1`, or from an empty build, to finish it. The
 partition's own steps that have run pass: the directed bench on the RTL
 before and after the mends, the refill model and the refill underflow run.
@@ -104,6 +106,7 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 | partition cells | about 23,000 | 23,349 synthesized, 29,297 placed | rel11-release-group-3 |
 | top cells | about 17,000 | 11,447 synthesized, 29,055 placed, without the partitions; 185,061 logic cells over both levels | rel11-release-top-1 |
 | kit update, banned instances | 0 after the ECO | 0 at both ECO levels | group-eco-banned and top-eco-banned steps |
+| kit update, partition, build 2 | every target, outline, pins and macros unmoved | SIGNOFF PASS, 29 checks: placement, pins, pin order and outline 0 changes, 15 cells resized; setup +6.7 ps at SS, hold +1.4 ps at FF and +3.3 ps at SS, clock-pin slew 31.9 ps, port skew 44.3 ps, IR drop 0.34%; layout of commit `2386ec5` on the RTL of `f8cca4f` | b2-signoff-group-eco-1 |
 | kit update, partition | every target | SIGNOFF PASS: setup +11.8 ps, hold +3.9 ps at FF and +4.2 ps at SS, clock-pin slew 35.5 ps | rel11-release-group-eco-2 |
 | kit update, top | every target | SIGNOFF PASS: setup +5.5 ps at SS, hold +2.0 ps at FF and +12.8 ps at SS, clock-pin slew 56.6 ps (one leaf driver widened from BUFx8 to BUFx10), port skew 42.4 ps, IR drop 1.31%, 37 cells resized and none added, moved or removed | rel11-release-top-eco-1, rel11-top-eco-4 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 15 files at each of the four levels | handoff step |
