@@ -572,3 +572,17 @@ layout of release 1.1. Each has a test that fails on the RTL before its fix.
        share has not been checked.
      - ``make refill-model`` (no wait with up to three channels)
 
+   * - R56
+     - With both resets at their minimum length and both end edges resolved
+       released, the acknowledge that leaves the write side (``ack_out_q``,
+       which in reset follows the internal acknowledge one mac edge late) is
+       defined only from the write side's second reset edge. The core side
+       took the acknowledge seven cycles after its own reset, before that
+       value had crossed, and in the run from unknown flops ``seg_valid`` was
+       unknown for several cycles after reset.
+     - medium
+     - The core side takes the acknowledge twelve cycles after its reset,
+       after the latest time at which the write side's acknowledge has
+       crossed (plan, Flush handshake and mode loading).
+     - ``make four-state-rtl``; ``tests/cases/four_state/settle_count_seven.patch``
+       must fail it

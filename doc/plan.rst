@@ -349,6 +349,19 @@ synchronizers resolve. The core side then goes from step 9 straight to step 1
 of the next flush and stays in the flush. Leaving it for a cycle would answer
 a slot and could carry out a write pointer that is still crossing.
 
+After its own reset the core side ignores the acknowledge for twelve core
+cycles (``settle_q``), since the acknowledge's synchronizer is not reset and
+can still hold a value from before. With both resets asserted together at
+their minimum length, the acknowledge that leaves the mac side is defined
+from the write side's second reset edge, at most five mac edges (12.8 ns)
+after the pins fall, and has crossed 15.6 ns after them. The core side leaves
+its reset no earlier than 5.6 ns after the pins fall, so twelve cycles take
+the acknowledge at 16.9 ns. A core reset alone can be acknowledged before the
+count ends, since the request stands through the reset, and its flush then
+waits for the count: the synchronizer's two cycles and the count's twelve
+take 13.2 ns from the release at the pin, within the 14.0 ns that the bound
+above gives steps 1 to 4.
+
 Watermarks
 ----------
 

@@ -72,7 +72,7 @@ four-state-cases:
 	  if $(FOUR_STATE) --out $(CHECKS_BUILD)/four_state_case_$$name --patch $$patch; then \
 	    echo "four-state-cases: FAIL, $$name passed"; exit 1; \
 	  fi; \
-	  grep -q "RESULT FAIL" $(CHECKS_BUILD)/four_state_case_$$name/reset_4.log \
+	  cat $(CHECKS_BUILD)/four_state_case_$$name/reset_*.log | grep -q "RESULT FAIL" \
 	    || { echo "four-state-cases: FAIL, $$name stopped before the check"; exit 1; }; \
 	done
 	@for fault in tests/cases/four_state/*.fault; do \

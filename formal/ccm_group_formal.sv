@@ -517,7 +517,7 @@ module ccm_group_formal #(
   always_comb begin
     if (steady) begin
       lemma_steady_quiet: assert (!u_dut.u_flush_ctrl.request_q && !u_dut.u_flush_ctrl.drop_q
-        && !u_dut.u_flush_ctrl.pending_q && u_dut.u_flush_ctrl.settle_q == 3'd7
+        && !u_dut.u_flush_ctrl.pending_q && u_dut.u_flush_ctrl.settle_q == 4'd12
         && !u_dut.u_write_side.ack_q && !u_dut.u_write_side.ack_out_q && !u_dut.u_write_side.mac_request_q
         && !u_dut.u_flush_request_sync.meta_q && !u_dut.u_flush_request_sync.sync_q
         && !u_dut.u_flush_ack_sync.meta_q && !u_dut.u_flush_ack_sync.sync_q
@@ -559,8 +559,9 @@ module ccm_group_formal #(
     lemma_handshake_ring: assert (ring_ok);
     lemma_handshake_phase: assert (!(core_request && core_drop)
       && (!u_dut.u_flush_ctrl.pending_q || core_request || core_drop)
-      && (!(u_dut.core_rst_sync_n && u_dut.u_flush_ctrl.settle_q != 3'd7) || core_request)
-      && (u_dut.core_rst_sync_n || (u_dut.u_flush_ctrl.settle_q == 3'd0 && !core_drop && !u_dut.u_flush_ctrl.pending_q))
+      && u_dut.u_flush_ctrl.settle_q <= 4'd12
+      && (!(u_dut.core_rst_sync_n && u_dut.u_flush_ctrl.settle_q != 4'd12) || core_request)
+      && (u_dut.core_rst_sync_n || (u_dut.u_flush_ctrl.settle_q == 4'd0 && !core_drop && !u_dut.u_flush_ctrl.pending_q))
       && (u_dut.mac_rst_sync_n || !mac_ack)
       && u_dut.u_write_side.ack_q == mac_ack);
     lemma_handshake_mac: assert (!(mac_request && mac_ack)

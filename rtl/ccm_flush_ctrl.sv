@@ -22,20 +22,25 @@ module ccm_flush_ctrl (
   logic       restart;
   logic       request_next;
   logic       drop_next;
-  logic [2:0] settle_q;
+  logic [3:0] settle_q;
   logic       acknowledged;
 
-  // Ignore the acknowledge for seven cycles after reset, because its
-  // synchronizer is not reset and can still hold a value from before.
+  // Ignore the acknowledge for twelve cycles after reset, because its
+  // synchronizer is not reset and can still hold a value from before. With
+  // both resets asserted together at their minimum length, the write side's
+  // acknowledge is defined from its second reset edge, at most five mac edges
+  // (12.8 ns) after the pins fall, and its synchronizer passes it within three
+  // core cycles (15.6 ns). This side leaves reset no earlier than 5.6 ns after
+  // the pins fall and takes the acknowledge twelve cycles later (16.9 ns).
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      settle_q <= 3'd0;
-    end else if (settle_q != 3'd7) begin
-      settle_q <= settle_q + 3'd1;
+      settle_q <= 4'd0;
+    end else if (settle_q != 4'd12) begin
+      settle_q <= settle_q + 4'd1;
     end
   end
 
-  assign acknowledged = settle_q == 3'd7 && flush_ack;
+  assign acknowledged = settle_q == 4'd12 && flush_ack;
 
   assign idle = !request_q && !drop_q;
 
