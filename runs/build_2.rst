@@ -154,3 +154,16 @@ to u_prefetch.entries[2995], the path that the frozen partition's hold step
 mended) and +3.3 ps at SS, clock-pin slew 31.9 ps at TT, port skew 31.4 ps
 on core_clk and 44.3 ps on mac_clk at SS, IR drop 0.34% on VDD and 0.32% on
 VSS.
+
+The partition's release run (b2-release-group-1) passed at 15:20 UTC with 29
+checks, its record compared with b2-signoff-group-1's (setup +11.4 ps, hold
++0.6 ps). The four-state step failed at 14:34, and not only on the netlist
+run that ``signoff/pending`` lists: its RTL run left ``seg_valid`` unknown
+for several cycles after a minimum reset (design review R56, record
+rtl_repair, section Reset settle count). The RTL was mended in ``d382ae5``,
+so build 2's layouts no longer match the frozen RTL. At 17:06 UTC the call
+was stopped: the top's detailed route had run 1 h 49 min on 6 threads beside
+the other steps and was in its first iteration (10,736 violations at 60%),
+the formal step had been stopped at 15:33, and the partition ECO's release
+run had been stopped unfinished. Build 3 lays both levels out from
+``d382ae5``.

@@ -1210,6 +1210,46 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0 (kit deck)
      - 
      - 
+   * - b2-release-group-1
+     - build2-group-2, ``signoff run signoff/ccm_group.toml --release -j 4`` (the release's step, 14:34 to 15:20 UTC)
+     - SIGNOFF PASS, 29 checks, record compared with b2-signoff-group-1's
+     - +11.4 / 0
+     - 
+     - +0.6 (worst corner)
+     - 
+     - 0 (kit deck)
+     - 
+     - 
+   * - fn-settle-group
+     - RTL of ``d382ae5``, ``signoff run signoff/ccm_group.toml --only lock,design,bench,coverage,mutants -j 3``
+     - bench 16 of 16; lines 98.95%, branches 99.41%; mutants 28 of 30, control 17 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - fn-settle-top
+     - RTL of ``d382ae5``, ``signoff run signoff/ccm.toml --only lock,design,bench,coverage,mutants -j 3``
+     - bench 23 of 23; lines 99.28%, branches 99.61%; mutants 30 of 30, control 18 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - four-state-settle-1
+     - RTL of ``d382ae5``, ``make four-state-rtl``
+     - PASS, 0 unknown of 15,300 samples in both reset scenarios (76 on ``f8cca4f``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Function runs
 -------------

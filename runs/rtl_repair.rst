@@ -138,3 +138,54 @@ cycles after the word is driven that the finding names. The flush case
 delays the request synchronizer's output by one cycle with a ``force``; with
 two cycles the mended RTL still passes, with three (more than two flops can
 give) it fails 18 of 32 cases.
+
+Reset settle count
+------------------
+
+The release's four-state step on build 2 (14:30 UTC, RTL of ``f8cca4f``)
+failed its RTL run as well as the netlist run that ``signoff/pending`` lists:
+with both end edges of the minimum reset resolved released, ``seg_valid`` of
+every group was unknown from core cycle 9 to 11 after reset, 76 of 15,300
+samples (design review R56). A trace of group 0 showed the cause. The
+acknowledge to the core side, ``ack_out_q``, follows the internal
+acknowledge one mac edge late in reset (the flush mend above), so it is
+defined only from the write side's second reset edge. The core side took it
+seven cycles after its own reset, one cycle before the defined value had
+crossed, and its request and flush registers took the unknown.
+
+``d382ae5`` takes the acknowledge twelve cycles after the core side's reset.
+The bound is in the plan (Flush handshake and mode loading): the write side's
+acknowledge has crossed at most 15.6 ns after both pins fall, and the count
+ends no earlier than 16.9 ns after them. A scratch sweep of the count in the
+four-state bench passed at 9, 10, 11 and 15 and failed at 7; the committed
+count leaves one cycle over the worst case of the plan's arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (verification checkout at ``d382ae5``)
+     - result
+   * - ``make four-state-rtl`` (four-state-settle-1)
+     - PASS, 0 unknown of 15,300 samples in both scenarios
+   * - ``tests/cases/four_state/settle_count_seven.patch`` (the old count)
+     - fails as it must: 76 unknown with both end edges released
+   * - ``tests/cases/four_state/out_valid_no_reset.patch``
+     - fails as it must, both scenarios
+   * - ``make group-bench``
+     - PASS, every test at depths 3 and 4
+   * - sign-off bench, coverage, mutants, partition (fn-settle-group)
+     - 16 of 16 runs; lines 98.95%, branches 99.41%; mutants 28 of 30, control 17 of 20
+   * - sign-off bench, coverage, mutants, top (fn-settle-top)
+     - 23 of 23 runs; lines 99.28%, branches 99.61%; mutants 30 of 30, control 18 of 20
+   * - ``tests/cases/bench/settle_count_short.patch`` (count starts at 9), ``+test=resets`` seed 1
+     - fails as it must (BENCH FAIL, stale blocks after a flush in group 5)
+   * - ``make formal`` (formal-7)
+     - 7 of 12 prove, the same seven as formal-6; five time out at 1,800 s; every broken copy fails
+
+A count that starts at 8 passes the resets run: in a two-valued bench the
+acknowledge's synchronizer holds no stale value after three cycles, so only
+the four-state run tells twelve from four. The bench case therefore starts the
+count at 9 (three cycles), as the case of the old count did.
+
+The top's survivors are numbered 102 and 106 in this RTL (103 and 107
+before); they are the same two mutants.

@@ -10,7 +10,7 @@ start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 
 ![Release 1.1's top ccm from its GDS (rel11-top-3), M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_release_1_1_build2.png)
 
-The RTL is frozen at `f8cca4f`, which mends three faults of the RTL that
+The RTL is frozen at `d382ae5`, which mends three faults of the RTL that
 release 1.1 was built from (record `runs/rtl_repair.rst`, design review R27,
 R52 and R53). A channel whose slots came two cycles apart could delete twice
 and find no head at its third slot inside a frame. A deletion now waits until
@@ -19,27 +19,31 @@ a nearly empty channel with three words or more first. Overflow drops just
 before a FLUSH write went uncounted, and the counters now ignore overflow
 toggles only in the drop phase of the handshake. A `mac_rst_n` late in a
 flush could end the flush for a cycle, so the write side now drops its
-acknowledge a mac edge after it raises its request. Each mend has a test that fails on the RTL
-before it (`make group-bench-frozen`), the refill model finds no slot without
-a head at prefetch depths 3 and 4 (`make refill-model`), and the sign-off
-bench's twelve runs, its coverage and its mutants pass at both levels.
+acknowledge a mac edge after it raises its request, and the core side takes
+the acknowledge twelve cycles after its own reset, once that later
+acknowledge has crossed (R56). Each mend has a test that fails on the RTL
+before it (`make group-bench-frozen`, and for R56 the run from unknown flops,
+`make four-state-rtl`), the refill model finds no slot without a head at
+prefetch depths 3 and 4 (`make refill-model`), and the sign-off bench's
+twelve runs, its coverage and its mutants pass at both levels
+(fn-settle-group, fn-settle-top).
 
-Build 2 lays both levels out again from the frozen RTL with `make release`
-in an empty build (record `runs/build_2.rst`). The partition is laid out:
-setup +11.4 ps at SS and hold +0.7 ps at FF in the flow's final session, 0
-routing violations, 29,451 cells (build2-group-2), after its swap stage
-gained a hold step for capture registers under clock gates (the first final
-database missed hold at FF by 9.9 ps on one scan input, b2-group-slack-1),
-and sign-off's slack check on it passes with hold +0.6 ps (b2-group-slack-2).
-The partition's record run is **SIGNOFF PASS** (b2-signoff-group-1, 28
-checks). Its ECO is built with 0 banned instances, and the ECO's record run
-is **SIGNOFF PASS** with the frozen placement kept: no cell or SRAM added,
-removed or moved, 15 cells resized (b2-signoff-group-eco-1, 29 checks). The
-top's layout and ECO, the top's sign-off runs and the release runs are still
-to come, so build 2 is not released yet, and `make release` has to be called again in the same build with
-`SIGNOFF_KEEP_PASSED=1`, or from an empty build, to finish it. The
-partition's own steps that have run pass: the directed bench on the RTL
-before and after the mends, the refill model and the refill underflow run.
+Build 3 lays both levels out from `d382ae5` with `make release` in an empty
+build; it is not finished, so the mended RTL has no signed-off layout yet,
+and `make release` has to be called again in the same build with
+`SIGNOFF_KEEP_PASSED=1`, or from an empty build, to finish it.
+
+Build 2 (record `runs/build_2.rst`) was laid out from the RTL of `f8cca4f`,
+one commit before the settle count of R56. Its partition is **SIGNOFF PASS**
+in its record run (b2-signoff-group-1, 28 checks: setup +11.4 ps at SS, hold
++0.6 ps at its worst corner) and its release run (b2-release-group-1), after
+the partition's swap stage gained a hold step for capture registers under
+clock gates (the first final database missed hold at FF by 9.9 ps on one scan
+input, b2-group-slack-1). The partition's ECO is **SIGNOFF PASS** in its
+record run with the frozen placement kept: no cell or SRAM added, removed or
+moved, 15 cells resized (b2-signoff-group-eco-1, 29 checks). Build 2's top
+was stopped in its detailed route when the RTL changed, and its release run
+of the partition ECO was stopped unfinished.
 
 Release 1.1 is the last release whose four levels are signed off. It was
 built from the RTL before the mends at commit `ffaba69` (layout, flow,
@@ -62,7 +66,7 @@ been run for the scan chains.
 Figures are from release 1.1's build (record `runs/release_1_1.rst`), whose
 runs `runs/index.rst` lists: the layout, flow, constraints and RTL of commit
 `ffaba69`, the top ECO's stage of `51cf22f` and its configuration of
-`421ef79`, except in the rows that name the RTL of `f8cca4f`.
+`421ef79`, except in the rows that name the RTL of `f8cca4f` or `d382ae5`.
 rel11-group-2 and rel11-top-3 are the partition's and the top's layouts, rel11-signoff-* the record runs
 and rel11-release-* the release runs of `signoff run`; both kinds judge the
 same databases. The own checks (flat, IR sum, scan shift, banned counts,
@@ -97,8 +101,8 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 | DRC and LVS | kit deck clean | 0 violations and LVS pass at all four levels | rel11-release-group-3, rel11-release-group-eco-2, rel11-release-top-1, rel11-release-top-eco-1 |
 | throughput | 800 Gb/s | 800.000 Gb/s | bench workload, rel11-release-top-1 |
 | refill underflow | no idle block inside a frame | RTL of `f8cca4f`: the sign-off bench's `refill_underflow` run and `make bench-underflow` pass for seeds 1 to 24, and `make group-bench` at depths 3 and 4; release 1.1's RTL fails all three | bench12-group, bench12-top, rtl-repair-1 |
-| bench, coverage | every run passes, 90% lines and branches | RTL of `f8cca4f`, 12 runs: 98.95% and 99.41% (partition), 99.28% and 99.61% (top) | bench12-group, bench12-top |
-| mutants | 26 of 30, and 14 of 20 in control | RTL of `f8cca4f`: 28 of 30 and 17 of 20 in control (partition), 30 of 30 and 18 of 20 (top) | bench12-group, bench12-top |
+| bench, coverage | every run passes, 90% lines and branches | RTL of `d382ae5`, 12 runs: 98.95% and 99.41% (partition), 99.28% and 99.61% (top) | fn-settle-group, fn-settle-top |
+| mutants | 26 of 30, and 14 of 20 in control | RTL of `d382ae5`: 28 of 30 and 17 of 20 in control (partition), 30 of 30 and 18 of 20 (top) | fn-settle-group, fn-settle-top |
 | gate-level simulation, top | every run from random and all-one starts | passes | rel11-release-top-1 |
 | scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +1,933.8 ps at SS, hold +4,400.2 ps at SS and +4,663.3 ps at FF | rel11-flat-1 |
 | scan shift | every chain shifts | 42 chains of the top and 5 of the partition | scan-shift step |
