@@ -1205,3 +1205,35 @@ mended RTL; it was not restated. No property covers the counters, so the
 toggle clear and ``overflow_mask`` are left to the partition bench, and the
 crossing slice's ideal synchronizers do not model the skew behind
 ``ack_out_q``.
+
+Run formal-8: the settle count of twelve
+----------------------------------------
+
+``d382ae5`` makes the core side take the flush acknowledge twelve cycles
+after its reset instead of seven (design review R56). The harness follows:
+the steady-state and handshake lemmas compare ``settle_q`` with twelve, and
+the handshake lemma bounds it by twelve. With the harness's depths unchanged
+(formal-7), the same seven properties proved and the same five timed out, but
+pointer_lemmas' broken copy was undecided at 460 s: its fault shows only
+after the configuration flush, which now ends five cycles later. The
+induction depth goes from 40 to 45 and the reach depth from 45 to 50.
+
+``make formal`` in a verification checkout at ``d382ae5`` with the new depths
+(formal-8), beside the partition's layout and a CI trial, at a load of 14 to
+24 on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - formal-8
+   * - gray_step, delete_rule, insert_rule, occupancy_tracks
+     - proved (7 to 188 s)
+   * - pointer_lemmas, fifo_bounds, pop_order
+     - proved (509, 798 and 1,603 s)
+   * - rtl_checks, prefetch_ready, flush_clears, no_overflow, no_underflow
+     - undecided at 1,801 to 1,803 s
+
+All twelve broken copies fail their property. pop_order took 1,603 s of its
+1,800 s limit at the deeper base case under that load; a time-out there
+would be recorded as such, never as a pass.

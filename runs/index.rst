@@ -1140,6 +1140,26 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - formal-8
+     - ``make formal`` on the RTL of ``d382ae5``, induction depth 45, reach depth 50 (record formal)
+     - 7 PASS; rtl_checks, prefetch_ready, flush_clears, no_overflow and no_underflow TIMEOUT at 1,801 to 1,803 s; all 12 broken copies fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-b3-1
+     - ``.ci/run`` on a clean clone of f7fed95 with an empty HOME, beside the partition's layout and the proofs
+     - exit 0, 37 min 37 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-b2-1
      - ``.ci/run`` on a clean clone of 024e5b1 with an empty HOME, beside the partition's detailed route
      - exit 0, 36 min 43 s

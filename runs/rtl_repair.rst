@@ -179,8 +179,10 @@ count leaves one cycle over the worst case of the plan's arithmetic.
      - 23 of 23 runs; lines 99.28%, branches 99.61%; mutants 30 of 30, control 18 of 20
    * - ``tests/cases/bench/settle_count_short.patch`` (count starts at 9), ``+test=resets`` seed 1
      - fails as it must (BENCH FAIL, stale blocks after a flush in group 5)
-   * - ``make formal`` (formal-7)
-     - 7 of 12 prove, the same seven as formal-6; five time out at 1,800 s; every broken copy fails
+   * - ``make formal`` (formal-7, the harness's depths unchanged)
+     - 7 of 12 prove, the same seven as formal-6, and five time out at 1,800 s; 11 of 12 broken copies fail, and pointer_lemmas' copy was undecided at 460 s
+   * - ``make formal`` (formal-8, induction depth 45 and reach depth 50, record formal)
+     - the same 7 of 12 prove and five time out; all 12 broken copies fail
 
 A count that starts at 8 passes the resets run: in a two-valued bench the
 acknowledge's synchronizer holds no stale value after three cycles, so only

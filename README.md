@@ -54,9 +54,9 @@ and the hand-off pass in the same build. The table below gives its figures.
 
 Two of the project's own checks stay open, each on a row of
 `signoff/pending` with its figure and cause: seven of the twelve control
-proofs pass and five stay undecided (run formal-6), and the netlist run from
+proofs pass and five stay undecided (run formal-8), and the netlist run from
 unknown flops fails on one flop's reset logic (the run from known power-up
-states passes). A deletion can wait when three channels of a group take
+states passes; the RTL run passes, four-state-settle-1). A deletion can wait when three channels of a group take
 slots faster than their shares, and whether one can wait at a calendar that
 paces all four has not been checked (R55). No test pattern generation has
 been run for the scan chains.
