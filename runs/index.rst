@@ -1140,6 +1140,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - build3-group-1
+     - ccm_group, RTL of ``d382ae5``, ``make release`` in an empty build (record build_3)
+     - global route, detailed route running
+     - +0.2 / 0
+     - +810.8 / 0
+     - +5.1
+     - 0
+     - not run
+     - 29,518
+     - 
    * - formal-8
      - ``make formal`` on the RTL of ``d382ae5``, induction depth 45, reach depth 50 (record formal)
      - 7 PASS; rtl_checks, prefetch_ready, flush_clears, no_overflow and no_underflow TIMEOUT at 1,801 to 1,803 s; all 12 broken copies fail
