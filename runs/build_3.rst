@@ -42,10 +42,26 @@ Partition
    * - detailed route, first stage
      -
      -
-     - started 17:43 UTC on 12 threads; 19,825 violations after the first iteration, 579 after the fourth
+     - 6,025 s on 12 threads beside the proofs and a CI trial; 19,825 violations after the first iteration, 0 after the last
+   * - swaps on the routed block
+     - +3.1 ps before, +10.7 ps after
+     - −2.7 ps before, +2.0 ps after
+     - 20 cells to SLVT for setup, 4 to RVT for hold, 4 capture clock buffers to SLVT; shift: 1 cell to RVT
+   * - final
+     - +10.7 ps
+     - +3.1 ps
+     - 29,518 cells, utilization 84.6%, SLVT 0.6%, worst clock-pin slew 34.9 ps at TT
+
+.. image:: ccm_group_build_3.png
+   :alt: build 3's partition from its GDS, M7 and above hidden
+
+Build 3's partition from its final GDS (build3-group-1, commit ``d382ae5``,
+``scripts/gds_picture.py``, M7 and above hidden): the logic above, the five
+SRAMs in a band near the south edge, as in build 2.
 
 The global route reads setup +0.2 ps, against +0.1 ps in build 2 at the same
-stage, and hold +5.1 ps against +5.4 ps.
+stage, and hold +5.1 ps against +5.4 ps. The flow's final session reads hold
++3.1 ps at FF, against +0.7 ps in build 2, with no gated-tree step taken.
 
 Steps of the release that ended by 18:45 UTC: group-bench (its frozen half
 fails every test on ``1b4b325`` as it must), refill-model and bench-underflow

@@ -1142,12 +1142,12 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
    * - build3-group-1
      - ccm_group, RTL of ``d382ae5``, ``make release`` in an empty build (record build_3)
-     - global route, detailed route running
-     - +0.2 / 0
-     - +810.8 / 0
-     - +5.1
+     - final database and GDS (flow's final session)
+     - +10.7 / 0
+     - +793.9 / 0
+     - +3.1
      - 0
-     - not run
+     - 0 routing violations; kit deck not run
      - 29,518
      - 
    * - formal-8
