@@ -29,7 +29,10 @@ twelve runs, its coverage and its mutants pass at both levels
 (fn-settle-group, fn-settle-top).
 
 Build 3 lays both levels out from `d382ae5` with `make release` in an empty
-build (record `runs/build_3.rst`); it is not finished, so the mended RTL has no signed-off layout yet,
+build (record `runs/build_3.rst`). Its partition is routed with 0 violations
+and reads setup +10.7 ps at SS and hold +3.1 ps at FF in the flow's final
+session (build3-group-1); its sign-off runs, its ECO and the top are still to
+come. Build 3 is not finished, so the mended RTL has no signed-off layout yet,
 and `make release` has to be called again in the same build with
 `SIGNOFF_KEEP_PASSED=1`, or from an empty build, to finish it.
 
