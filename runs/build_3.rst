@@ -67,3 +67,9 @@ Steps of the release that ended by 18:45 UTC: group-bench (its frozen half
 fails every test on ``1b4b325`` as it must), refill-model and bench-underflow
 pass. The formal step was stopped at 17:33, since the harness's depth was to
 change (record formal, run formal-8); a later call runs it again.
+
+The release's four-state step on build 3's netlist (19:37 to 19:42 UTC) ran
+all three of its runs. The RTL run passes (0 of 15,300 samples unknown in
+both reset scenarios), as does the run from known power-up states (12 of 12).
+The run from unknown flops fails, as ``signoff/pending`` lists, with 1,405
+and 1,390 of 2,400 samples unknown, so the step fails.

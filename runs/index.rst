@@ -1170,6 +1170,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - ci-b3-2
+     - ``.ci/run`` on a clean clone of d969c76 with an empty HOME, beside the partition's layout
+     - exit 0, 33 min 0 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-b2-1
      - ``.ci/run`` on a clean clone of 024e5b1 with an empty HOME, beside the partition's detailed route
      - exit 0, 36 min 43 s
