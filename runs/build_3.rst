@@ -73,3 +73,17 @@ all three of its runs. The RTL run passes (0 of 15,300 samples unknown in
 both reset scenarios), as does the run from known power-up states (12 of 12).
 The run from unknown flops fails, as ``signoff/pending`` lists, with 1,405
 and 1,390 of 2,400 samples unknown, so the step fails.
+
+Sign-off steps
+--------------
+
+After the views (19:37 UTC) the release started the partition's sign-off
+run, the partition ECO (29 cells swapped, 0 banned instances, 19:51) and
+its sign-off run, and the top's layout. The checkout of this call did not
+see the locked limits, so its sign-off runs reported the lock check as not
+applicable and compared nothing with it; they are not record runs. The
+partition's run had passed placement, grid, size, structure, design, lvs,
+equiv, macros, routing, electrical, parasitics, corners, slack (36 of 36
+items) and crossings by 20:00. Both sign-off runs, and the top's layout at
+its global route, were still running at the stop, and a later call runs
+them again from a checkout that sees the lock.
