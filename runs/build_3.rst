@@ -50,10 +50,21 @@ Partition
    * - final
      - +10.7 ps
      - +3.1 ps
-     - 29,518 cells, utilization 84.6%, SLVT 0.6%, worst clock-pin slew 34.9 ps at TT
+     - 29,518 cells, utilization 84.6%, SLVT 0.6%; worst clock-pin slew 34.9 ps at TT in the swap stage
 
 .. image:: ccm_group_build_3.png
    :alt: build 3's partition from its GDS, M7 and above hidden
+
+The flow's final session (log excerpt):
+
+.. code-block:: text
+
+   5_route: 0 routing violations
+   5_2_eco_before: core_clk setup WNS 3.098188 TNS 0.0 (slow), hold WNS -2.726569 TNS -7.7 (fast)
+   5_2_eco_swapped: core_clk setup WNS 10.661694 TNS 0.0 (slow), hold WNS 1.986203 TNS 0.0 (fast)
+   6_final: core_clk setup WNS 10.661694 TNS 0.0 (slow), hold WNS 3.136227 TNS 0.0 (fast)
+   6_final: mac_clk  setup WNS 793.870056 TNS 0.0 (slow), hold WNS 4.785297 TNS 0.0 (fast)
+   6_final: 29518 cells, 9205.5 um2 with macros and taps, utilization 84.6%, SLVT 0.6%
 
 Build 3's partition from its final GDS (build3-group-1, commit ``d382ae5``,
 ``scripts/gds_picture.py``, M7 and above hidden): the logic above, the five
@@ -73,6 +84,20 @@ all three of its runs. The RTL run passes (0 of 15,300 samples unknown in
 both reset scenarios), as does the run from known power-up states (12 of 12).
 The run from unknown flops fails, as ``signoff/pending`` lists, with 1,405
 and 1,390 of 2,400 samples unknown, so the step fails.
+
+.. code-block:: text
+
+   four-state: PASS, no control signal unknown after reset in 2 scenarios (8 s)
+   four-state: PASS, 6 power-up starts, no control signal unknown after reset and the same outputs and SRAM enables in every cycle, in 2 scenarios
+   four-state: FAIL, 2 of 2 reset scenarios leave a control signal unknown (41 s)
+   four-state: FAIL, four-state-netlist
+
+The settle count covers resets asserted together, which is what the
+four-state bench drives. A ``mac_rst_n`` that comes from power-up long after
+the core side's count has ended would still leave the acknowledge unknown in
+a four-state simulation until the write side's reset; no run covers that
+order, and in two-valued logic either value of a stale acknowledge leads to
+a chained flush (reasoned from the RTL, not simulated).
 
 Sign-off steps
 --------------

@@ -79,6 +79,7 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 | target | requirement | measured | run |
 |---|---|---|---|
 | setup and hold, partition, build 2 | 941 ps core_clk at SS, hold at every corner | setup +11.4 ps, hold +0.6 ps at the worst corner, SIGNOFF PASS, 28 checks, layout of commit `2386ec5` on the RTL of `f8cca4f` (picture `runs/ccm_group_build_2.png`) | b2-signoff-group-1 |
+| setup and hold, partition, build 3 (flow only) | 941 ps core_clk at SS, hold at every corner | the flow's final session, not yet sign-off: setup +10.7 ps at SS, hold +3.1 ps at FF, 0 routing violations, layout of commit `d382ae5` (picture `runs/ccm_group_build_3.png`) | build3-group-1 |
 | core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +16.3 ps at SS, +262.8 ps at TT, +364.9 ps at FF | rel11-release-group-3 |
 | mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +811.2 ps, extracted | rel11-group-2 (final stage) |
 | hold, partition | 10 ps uncertainty, every corner | +3.4 ps at FF, +5.4 ps at SS, +9.7 ps at TT, in both modes | rel11-release-group-3 |
