@@ -112,3 +112,21 @@ equiv, macros, routing, electrical, parasitics, corners, slack (36 of 36
 items) and crossings by 20:00. Both sign-off runs, and the top's layout at
 its global route, were still running at the stop, and a later call runs
 them again from a checkout that sees the lock.
+
+Third call on a new machine
+---------------------------
+
+The machine was replaced after the second call, and build 3's folder went
+with it. ``make release`` started again at 20:38 UTC on the new machine at
+``922d3d5`` (no layout input changed since ``d382ae5``) in a fresh checkout
+that sees the locked limits, with an empty build. At the same thread counts
+the partition's stages repeat the second call's figures: global placement
+−35.1 ps and −1.8 ps, global route +0.2 ps and +5.1 ps with 0 overflow and
+a worst clock-pin slew of 43.9 ps (863 s), and 19,825 violations after the
+first iteration of detailed route.
+
+The steps that ended by 22:00 UTC: bench-underflow, group-bench (its frozen
+half fails every test on ``1b4b325``) and refill-model pass; the proofs fail
+as listed, with the figures of formal-8 (record formal, run formal-9). A CI
+trial on a clean clone of ``922d3d5`` with an empty HOME passed beside the
+layout (ci-b3-3, 34 min 9 s).

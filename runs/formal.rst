@@ -1237,3 +1237,13 @@ induction depth goes from 40 to 45 and the reach depth from 45 to 50.
 All twelve broken copies fail their property. pop_order took 1,603 s of its
 1,800 s limit at the deeper base case under that load; a time-out there
 would be recorded as such, never as a pass.
+
+Run formal-9: build 3's release on a new machine
+------------------------------------------------
+
+The release's formal step at ``922d3d5`` (harness and RTL as in formal-8),
+beside the partition's layout and a CI trial, 20:38 to 21:42 UTC: the same
+seven properties proved (gray_step 308 s, pointer_lemmas 954 s, fifo_bounds
+518 s, pop_order 1,461 s), the same five were undecided at 1,802 to 1,803 s,
+and all twelve broken copies fail their property. The step fails, as
+``signoff/pending`` lists.

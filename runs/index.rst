@@ -1160,6 +1160,26 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - formal-9
+     - ``make formal`` in build 3's release at ``922d3d5`` on a new machine, harness of formal-8 (record formal)
+     - 7 PASS; rtl_checks, prefetch_ready, flush_clears, no_overflow and no_underflow TIMEOUT at 1,802 to 1,803 s; all 12 broken copies fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-b3-3
+     - ``.ci/run`` on a clean clone of 922d3d5 with an empty HOME on a new machine, beside the partition's layout and the proofs
+     - exit 0, 34 min 9 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-b3-1
      - ``.ci/run`` on a clean clone of f7fed95 with an empty HOME, beside the partition's layout and the proofs
      - exit 0, 37 min 37 s
