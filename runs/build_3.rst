@@ -130,3 +130,70 @@ half fails every test on ``1b4b325``) and refill-model pass; the proofs fail
 as listed, with the figures of formal-8 (record formal, run formal-9). A CI
 trial on a clean clone of ``922d3d5`` with an empty HOME passed beside the
 layout (ci-b3-3, 34 min 9 s).
+
+The partition's detailed route took 7,092 s on 12 threads (19,825
+violations after the first iteration, 0 after the last), and its swap stage
+chose the same cells as in the second call: the final session reads setup
++10.7 ps at SS and hold +3.1 ps at FF, 29,518 cells (build3-group-2). The
+GDS was written at 23:25 UTC and the views at 23:36.
+
+The four-state step (23:37 to 23:42) fails on the listed netlist run alone
+(1,390 of 2,400 samples unknown); its RTL run and the run from known
+power-up states pass. The partition's floorplan and scan check passes.
+
+The partition ECO (23:37 to 23:52) decided its swaps on the final database
+with the updated kit: 20 cells to SLVT for setup and 24 swapped in all, 0
+banned instances, SLVT 0.73%.
+
+.. code-block:: text
+
+   worst slack (ps)                   before      after   change
+   core_clk setup (SS)                  -3.8        6.9    +10.6
+   core_clk hold (FF)                    2.9        2.9     +0.0
+   core_clk hold (SS)                   -1.7        3.3     +5.0
+   clock-pin slew (TT, ps)              36.3       36.3
+
+Record runs of the partition levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs compared the locked limits (lock 2 of 2 and 1 of 1 items).
+
+- b3-signoff-group-1 (23:37 to 00:28 UTC): **SIGNOFF PASS**, 28 checks.
+  Setup +10.7 ps at SS (``u_aligner.shift[1]`` to ``u_aligner.carry_q[392]``),
+  hold +2.0 ps at SS (SRAM 3's read data to a prefetch entry) and +3.1 ps at
+  FF (a scan shift between prefetch entries), clock-pin slew 34.9 ps at TT,
+  port skew 26.8 ps on core_clk and 35.5 ps on mac_clk, IR drop 0.34% on VDD
+  and 0.32% on VSS, 34.2 mW, DRC and LVS clean.
+- b3-signoff-group-eco-1 (23:52 to 00:44 UTC): **SIGNOFF PASS**, 29 checks,
+  with ``placement`` in the [frozen] keep list. Each of its four items
+  (placement, pins, pin order, outline) reads 0 changes: no cell was added,
+  removed or moved, the five SRAMs among them, and 24 cells were resized.
+  Setup +6.9 ps at SS, hold +2.95 ps at FF and +3.3 ps at SS, clock-pin slew
+  36.3 ps, port skew 26.9 ps on core_clk and 36.0 ps on mac_clk, IR drop
+  0.34% on VDD and 0.32% on VSS, 34.3 mW, DRC and LVS clean.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 224 s
+   PASS  macros       7 of 7 items passed, 830 s
+   PASS  slack        36 of 36 items passed, 933 s
+   PASS  drc          3 of 3 items passed, 2787 s
+   SIGNOFF PASS ccm_group_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Their figures replace build 2's rows of the two partition levels in
+``runs/signoff.csv``; the top levels' rows are still release 1.1's.
+
+Top
+~~~
+
+The top's layout started at 23:36 UTC on the partition's final views:
+
+.. code-block:: text
+
+   3_place   core_clk setup +47.3 ps, hold +5.6 ps; 25,723 cells, SLVT 0.6%
+   4_1_cts   core_clk setup −95.6 ps, hold −79.8 ps before repair; +3.4 ps and +4.2 ps after, 26,636 cells
+   4_cts     shift mode core_clk hold +15.0 ps; 27,433 cells
+   5_1_groute core_clk setup +10.5 ps, hold +15.1 ps; 29,048 cells, SLVT 1.5%; 0 overflow
+
+Detailed route started at 00:44 UTC on 6 threads.

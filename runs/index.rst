@@ -1160,6 +1160,36 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - build3-group-2
+     - ccm_group, RTL of ``d382ae5``, ``make release`` at ``922d3d5`` in an empty build on a new machine (record build_3)
+     - final database, GDS and views (flow's final session); detailed route 7,092 s on 12 threads
+     - +10.7 / 0
+     - +793.9 / 0
+     - +3.1
+     - 0
+     - 0 routing violations
+     - 29,518
+     - 
+   * - b3-signoff-group-1
+     - build 3's partition (build3-group-2), ``signoff run signoff/ccm_group.toml -j 4 --record`` (the release's step, 23:37 to 00:28 UTC)
+     - SIGNOFF PASS, 28 checks, lock 2 of 2; clock-pin slew 34.9 ps, IR drop 0.34% VDD; 34.2 mW
+     - +10.7 / 0
+     - 
+     - +3.1 (+2.0 at SS)
+     - 
+     - 0 (kit deck)
+     - 
+     - 
+   * - b3-signoff-group-eco-1
+     - build 3's partition ECO (24 cells swapped on build3-group-2), ``signoff run signoff/ccm_group_eco.toml -j 4 --record`` (the release's step, 23:52 to 00:44 UTC)
+     - SIGNOFF PASS, 29 checks, lock 1 of 1; [frozen] placement, pins, pin order and outline 0 changes, 24 cells resized; 34.3 mW
+     - +6.9 / 0
+     - 
+     - +2.95 (+3.3 at SS)
+     - 
+     - 0 (kit deck)
+     - 
+     - 
    * - formal-9
      - ``make formal`` in build 3's release at ``922d3d5`` on a new machine, harness of formal-8 (record formal)
      - 7 PASS; rtl_checks, prefetch_ready, flush_clears, no_overflow and no_underflow TIMEOUT at 1,802 to 1,803 s; all 12 broken copies fail

@@ -31,31 +31,31 @@ ccm_eco,timed_endpoints,15032
 ccm_eco,wire_length_um,1.09241e+06
 ccm_group,bench_cycles,8662
 ccm_group,bench_throughput_gbps,800
-ccm_group,cell_area_um2,5287.86
+ccm_group,cell_area_um2,5290.79
 ccm_group,core_area_um2,10883
 ccm_group,die_area_um2,11340.7
 ccm_group,excepted_endpoints,264
 ccm_group,exceptions,34
-ccm_group,hold_slack_ns,0.000593
+ccm_group,hold_slack_ns,0.002035
 ccm_group,max_delays_ns,0.8
 ccm_group,period_ns,0.941
-ccm_group,power_mw,34.2191
-ccm_group,setup_slack_ns,0.011362
-ccm_group,synth_cells,23361
-ccm_group,timed_endpoints,34764
-ccm_group,wire_length_um,239753
+ccm_group,power_mw,34.2254
+ccm_group,setup_slack_ns,0.010662
+ccm_group,synth_cells,23464
+ccm_group,timed_endpoints,34768
+ccm_group,wire_length_um,241536
 ccm_group_eco,bench_cycles,8662
 ccm_group_eco,bench_throughput_gbps,800
-ccm_group_eco,cell_area_um2,5287.86
+ccm_group_eco,cell_area_um2,5290.79
 ccm_group_eco,core_area_um2,10883
 ccm_group_eco,die_area_um2,11340.7
 ccm_group_eco,excepted_endpoints,264
 ccm_group_eco,exceptions,34
-ccm_group_eco,hold_slack_ns,0.001438
+ccm_group_eco,hold_slack_ns,0.00295
 ccm_group_eco,max_delays_ns,0.8
 ccm_group_eco,period_ns,0.941
-ccm_group_eco,power_mw,34.3177
-ccm_group_eco,setup_slack_ns,0.006727
-ccm_group_eco,synth_cells,23361
-ccm_group_eco,timed_endpoints,34764
-ccm_group_eco,wire_length_um,239753
+ccm_group_eco,power_mw,34.3244
+ccm_group_eco,setup_slack_ns,0.006877
+ccm_group_eco,synth_cells,23464
+ccm_group_eco,timed_endpoints,34768
+ccm_group_eco,wire_length_um,241536

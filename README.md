@@ -30,23 +30,15 @@ twelve runs, its coverage and its mutants pass at both levels
 
 Build 3 lays both levels out from `d382ae5` with `make release` in an empty
 build (record `runs/build_3.rst`). Its partition is routed with 0 violations
-and reads setup +10.7 ps at SS and hold +3.1 ps at FF in the flow's final
-session (build3-group-1); its sign-off runs, its ECO and the top are still to
-come. Build 3 is not finished, so the mended RTL has no signed-off layout yet,
-and `make release` has to be called again in the same build with
-`SIGNOFF_KEEP_PASSED=1`, or from an empty build, to finish it.
-
-Build 2 (record `runs/build_2.rst`) was laid out from the RTL of `f8cca4f`,
-one commit before the settle count of R56. Its partition is **SIGNOFF PASS**
-in its record run (b2-signoff-group-1, 28 checks: setup +11.4 ps at SS, hold
-+0.6 ps at its worst corner) and its release run (b2-release-group-1), after
-the partition's swap stage gained a hold step for capture registers under
-clock gates (the first final database missed hold at FF by 9.9 ps on one scan
-input, b2-group-slack-1). The partition's ECO is **SIGNOFF PASS** in its
-record run with the frozen placement kept: no cell or SRAM added, removed or
-moved, 15 cells resized (b2-signoff-group-eco-1, 29 checks). Build 2's top
-was stopped in its detailed route when the RTL changed, and its release run
-of the partition ECO was stopped unfinished.
+and is **SIGNOFF PASS** in its record run (b3-signoff-group-1, 28 checks:
+setup +10.7 ps at SS, hold +2.0 ps at its worst corner, 34.2 mW). Its
+kit-update ECO is **SIGNOFF PASS** in its record run with placement, pins,
+pin order and outline frozen: no cell or SRAM added, removed or moved, 24
+cells resized (b3-signoff-group-eco-1, 29 checks). The top's layout, the top
+ECO, their sign-off runs and the four release runs are still to come, so the
+mended RTL has no signed-off top yet, and `make release` has to be called
+again in the same build with `SIGNOFF_KEEP_PASSED=1`, or from an empty build,
+to finish it.
 
 Release 1.1 is the last release whose four levels are signed off. It was
 built from the RTL before the mends at commit `ffaba69` (layout, flow,
@@ -57,7 +49,7 @@ and the hand-off pass in the same build. The table below gives its figures.
 
 Two of the project's own checks stay open, each on a row of
 `signoff/pending` with its figure and cause: seven of the twelve control
-proofs pass and five stay undecided (run formal-8), and the netlist run from
+proofs pass and five stay undecided (runs formal-8 and formal-9), and the netlist run from
 unknown flops fails on one flop's reset logic (the run from known power-up
 states passes; the RTL run passes, four-state-settle-1). A deletion can wait when three channels of a group take
 slots faster than their shares, and whether one can wait at a calendar that
@@ -78,8 +70,7 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| setup and hold, partition, build 2 | 941 ps core_clk at SS, hold at every corner | setup +11.4 ps, hold +0.6 ps at the worst corner, SIGNOFF PASS, 28 checks, layout of commit `2386ec5` on the RTL of `f8cca4f` (picture `runs/ccm_group_build_2.png`) | b2-signoff-group-1 |
-| setup and hold, partition, build 3 (flow only) | 941 ps core_clk at SS, hold at every corner | the flow's final session, not yet sign-off: setup +10.7 ps at SS, hold +3.1 ps at FF, 0 routing violations, layout of commit `d382ae5` (picture `runs/ccm_group_build_3.png`) | build3-group-1 |
+| setup and hold, partition, build 3 | 941 ps core_clk at SS, hold at every corner | SIGNOFF PASS, 28 checks: setup +10.7 ps at SS, hold +2.0 ps at SS and +3.1 ps at FF, clock-pin slew 34.9 ps, port skew 26.8 ps core_clk and 35.5 ps mac_clk, IR drop 0.34% VDD and 0.32% VSS; layout of the RTL of `d382ae5` (picture `runs/ccm_group_build_3.png`) | b3-signoff-group-1 |
 | core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +16.3 ps at SS, +262.8 ps at TT, +364.9 ps at FF | rel11-release-group-3 |
 | mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +811.2 ps, extracted | rel11-group-2 (final stage) |
 | hold, partition | 10 ps uncertainty, every corner | +3.4 ps at FF, +5.4 ps at SS, +9.7 ps at TT, in both modes | rel11-release-group-3 |
@@ -114,7 +105,7 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 | partition cells | about 23,000 | 23,349 synthesized, 29,297 placed | rel11-release-group-3 |
 | top cells | about 17,000 | 11,447 synthesized, 29,055 placed, without the partitions; 185,061 logic cells over both levels | rel11-release-top-1 |
 | kit update, banned instances | 0 after the ECO | 0 at both ECO levels | group-eco-banned and top-eco-banned steps |
-| kit update, partition, build 2 | every target, outline, pins and macros unmoved | SIGNOFF PASS, 29 checks: placement, pins, pin order and outline 0 changes, 15 cells resized; setup +6.7 ps at SS, hold +1.4 ps at FF and +3.3 ps at SS, clock-pin slew 31.9 ps, port skew 44.3 ps, IR drop 0.34%; layout of commit `2386ec5` on the RTL of `f8cca4f` | b2-signoff-group-eco-1 |
+| kit update, partition, build 3 | every target, outline, pins and macros unmoved | SIGNOFF PASS, 29 checks: placement, pins, pin order and outline 0 changes, 24 cells resized; setup +6.9 ps at SS, hold +2.95 ps at FF and +3.3 ps at SS, clock-pin slew 36.3 ps, port skew 26.9 ps core_clk and 36.0 ps mac_clk, IR drop 0.34% VDD and 0.32% VSS; layout of the RTL of `d382ae5` | b3-signoff-group-eco-1 |
 | kit update, partition | every target | SIGNOFF PASS: setup +11.8 ps, hold +3.9 ps at FF and +4.2 ps at SS, clock-pin slew 35.5 ps | rel11-release-group-eco-2 |
 | kit update, top | every target | SIGNOFF PASS: setup +5.5 ps at SS, hold +2.0 ps at FF and +12.8 ps at SS, clock-pin slew 56.6 ps (one leaf driver widened from BUFx8 to BUFx10), port skew 42.4 ps, IR drop 1.31%, 37 cells resized and none added, moved or removed | rel11-release-top-eco-1, rel11-top-eco-4 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 15 files at each of the four levels | handoff step |
@@ -126,8 +117,9 @@ A release is `make release` from a clean checkout at the release commit:
 and `ccm_eco`) record their figures in `runs/signoff.csv`, then `signoff run
 --release` on each of the four, which compares its figures with that record
 (the command refuses `--release` and `--record` in one run). On this machine
-the partition takes about four hours to its views, the top's detailed route
-three, and each top-level sign-off run one and a half, so a release from an
+the partition takes three to four hours to its views (2 h 58 min in build
+3), the top's detailed route one to three, and each top-level sign-off run
+one and a half, so a release from an
 empty build takes more than one session. The call may then be made again in
 the same checkout and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are
 redone only where their inputs changed, and steps that passed keep their
@@ -172,12 +164,13 @@ top-eco-views-1).
 
 ## RTL freeze
 
-The RTL is frozen at commit `f8cca4f`, which mends the refill underflow, the
+The RTL is frozen at commit `d382ae5`, which mends the refill underflow, the
 overflow counts lost before a flush and the one-cycle exit from a flush on a
-mac reset (`runs/rtl_repair.rst`). Any later change to the RTL needs a reason
-from a report, a review or a failing test. Release 1.1's layouts were built
-from the RTL before these mends (`1b4b325`, the same as at `ffaba69`), and
-build 2's from the frozen RTL.
+mac reset, and sets the core side's settle count to twelve (`runs/rtl_repair.rst`).
+Any later change to the RTL needs a reason from a report, a review or a
+failing test. Release 1.1's layouts were built from the RTL before these
+mends (`1b4b325`, the same as at `ffaba69`), and build 3's from the frozen
+RTL.
 
 The outlines join the specification's limits at the freeze: the partition's
 die is 96.336 x 117.720 um (11,340.7 um²) and the top's is 821.718 x
