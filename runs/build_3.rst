@@ -135,7 +135,9 @@ The partition's detailed route took 7,092 s on 12 threads (19,825
 violations after the first iteration, 0 after the last), and its swap stage
 chose the same cells as in the second call: the final session reads setup
 +10.7 ps at SS and hold +3.1 ps at FF, 29,518 cells (build3-group-2). The
-GDS was written at 23:25 UTC and the views at 23:36.
+GDS was written at 23:25 UTC and the views at 23:36. The picture drawn from
+this GDS by ``scripts/gds_picture.py`` is byte for byte the committed
+``ccm_group_build_3.png`` of the second call.
 
 The four-state step (23:37 to 23:42) fails on the listed netlist run alone
 (1,390 of 2,400 samples unknown); its RTL run and the run from known
