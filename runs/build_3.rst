@@ -183,6 +183,14 @@ Both runs compared the locked limits (lock 2 of 2 and 1 of 1 items).
    PASS  drc          3 of 3 items passed, 2787 s
    SIGNOFF PASS ccm_group_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The release runs of both partition levels, which compare their figures with
+that record, pass:
+
+- b3-release-group-1 (00:28 to 01:18 UTC): **SIGNOFF PASS**, 29 checks,
+  lock 2 of 2, record 17 of 17.
+- b3-release-group-eco-1 (00:44 to 01:32 UTC): **SIGNOFF PASS**, 30 checks,
+  lock 1 of 1, frozen 4 of 4 (placement kept), record 17 of 17.
+
 Their figures replace build 2's rows of the two partition levels in
 ``runs/signoff.csv``; the top levels' rows are still release 1.1's.
 
@@ -198,4 +206,8 @@ The top's layout started at 23:36 UTC on the partition's final views:
    4_cts     shift mode core_clk hold +15.0 ps; 27,433 cells
    5_1_groute core_clk setup +10.5 ps, hold +15.1 ps; 29,048 cells, SLVT 1.5%; 0 overflow
 
-Detailed route started at 00:44 UTC on 6 threads.
+Detailed route started at 00:44 UTC on 6 threads, beside the partitions'
+sign-off runs; it was in its first iteration at 01:40 (14,624 violations at
+80%), and the session's stop ends it. The top ECO, the top levels' sign-off
+and release runs, flat, the IR sum, scan shift, views-early and the hand-off
+are still to run on build 3.

@@ -1190,6 +1190,26 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0 (kit deck)
      - 
      - 
+   * - b3-release-group-1
+     - build 3's partition, ``signoff run signoff/ccm_group.toml --release -j 4`` (the release's step, 00:28 to 01:18 UTC)
+     - SIGNOFF PASS, 29 checks; lock 2 of 2, record 17 of 17 (against b3-signoff-group-1)
+     - +10.7 / 0
+     - 
+     - +3.1 (+2.0 at SS)
+     - 
+     - 0 (kit deck)
+     - 
+     - 
+   * - b3-release-group-eco-1
+     - build 3's partition ECO, ``signoff run signoff/ccm_group_eco.toml --release -j 4`` (the release's step, 00:44 to 01:32 UTC)
+     - SIGNOFF PASS, 30 checks; lock 1 of 1, [frozen] 4 of 4, record 17 of 17 (against b3-signoff-group-eco-1)
+     - +6.9 / 0
+     - 
+     - +2.95 (+3.3 at SS)
+     - 
+     - 0 (kit deck)
+     - 
+     - 
    * - formal-9
      - ``make formal`` in build 3's release at ``922d3d5`` on a new machine, harness of formal-8 (record formal)
      - 7 PASS; rtl_checks, prefetch_ready, flush_clears, no_overflow and no_underflow TIMEOUT at 1,802 to 1,803 s; all 12 broken copies fail
