@@ -197,7 +197,7 @@ Their figures replace build 2's rows of the two partition levels in
 Top
 ~~~
 
-The top's layout started at 23:36 UTC on the partition's final views:
+The top's layout (build3-top-1) started at 23:36 UTC on the partition's final views:
 
 .. code-block:: text
 

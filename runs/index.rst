@@ -1210,6 +1210,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0 (kit deck)
      - 
      - 
+   * - build3-top-1
+     - ccm top, RTL of ``d382ae5``, ``make release`` at ``922d3d5`` on build3-group-2's views (record build_3)
+     - global route; detailed route on 6 threads from 00:44 UTC, first iteration at the stop
+     - +10.5 / 0
+     - 
+     - +15.1
+     - 0
+     - 
+     - 29,048
+     - 
    * - formal-9
      - ``make formal`` in build 3's release at ``922d3d5`` on a new machine, harness of formal-8 (record formal)
      - 7 PASS; rtl_checks, prefetch_ready, flush_clears, no_overflow and no_underflow TIMEOUT at 1,802 to 1,803 s; all 12 broken copies fail

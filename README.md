@@ -72,7 +72,7 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| setup and hold, partition, build 3 | 941 ps core_clk at SS, hold at every corner | SIGNOFF PASS, 28 checks: setup +10.7 ps at SS, hold +2.0 ps at SS and +3.1 ps at FF, clock-pin slew 34.9 ps, port skew 26.8 ps core_clk and 35.5 ps mac_clk, IR drop 0.34% VDD and 0.32% VSS; layout of the RTL of `d382ae5` (picture `runs/ccm_group_build_3.png`) | b3-signoff-group-1, b3-release-group-1 |
+| setup and hold, partition, build 3 | 941 ps core_clk at SS, hold at every corner | SIGNOFF PASS, 28 checks: setup +10.7 ps at SS, hold +2.0 ps at SS and +3.1 ps at FF, clock-pin slew 34.9 ps, port skew 26.8 ps core_clk and 35.5 ps mac_clk, IR drop 0.34% VDD and 0.32% VSS; layout of commit `922d3d5` on the RTL of `d382ae5` (picture `runs/ccm_group_build_3.png`) | b3-signoff-group-1, b3-release-group-1 |
 | core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +16.3 ps at SS, +262.8 ps at TT, +364.9 ps at FF | rel11-release-group-3 |
 | mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +811.2 ps, extracted | rel11-group-2 (final stage) |
 | hold, partition | 10 ps uncertainty, every corner | +3.4 ps at FF, +5.4 ps at SS, +9.7 ps at TT, in both modes | rel11-release-group-3 |
@@ -107,7 +107,7 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 | partition cells | about 23,000 | 23,349 synthesized, 29,297 placed | rel11-release-group-3 |
 | top cells | about 17,000 | 11,447 synthesized, 29,055 placed, without the partitions; 185,061 logic cells over both levels | rel11-release-top-1 |
 | kit update, banned instances | 0 after the ECO | 0 at both ECO levels | group-eco-banned and top-eco-banned steps |
-| kit update, partition, build 3 | every target, outline, pins and macros unmoved | SIGNOFF PASS, 29 checks: placement, pins, pin order and outline 0 changes, 24 cells resized; setup +6.9 ps at SS, hold +2.95 ps at FF and +3.3 ps at SS, clock-pin slew 36.3 ps, port skew 26.9 ps core_clk and 36.0 ps mac_clk, IR drop 0.34% VDD and 0.32% VSS; layout of the RTL of `d382ae5` | b3-signoff-group-eco-1, b3-release-group-eco-1 |
+| kit update, partition, build 3 | every target, outline, pins and macros unmoved | SIGNOFF PASS, 29 checks: placement, pins, pin order and outline 0 changes, 24 cells resized; setup +6.9 ps at SS, hold +2.95 ps at FF and +3.3 ps at SS, clock-pin slew 36.3 ps, port skew 26.9 ps core_clk and 36.0 ps mac_clk, IR drop 0.34% VDD and 0.32% VSS; ECO of commit `922d3d5` on the layout above | b3-signoff-group-eco-1, b3-release-group-eco-1 |
 | kit update, partition | every target | SIGNOFF PASS: setup +11.8 ps, hold +3.9 ps at FF and +4.2 ps at SS, clock-pin slew 35.5 ps | rel11-release-group-eco-2 |
 | kit update, top | every target | SIGNOFF PASS: setup +5.5 ps at SS, hold +2.0 ps at FF and +12.8 ps at SS, clock-pin slew 56.6 ps (one leaf driver widened from BUFx8 to BUFx10), port skew 42.4 ps, IR drop 1.31%, 37 cells resized and none added, moved or removed | rel11-release-top-eco-1, rel11-top-eco-4 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 15 files at each of the four levels | handoff step |
