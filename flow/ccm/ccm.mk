@@ -147,14 +147,17 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	@test -s $@
 
 # Balance the register tree and mend setup and hold by threshold swaps, decided on the extracted wires
+# A second session takes shift-mode hold on the same wires.
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb $(VIEW_FILES) FORCE
-	$(call stamp,$(TOP_BUILD)/5_route.odb $(VIEW_FILES) $(TOP_SDC) $(COMMON_TCL) $(TOP_TCL) flow/ccm/eco.tcl \
-	  flow/common/eco.tcl flow/common/apply_swaps.tcl)
+	$(call stamp,$(TOP_BUILD)/5_route.odb $(VIEW_FILES) $(TOP_SDC) $(TOP_SHIFT_SDC) $(COMMON_TCL) $(TOP_TCL) flow/ccm/eco.tcl \
+	  flow/ccm/eco_shift.tcl flow/common/eco.tcl flow/common/shift.tcl flow/common/apply_swaps.tcl)
 
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco.stamp
 	@rm -f $@ $(TOP_BUILD)/5_2_eco_swaps.txt
 	$(FINAL_ENV) THREADS=6 $(TOP_BACK_END) flow/ccm/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_eco.log | \
 	  { grep -E "^(clock|core_clk|mac_clk_0|cells) |^5_2_eco[a-z_]*:|ERROR" || true; }
+	$(FINAL_ENV) THREADS=6 SHIFT_SDC_FILE=$(CURDIR)/$(TOP_SHIFT_SDC) $(TOP_BACK_END) flow/ccm/eco_shift.tcl 2>&1 | \
+	  tee $(TOP_BUILD)/logs/5_2_eco_shift.log | { grep -E "^(clock|core_clk|mac_clk_0|cells) |^5_2_eco_shift[a-z_]*:|ERROR" || true; }
 	$(call apply_swaps,$(TOP_BUILD))
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_2_eco.odb $(VIEW_FILES) FORCE

@@ -136,6 +136,21 @@ foreach entry [slew_violators 300] {
   }
 }
 puts "5_2_eco: $slew_swaps drivers moved to SLVT for slew"
+
+# Drive the partition pins near their views' limit harder by SLVT
+# Every data input of the partition's view carries a 40 ps transition limit. Extracted, the scan_en wires
+# of all eight partitions passed it by up to 3.8 ps at SS (b3-signoff-top-1), where the global route's
+# estimate had met it, so a driver whose partition pin is over 38 ps at the slow corner is moved to SLVT.
+set pin_swaps 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == ccm_group"] -filter "direction == input"] {
+  if {![regexp {/(core_clk|mac_clk)$} [get_full_name $pin]] && [get_property $pin slew_max] > 38} {
+    set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver ne ""} {
+      incr pin_swaps [swap_vt $driver SL]
+    }
+  }
+}
+puts "5_2_eco: $pin_swaps drivers of partition pins moved to SLVT for slew"
 report_top_stage 5_2_eco
 report_partition_clocks 5_2_eco
 write_swaps $masters $build/5_2_eco_swaps.txt
