@@ -211,3 +211,152 @@ sign-off runs; it was in its first iteration at 01:40 (14,624 violations at
 80%), and the session's stop ends it. The top ECO, the top levels' sign-off
 and release runs, flat, the IR sum, scan shift, views-early and the hand-off
 are still to run on build 3.
+
+Fourth call on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine was replaced again, and ``make release`` started at 02:46 UTC at
+``45ab642`` (no layout input changed since ``d382ae5``) in a fresh checkout
+that sees the locked limits, with an empty build. This machine ran the
+stages about twice as fast as the last one.
+
+Partition (build3-group-3). Every stage gave the third call's figures:
+global route +0.2 ps and +5.1 ps with 0 overflow (380 s), detailed route
+19,825 violations after the first iteration and 0 after the last (2,923 s on
+12 threads), the same 20 SLVT, 4 RVT and 4 capture-buffer swaps, and a final
+session at setup +10.7 ps (SS), hold +3.1 ps (FF), 29,518 cells. The views
+were written at 04:01 UTC. The partition ECO swapped 24 cells with 0 banned
+instances (04:08).
+
+Its four sign-off runs pass, and the two record runs wrote into
+``runs/signoff.csv`` exactly the figures that it already held:
+
+.. code-block:: text
+
+   signoff: group pass 04:27: SIGNOFF PASS ccm_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: group-eco-signoff pass 04:34: SIGNOFF PASS ccm_group_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff: release-group pass 04:54: SIGNOFF PASS ccm_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: release-group-eco pass 05:02: SIGNOFF PASS ccm_group_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+These are b3-signoff-group-2 (04:01 to 04:27), b3-signoff-group-eco-2
+(04:08 to 04:34), b3-release-group-2 (04:27 to 04:54) and
+b3-release-group-eco-2 (04:34 to 05:02). Their figures equal those of the
+third call's runs: setup +10.7 ps, hold +2.0 ps at SS and +3.1 ps at FF,
+clock-pin slew 34.9 ps, port skew 35.5 ps, IR drop 0.34%, 34.2 mW for the
+partition; setup +6.9 ps, hold +2.95 ps at FF and +3.3 ps at SS, slew
+36.3 ps, 24 cells resized for its ECO.
+
+Other steps: bench-underflow, group-bench (with its frozen half),
+refill-model and group-check pass. The proofs fail as listed (formal-10:
+7 proved, rtl_checks, prefetch_ready, flush_clears, no_overflow and
+no_underflow undecided at 1,801 to 1,802 s, all 12 broken copies fail), and
+four-state fails on the listed netlist run alone (1,405 and 1,390 of 2,400
+samples unknown).
+
+Top (build3-top-2), on the partition's final views from 04:01 UTC:
+
+.. code-block:: text
+
+   3_place      core_clk setup +47.3 ps, hold +5.6 ps; 25,723 cells
+   4_1_cts      −95.6 ps and −79.8 ps before repair, +3.4 ps and +4.2 ps after; 26,636 cells
+   4_cts        shift mode hold +15.0 ps; 27,433 cells
+   5_1_groute   setup +7.1 ps, hold +15.1 ps; 29,056 cells, SLVT 1.5%; 0 overflow (04:37)
+   5_route      0 violations (19,498 after the first iteration), 1 h 25 min on 6 threads, peak 28.2 GB
+   5_2_eco      12 register tree cells to RVT, 1 leaf driver, 134 cells to SLVT for setup, 22 to RVT for hold
+   6_final      setup +8.1 ps, hold +0.2 ps; 29,056 cells, SLVT 1.9% (GDS 06:09)
+
+The placed and clock-tree figures equal build3-top-1's, and the global
+route's differ from what was recorded for it (+10.5 ps, 29,048 cells), so
+the top's repair at global route did not repeat exactly between the two
+calls. The top's floorplan and scan check, the sub-x1 count and the banned
+count passed on this database.
+
+Its record run (b3-signoff-top-1, 06:12 to about 06:57 UTC) failed two
+checks. Its report was overwritten by the next run before the remaining
+checks were read; the 21 that had reported by 06:29 had passed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 324 s
+           fail slew/func/SS: 8 pins over; worst u_group4/scan_en 0.04376 ns (at most 0.04), u_group3/scan_en 0.04281 ns (at most 0.04)
+   FAIL  slack        29 of 30 items passed, 324 s
+           fail hold/shift/FF: -0.002363 ns (at least 0), scan_in[4] to u_group0/scan_in[4]; 1 of 6267 endpoints miss, by 0.002363 ns in all
+
+Each partition's scan_en pin is driven by a BUFx16f in RVT that repair had
+placed on the long wire from the band, and the view limits every partition
+data pin to 40 ps. The swap stage took only pins over 300 ps, so the pins
+between 40 and 44 ps went through. The shift hold miss is on the scan input
+port's path to partition 0, whose last buffer but one (wire10207) was LVT.
+The swap stage times the functional mode only, where the scan ports are
+false. Timed on the sign-off run's own parasitics, SLVT drivers take the
+worst scan_en pin to 34.4 ps, and wire10207 in RVT brings the hold path back
+above zero.
+
+The top ECO built on that database (0 banned, SLVT 2.13%) had its record run
+started at 06:57, and all 23 checks that had reported by 07:08, slack and
+electrical among them, had passed: the kit-update ECO's own slew step takes
+the pins over the updated kit's limit. The call was stopped at 07:14.
+
+Commit ``43e6cbd`` adds both to the top's swap stage: an SLVT driver for
+every partition pin over 38 ps at the slow corner, and a second session in
+shift mode on the same extracted wires that moves the cells of every hold
+path under 2 ps to RVT while the shift setup keeps 5 ps. (Its commit message
+puts the scan input's hold above 4 ps; the flow's session reads +1.0 ps.)
+The steps that read the top were cleared, and ``make release
+SIGNOFF_KEEP_PASSED=1`` was called again at 07:15, which redid the swap
+stage, the final stage and the GDS (build3-top-3):
+
+.. code-block:: text
+
+   5_2_eco: 8 drivers of partition pins moved to SLVT for slew
+   5_2_eco_shift_before: mac_clk_0 hold -2.4 ps
+   5_2_eco_shift: 1 cells moved to RVT for shift hold
+   5_2_eco_shift: mac_clk_0 hold +1.0 ps, core_clk hold +2.4 ps
+
+The top's record run on build3-top-3 (b3-signoff-top-2, ``signoff run
+signoff/ccm.toml -j 8 --record``, 07:20 to 08:04 UTC) passes:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 208 s
+   PASS  electrical   13 of 13 items passed, 208 s
+   PASS  clocks       10 of 10 items passed, 495 s
+   PASS  ir           2 of 2 items passed, 947 s
+   PASS  drc          3 of 3 items passed, 2604 s
+   SIGNOFF PASS ccm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b3-signoff-top-1
+     - b3-signoff-top-2
+   * - setup at SS (func)
+     - passed
+     - +8.1 ps (``reg_wdata[18]`` to ``u_group7/reg_wdata[18]``)
+   * - hold at FF (func)
+     - passed
+     - +0.35 ps (``cfg_in_data[52]`` to ``u_cfg_skid.skid_beat_q[52]``)
+   * - hold at FF (shift)
+     - −2.4 ps
+     - +0.35 ps
+   * - worst partition pin slew at SS
+     - 43.8 ps (8 pins over 40 ps)
+     - 34.4 ps (``u_group4/scan_en``)
+
+Clock-pin slew is 56.3 ps at TT, port skew 39.9 ps on core_clk at SS, IR
+drop 1.31% on VDD and 1.23% on VSS, 294.7 mW. Its record replaces release
+1.1's top rows in ``runs/signoff.csv``. The IR sum on this run and
+b3-signoff-group-2 passes (08:04): 1.646% on VDD and 1.547% on VSS against
+2%. Scan shift (every chain of both levels), the top's floorplan and scan
+check, the sub-x1 and banned counts, the top ECO (0 banned, SLVT 2.13%),
+views-early and the hand-off (15 files) pass on build3-top-3.
+
+The top ECO's record run on build3-top-3's ECO started at 08:04. The flat
+run and the top levels' release runs wait for it.
+
+.. image:: ccm_build_3.png
+   :alt: build 3's top from its GDS, M7 and above hidden
+
+Build 3's top from its GDS (build3-top-3, commit ``43e6cbd``,
+``scripts/gds_picture.py``, M7 and above hidden).

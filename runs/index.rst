@@ -1230,6 +1230,106 @@ clocks. Area is the standard-cell, tap and macro area.
      - 
      - 
      - 
+   * - build3-group-3
+     - ccm_group, RTL of ``d382ae5``, ``make release`` at ``45ab642`` in an empty build on a second new machine (record build_3)
+     - final database, GDS and views (flow's final session); global route 380 s, detailed route 2,923 s on 12 threads
+     - +10.7 / 0
+     - +793.9 / 0
+     - +3.1
+     - 0
+     - 0 routing violations
+     - 29,518
+     - 
+   * - b3-signoff-group-2
+     - build 3's partition (build3-group-3), ``signoff run signoff/ccm_group.toml -j 4 --record`` (the release's step, 04:01 to 04:27 UTC)
+     - SIGNOFF PASS, 28 checks; figures and record rows equal to b3-signoff-group-1's
+     - +10.7 / 0
+     - 
+     - +3.1 (+2.0 at SS)
+     - 
+     - 0 (kit deck)
+     - 
+     - 
+   * - b3-signoff-group-eco-2
+     - build 3's partition ECO (24 cells swapped on build3-group-3), ``signoff run signoff/ccm_group_eco.toml -j 4 --record`` (04:08 to 04:34 UTC)
+     - SIGNOFF PASS, 29 checks; [frozen] 4 of 4 with 0 changes, 24 cells resized; figures equal to b3-signoff-group-eco-1's
+     - +6.9 / 0
+     - 
+     - +2.95 (+3.3 at SS)
+     - 
+     - 0 (kit deck)
+     - 
+     - 
+   * - b3-release-group-2
+     - build 3's partition, ``signoff run signoff/ccm_group.toml --release -j 4`` (04:27 to 04:54 UTC)
+     - SIGNOFF PASS, 29 checks
+     - +10.7 / 0
+     - 
+     - +3.1 (+2.0 at SS)
+     - 
+     - 0 (kit deck)
+     - 
+     - 
+   * - b3-release-group-eco-2
+     - build 3's partition ECO, ``signoff run signoff/ccm_group_eco.toml --release -j 4`` (04:34 to 05:02 UTC)
+     - SIGNOFF PASS, 30 checks
+     - +6.9 / 0
+     - 
+     - +2.95 (+3.3 at SS)
+     - 
+     - 0 (kit deck)
+     - 
+     - 
+   * - formal-10
+     - ``make formal`` in build 3's fourth call at ``45ab642``, harness of formal-8 (record formal)
+     - 7 PASS; rtl_checks, prefetch_ready, flush_clears, no_overflow and no_underflow TIMEOUT at 1,801 to 1,802 s; all 12 broken copies fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - build3-top-2
+     - ccm top, RTL of ``d382ae5``, ``make release`` at ``45ab642`` on build3-group-3's views (record build_3)
+     - final database and GDS (flow's final session); detailed route 1 h 25 min on 6 threads, peak 28.2 GB
+     - +8.1 / 0
+     - +1,055.2 / 0
+     - +0.2
+     - 0
+     - 0 routing violations
+     - 29,056
+     - 4,198.6 without the partitions
+   * - b3-signoff-top-1
+     - build3-top-2, ``signoff run signoff/ccm.toml -j 8 --record`` (the release's step, 06:12 to about 06:57 UTC)
+     - FAIL: electrical (8 partition scan_en pins over 40 ps at SS, worst 43.8 ps) and slack (shift hold at FF −2.4 ps, scan_in[4] to u_group0); the 21 checks read before its report was overwritten had passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - build3-top-3
+     - build3-top-2's routed database, swap stage of ``43e6cbd`` (partition pins over 38 ps get SLVT drivers, shift-mode hold session)
+     - final database and GDS; 8 scan_en drivers to SLVT, 1 cell to RVT for shift hold (mac_clk_0 shift hold −2.4 to +1.0 ps)
+     - +8.1 / 0
+     - +1,055.2 / 0
+     - +0.2
+     - 0
+     - 0 routing violations
+     - 29,056
+     - 4,198.6 without the partitions
+   * - b3-signoff-top-2
+     - build3-top-3, ``signoff run signoff/ccm.toml -j 8 --record`` (the release's step, 07:20 to 08:04 UTC)
+     - SIGNOFF PASS, 29 checks, lock 2 of 2; clock-pin slew 56.3 ps, port skew 39.9 ps, partition pin slew 34.4 ps, IR drop 1.31% VDD; 294.7 mW
+     - +8.1 / 0
+     - 
+     - +0.35 (+7.1 at SS)
+     - 
+     - 0 (kit deck)
+     - 29,057
+     - 
    * - ci-b3-3
      - ``.ci/run`` on a clean clone of 922d3d5 with an empty HOME on a new machine, beside the partition's layout and the proofs
      - exit 0, 34 min 9 s

@@ -1,19 +1,19 @@
 name,figure,value
 ccm,bench_cycles,8662
 ccm,bench_throughput_gbps,800
-ccm,cell_area_um2,4197.98
+ccm,cell_area_um2,4198.62
 ccm,core_area_um2,215833
 ccm,die_area_um2,224970
 ccm,excepted_endpoints,152
 ccm,exceptions,8
-ccm,hold_slack_ns,0.000101
+ccm,hold_slack_ns,0.000349
 ccm,max_delays_ns,0.941
 ccm,period_ns,0.941
-ccm,power_mw,293.874
-ccm,setup_slack_ns,0.005877
+ccm,power_mw,294.656
+ccm,setup_slack_ns,0.008108
 ccm,synth_cells,11447
 ccm,timed_endpoints,15032
-ccm,wire_length_um,1.09241e+06
+ccm,wire_length_um,1.09219e+06
 ccm_eco,bench_cycles,8662
 ccm_eco,bench_throughput_gbps,800
 ccm_eco,cell_area_um2,4198

@@ -8,7 +8,7 @@ calendar and sends them out on four 256-bit segment lanes, with every frame's
 start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 `ccm_group` partitions (five two-clock 64x64 SRAMs each) under the `ccm` top.
 
-![Release 1.1's top ccm from its GDS (rel11-top-3), M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_release_1_1_build2.png)
+![Build 3's top ccm from its GDS (build3-top-3), M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_build_3.png)
 
 The RTL is frozen at `d382ae5`, which mends three faults of the RTL that
 release 1.1 was built from (record `runs/rtl_repair.rst`, design review R27,
@@ -30,17 +30,18 @@ twelve runs, its coverage and its mutants pass at both levels
 
 Build 3 lays both levels out from `d382ae5` with `make release` in an empty
 build (record `runs/build_3.rst`). Its partition is routed with 0 violations
-and is **SIGNOFF PASS** in its record run (b3-signoff-group-1, 28 checks:
-setup +10.7 ps at SS, hold +2.0 ps at its worst corner, 34.2 mW) and its
-release run (b3-release-group-1). Its kit-update ECO is **SIGNOFF PASS** in
-its record run with placement, pins, pin order and outline frozen: no cell
-or SRAM added, removed or moved, 24 cells resized (b3-signoff-group-eco-1,
-29 checks), and in its release run (b3-release-group-eco-1). The top's
-layout, the top ECO and the top levels' sign-off and release runs are still
-to come, so the
-mended RTL has no signed-off top yet, and `make release` has to be called
-again in the same build with `SIGNOFF_KEEP_PASSED=1`, or from an empty build,
-to finish it.
+and is **SIGNOFF PASS** in its record and release runs (b3-signoff-group-2,
+28 checks: setup +10.7 ps at SS, hold +2.0 ps at its worst corner, 34.2 mW;
+b3-release-group-2). Its kit-update ECO is **SIGNOFF PASS** in both runs with
+placement, pins, pin order and outline frozen: no cell or SRAM added,
+removed or moved, 24 cells resized (b3-signoff-group-eco-2, 29 checks;
+b3-release-group-eco-2). The top, laid out on the partition's final views
+with the swap stage of `43e6cbd`, is **SIGNOFF PASS** in its record run
+(b3-signoff-top-2, 29 checks: setup +8.1 ps at SS, hold +0.35 ps at FF,
+clock-pin slew 56.3 ps, IR drop 1.31%), and the IR sum, scan shift, the
+banned counts and the hand-off pass on it. The top ECO's record run, the
+flat run and the top levels' release runs have not run on build 3, so build
+3 is not yet released.
 
 Release 1.1 is the last release whose four levels are signed off. It was
 built from the RTL before the mends at commit `ffaba69` (layout, flow,
@@ -73,6 +74,7 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 | target | requirement | measured | run |
 |---|---|---|---|
 | setup and hold, partition, build 3 | 941 ps core_clk at SS, hold at every corner | SIGNOFF PASS, 28 checks: setup +10.7 ps at SS, hold +2.0 ps at SS and +3.1 ps at FF, clock-pin slew 34.9 ps, port skew 26.8 ps core_clk and 35.5 ps mac_clk, IR drop 0.34% VDD and 0.32% VSS; layout of commit `922d3d5` on the RTL of `d382ae5` (picture `runs/ccm_group_build_3.png`) | b3-signoff-group-1, b3-release-group-1 |
+| setup and hold, top, build 3 | 941 ps core_clk at SS, hold at every corner | SIGNOFF PASS, 29 checks: setup +8.1 ps at SS, +162.8 ps at TT, +251.2 ps at FF; hold +0.35 ps at FF, +4.5 ps at TT, +7.1 ps at SS in both modes; clock-pin slew 56.3 ps; port skew 39.9 ps core_clk; partition pin slew 34.4 ps at worst (40 ps limit); IR drop 1.31% VDD and 1.23% VSS (sums with the partition 1.65% and 1.55%); 29,057 placed cells, 185,701 over both levels; layout of commit `43e6cbd` (picture `runs/ccm_build_3.png`) | b3-signoff-top-2, ir-total step |
 | core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +16.3 ps at SS, +262.8 ps at TT, +364.9 ps at FF | rel11-release-group-3 |
 | mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +811.2 ps, extracted | rel11-group-2 (final stage) |
 | hold, partition | 10 ps uncertainty, every corner | +3.4 ps at FF, +5.4 ps at SS, +9.7 ps at TT, in both modes | rel11-release-group-3 |
@@ -118,11 +120,12 @@ A release is `make release` from a clean checkout at the release commit:
 `make signoff`, whose four sign-off runs (`ccm_group`, `ccm`, `ccm_group_eco`
 and `ccm_eco`) record their figures in `runs/signoff.csv`, then `signoff run
 --release` on each of the four, which compares its figures with that record
-(the command refuses `--release` and `--record` in one run). On this machine
-the partition takes three to four hours to its views (2 h 58 min in build
-3), the top's detailed route one to three, and each top-level sign-off run
-one and a half, so a release from an
-empty build takes more than one session. The call may then be made again in
+(the command refuses `--release` and `--record` in one run). In build 3's
+fourth call the partition took 1 h 15 min to its views, the top 2 h 08 min
+from synthesis to GDS (1 h 25 min of it detailed route), each partition
+sign-off run about 27 minutes and the top's 44 minutes. The top's runs, the
+top ECO's and the flat run take turns, so a release from an empty build
+takes about as long as one session, and longer on a slower machine. The call may then be made again in
 the same checkout and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are
 redone only where their inputs changed, and steps that passed keep their
 outcome. The record that the release compares with is then committed.
@@ -245,8 +248,10 @@ and `eco-widen-cases` on the top ECO's build).
 Both levels end their back end with threshold swaps on the routed database,
 decided on its extracted wires (`make ccm_group-eco`, `make ccm-eco`). The
 partition takes them in each mode. The top's swaps also give an SLVT driver
-to every pin over 300 ps of slew, and skip a hold swap that would push a load
-past 250 ps. A repair stage with buffers on the routed top was tried and is
+to every pin over 300 ps of slew and to every partition pin over 38 ps at the
+slow corner (the views allow 40 ps), and skip a hold swap that would push a
+load past 250 ps. A second session in shift mode, on the same extracted
+wires, moves the cells of every shift hold path under 2 ps to RVT. A repair stage with buffers on the routed top was tried and is
 not in the flow (`runs/route_4.rst`).
 
 `make handoff` collects, for the partition and the top, frozen and ECO, the
