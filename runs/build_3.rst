@@ -352,7 +352,13 @@ b3-signoff-group-2 passes (08:04): 1.646% on VDD and 1.547% on VSS against
 check, the sub-x1 and banned counts, the top ECO (0 banned, SLVT 2.13%),
 views-early and the hand-off (15 files) pass on build3-top-3.
 
-The top ECO's record run on build3-top-3's ECO started at 08:04. The flat
+The top ECO on build3-top-3 (build3-top-eco-1) swapped 72 cells (64 to SLVT
+for setup, 7 to RVT for hold) with 0 banned instances, and widened one
+register leaf driver into the fill beside it (``clkbuf_leaf_57_core_clk_regs``,
+BUFx8 to BUFx10 in SLVT, load slew 73.8 to 65.8 ps at SS), so
+``eco/widen.tcl`` is still needed. Its session reads setup −33.7 ps before
+and +11.4 ps after at SS, hold −0.4 ps before and +3.3 ps after at FF.
+The top ECO's record run started at 08:04. The flat
 run and the top levels' release runs wait for it.
 
 .. image:: ccm_build_3.png

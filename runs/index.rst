@@ -1320,6 +1320,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0 routing violations
      - 29,056
      - 4,198.6 without the partitions
+   * - build3-top-eco-1
+     - kit-update ECO of build3-top-3 on the partition ECO's views (``make ccm_eco``, the release's step, 07:20 to 07:27 UTC)
+     - ECO database and GDS; 72 cells swapped, 1 leaf driver widened (BUFx8 to BUFx10), 0 banned, SLVT 2.13%
+     - +11.4 / 0
+     - 
+     - +3.3
+     - 
+     - 
+     - 29,056
+     - 
    * - b3-signoff-top-2
      - build3-top-3, ``signoff run signoff/ccm.toml -j 8 --record`` (the release's step, 07:20 to 08:04 UTC)
      - SIGNOFF PASS, 29 checks, lock 2 of 2; clock-pin slew 56.3 ps, port skew 39.9 ps, partition pin slew 34.4 ps, IR drop 1.31% VDD; 294.7 mW
