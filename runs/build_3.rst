@@ -358,8 +358,12 @@ register leaf driver into the fill beside it (``clkbuf_leaf_57_core_clk_regs``,
 BUFx8 to BUFx10 in SLVT, load slew 73.8 to 65.8 ps at SS), so
 ``eco/widen.tcl`` is still needed. Its session reads setup −33.7 ps before
 and +11.4 ps after at SS, hold −0.4 ps before and +3.3 ps after at FF.
-The top ECO's record run started at 08:04. The flat
-run and the top levels' release runs wait for it.
+The top ECO's record run (b3-signoff-top-eco-1, ``signoff run
+signoff/ccm_eco.toml -j 8 --record``) started at 08:04. At 08:35 UTC, 27 of its
+checks had reported and passed, frozen, slack, electrical, clocks, ir, lvs
+and routing among them, and drc was still running. The session's stop ends
+it, so it has no verdict. The flat run and the top levels' release runs wait
+for it and have not run.
 
 .. image:: ccm_build_3.png
    :alt: build 3's top from its GDS, M7 and above hidden

@@ -1340,6 +1340,16 @@ clocks. Area is the standard-cell, tap and macro area.
      - 0 (kit deck)
      - 29,057
      - 
+   * - b3-signoff-top-eco-1
+     - build3-top-eco-1, ``signoff run signoff/ccm_eco.toml -j 8 --record`` (the release's step, from 08:04 UTC)
+     - no verdict: 27 checks passed by 08:35, drc still running at the session's stop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-b3-3
      - ``.ci/run`` on a clean clone of 922d3d5 with an empty HOME on a new machine, beside the partition's layout and the proofs
      - exit 0, 34 min 9 s
