@@ -125,8 +125,9 @@ fourth call the partition took 1 h 15 min to its views, the top 2 h 08 min
 from synthesis to GDS (1 h 25 min of it detailed route), each partition
 sign-off run about 27 minutes and the top's 44 minutes. The top's runs, the
 top ECO's and the flat run take turns, so a release from an empty build
-takes about as long as one session, and longer on a slower machine. The call may then be made again in
-the same checkout and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are
+takes about seven hours on such a machine (an estimate from these times, since
+no call has yet run it whole). The call may then be made again in the same
+checkout and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are
 redone only where their inputs changed, and steps that passed keep their
 outcome. The record that the release compares with is then committed.
 
@@ -251,8 +252,8 @@ partition takes them in each mode. The top's swaps also give an SLVT driver
 to every pin over 300 ps of slew and to every partition pin over 38 ps at the
 slow corner (the views allow 40 ps), and skip a hold swap that would push a
 load past 250 ps. A second session in shift mode, on the same extracted
-wires, moves the cells of every shift hold path under 2 ps to RVT. A repair stage with buffers on the routed top was tried and is
-not in the flow (`runs/route_4.rst`).
+wires, moves the cells of every shift hold path under 2 ps to RVT. A repair
+stage with buffers on the routed top was tried and is not in the flow (`runs/route_4.rst`).
 
 `make handoff` collects, for the partition and the top, frozen and ECO, the
 GDS, the abstract LEF, Liberty at SS, TT and FF, the scan-inserted netlist,
