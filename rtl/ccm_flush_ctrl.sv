@@ -16,6 +16,7 @@ module ccm_flush_ctrl (
   logic       request_q;
   logic       drop_q;
   logic       drop_delay_q;
+  logic       first_q;
   logic       pending_q;
   logic       flushing_q;
   logic       idle;
@@ -71,11 +72,16 @@ module ccm_flush_ctrl (
   // Hide the overflow toggles that the write side clears as it drops the
   // acknowledge. The clear can be seen a cycle after the acknowledge, and drops
   // from before the flush are all seen by the cycle that the drop phase starts.
+  // Until the first flush after reset has ended, the write side has not been
+  // cleared since this side's pointers were: its toggles come from its state at
+  // power-up or from pointers that this side no longer holds, so none is a drop.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       drop_delay_q <= 1'b0;
+      first_q      <= 1'b1;
     end else begin
       drop_delay_q <= drop_q;
+      first_q      <= first_q && flushing_q;
     end
   end
 
@@ -83,6 +89,6 @@ module ccm_flush_ctrl (
   assign flushing      = flushing_q;
   assign load          = request_q && acknowledged;
   assign busy          = flushing_q || pending_q;
-  assign overflow_mask = drop_delay_q;
+  assign overflow_mask = drop_delay_q || first_q;
 
 endmodule
