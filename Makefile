@@ -226,11 +226,12 @@ ci: ci-model ci-flow ci-top-early ci-sub-x1 ci-views-early ci-function ci-refill
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
-# The partition's directed bench on the current RTL and on the RTL before the refill, overflow and flush
-# mends, and the refill cycle model
+# The partition's directed bench on the current RTL, on the RTL before the refill, overflow and flush
+# mends and on the RTL before the power-up overflow mend, and the refill cycle model
 ci-refill:
 	$(MAKE) group-bench
 	$(MAKE) group-bench-frozen
+	$(MAKE) group-bench-power-up-frozen
 	$(MAKE) refill-model
 
 ci-function:
@@ -338,7 +339,7 @@ signoff-step-views-early: signoff-step-top-eco signoff-layout-group
 signoff-step-bench-underflow:
 	$(call run_step,bench-underflow,$(MAKE) bench-underflow)
 signoff-step-group-bench:
-	$(call run_step,group-bench,$(MAKE) group-bench && $(MAKE) group-bench-frozen)
+	$(call run_step,group-bench,$(MAKE) group-bench && $(MAKE) group-bench-frozen && $(MAKE) group-bench-power-up-frozen)
 signoff-step-refill-model:
 	$(call run_step,refill-model,$(MAKE) refill-model)
 signoff-step-group-eco: signoff-layout-group

@@ -783,6 +783,89 @@ module ccm_group_tb #(
     end
   endtask
 
+  // Power up from the flop states that the run starts with (random, or all one
+  // with +verilator+rand+reset+1), PCS words on every mac cycle, both resets at
+  // their minimum lengths and overlapping, the core side's ending before the
+  // write side's reset acts. No word is dropped after the resets, so after the
+  // flush every COUNT[c][3] must read 0. +power_up=0 drops core_rst_n at 1,640 ps
+  // and mac_rst_n at 3,390 ps, 1 at random times from the run's seed, 2 holds
+  // both from the start and releases each after four of its own cycles, 3 drops
+  // mac_rst_n at 60,000 ps, long after the core side's reset and its flush have
+  // ended and before channel 0 can fill again.
+  bit pcs_on = 1'b0;
+
+  task automatic pcs_words();
+    while (pcs_on) begin
+      send_word($urandom_range(3, 0), idle_word());
+    end
+    end_words();
+  endtask
+
+  task automatic test_power_up_overflow();
+    int          pattern;
+    time         core_fall;
+    time         mac_fall;
+    logic [31:0] value;
+    int          overflows;
+
+    if (!$value$plusargs("power_up=%d", pattern)) begin
+      pattern = 0;
+    end
+    core_fall = 1640;
+    mac_fall  = 3390;
+    if (pattern == 1) begin
+      core_fall = time'($urandom_range(4000, 500));
+      mac_fall  = core_fall + time'($urandom_range(3700, 0));
+    end else if (pattern == 2) begin
+      core_fall = 0;
+      mac_fall  = 0;
+    end else if (pattern == 3) begin
+      mac_fall  = 60000;
+    end
+    if (pattern != 2) begin
+      core_rst_n = 1'b1;
+      mac_rst_n  = 1'b1;
+    end
+    note($sformatf("power-up pattern %0d: core_rst_n falls at %0d ps, mac_rst_n at %0d ps", pattern, core_fall, mac_fall));
+
+    pcs_on = 1'b1;
+    fork
+      pcs_words();
+    join_none
+    fork
+      begin
+        #(core_fall);
+        core_rst_n = 1'b0;
+        repeat (4) @(posedge core_clk);
+        #200;
+        core_rst_n = 1'b1;
+        note($sformatf("core_rst_n rises at %0d ps", $time));
+      end
+      begin
+        #(mac_fall);
+        mac_rst_n = 1'b0;
+        repeat (4) @(posedge mac_clk);
+        #300;
+        mac_rst_n = 1'b1;
+        note($sformatf("mac_rst_n rises at %0d ps", $time));
+      end
+    join
+    repeat (6) @(negedge core_clk);
+    wait_flush_end(400);
+    pcs_on = 1'b0;
+    repeat (20) @(negedge core_clk);
+
+    overflows = 0;
+    for (int c = 0; c < 4; c++) begin
+      reg_read(count_addr(c, COUNT_OVERFLOW), value);
+      if (value !== 32'd0) begin
+        overflows++;
+        fail($sformatf("COUNT[%0d][3] reads %0d after the flush that follows power-up", c, value));
+      end
+    end
+    note($sformatf("%0d of 4 overflow counters not 0 after the flush", overflows));
+  endtask
+
   // Run one test
   initial begin
     string name;
@@ -804,11 +887,14 @@ module ccm_group_tb #(
       end
     join_none
 
-    reset_all();
+    if (name != "power_up_overflow") begin
+      reset_all();
+    end
     case (name)
       "refill":           test_refill();
       "overflow_flush":   test_overflow_flush();
       "flush_reset_skew": test_flush_reset_skew();
+      "power_up_overflow": test_power_up_overflow();
       default:            fail($sformatf("unknown test %s", name));
     endcase
 
