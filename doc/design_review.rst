@@ -519,7 +519,7 @@ limits do not share are answered as such.
 RTL repair
 ----------
 
-These findings came from directed cases at the partition's pins after the
+These findings came from directed cases and power-up runs at the partition's pins after the
 layout of release 1.1. Each has a test that fails on the RTL before its fix.
 
 .. list-table::
@@ -538,8 +538,8 @@ layout of release 1.1. Each has a test that fails on the RTL before its fix.
        through a synchronizer.
      - medium
      - The write side clears its toggles as it drops the acknowledge, and the
-       counters ignore toggle edges only in the drop phase and one cycle
-       after.
+       counters ignore toggle edges in the drop phase and one cycle after,
+       and from a core reset until the first flush after it has ended (R57).
      - ``make group-bench`` (overflow_flush: every mode, drops 0 to 24
        cycles ahead of the write)
    * - R53
@@ -586,3 +586,21 @@ layout of release 1.1. Each has a test that fails on the RTL before its fix.
        crossed (plan, Flush handshake and mode loading).
      - ``make four-state-rtl``; ``tests/cases/four_state/settle_count_seven.patch``
        must fail it
+   * - R57
+     - After power-up, with both resets at their minimum lengths and
+       overlapping, the write side can drop the word in its input register
+       from its power-up state at the edge at which its reset acts, and that
+       toggle edge reaches the counters in the request phase of the flush
+       after the core side's reset, where only the drop phase was ignored.
+       COUNT[0][3] then reads 1 although no word was dropped after the
+       resets.
+     - low
+     - The counters ignore every overflow toggle edge from the core side's
+       reset until the first flush after it has ended, since until that
+       handshake has cleared the write side its toggles are not drops.
+       Drops before a later FLUSH or MODE write or ``mac_rst_n`` are still
+       counted (R52).
+     - ``make group-bench`` (power_up_overflow: 32 random and one all-one
+       power-up state, four reset patterns each);
+       ``make group-bench-power-up-frozen`` must see it fail on the RTL
+       before the fix

@@ -335,7 +335,11 @@ Each word dropped as overflow flips a toggle that crosses to the counters.
 They ignore toggle edges in the cycles in which the core side waits for the
 acknowledge to fall (steps 6 to 8), delayed by one cycle (``overflow_mask``).
 This hides the clear of step 7 and still counts every word dropped before the
-write side entered the flush.
+write side entered the flush. From the core side's reset until the first
+flush after it has ended, the counters ignore every toggle edge: until that
+handshake has cleared the write side, its toggles come from its state at
+power-up or from pointers that no longer match the core side's, so none of
+them is a dropped word.
 
 The request that the mac side raises in its own reset chains a flush in the
 same way. The acknowledge to the core side comes from ``ack_out_q``, which

@@ -10,23 +10,26 @@ start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 
 ![Build 3's top ccm from its GDS (build3-top-3), M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_build_3.png)
 
-The RTL is frozen at `d382ae5`, which mends three faults of the RTL that
+The RTL is frozen at `e5fd435`, which mends four faults of the RTL that
 release 1.1 was built from (record `runs/rtl_repair.rst`, design review R27,
-R52 and R53). A channel whose slots came two cycles apart could delete twice
+R52, R53 and R57). A channel whose slots came two cycles apart could delete twice
 and find no head at its third slot inside a frame. A deletion now waits until
 the prefetch holds a third entry of the channel, and the refill order serves
 a nearly empty channel with three words or more first. Overflow drops just
-before a FLUSH write went uncounted, and the counters now ignore overflow
-toggles only in the drop phase of the handshake. A `mac_rst_n` late in a
+before a FLUSH write went uncounted, and after power-up a drop made from the
+write side's state before its reset could be counted. The counters now
+ignore overflow toggles in the drop phase of each handshake, and from the
+core side's reset until the first flush after it has ended. A `mac_rst_n` late in a
 flush could end the flush for a cycle, so the write side now drops its
 acknowledge a mac edge after it raises its request, and the core side takes
 the acknowledge twelve cycles after its own reset, once that later
 acknowledge has crossed (R56). Each mend has a test that fails on the RTL
-before it (`make group-bench-frozen`, and for R56 the run from unknown flops,
+before it (`make group-bench-frozen`; for R57 `make group-bench-power-up-frozen`;
+for R56 the run from unknown flops,
 `make four-state-rtl`), the refill model finds no slot without a head at
 prefetch depths 3 and 4 (`make refill-model`), and the sign-off bench's
 twelve runs, its coverage and its mutants pass at both levels
-(fn-settle-group, fn-settle-top).
+(fn-power-up-group, fn-power-up-top).
 
 Build 3 lays both levels out from `d382ae5` with `make release` in an empty
 build (record `runs/build_3.rst`). Its partition is routed with 0 violations
@@ -170,13 +173,14 @@ top-eco-views-1).
 
 ## RTL freeze
 
-The RTL is frozen at commit `d382ae5`, which mends the refill underflow, the
-overflow counts lost before a flush and the one-cycle exit from a flush on a
-mac reset, and sets the core side's settle count to twelve (`runs/rtl_repair.rst`).
+The RTL is frozen at commit `e5fd435`, which mends the refill underflow, the
+overflow counts lost before a flush, the one-cycle exit from a flush on a
+mac reset and the overflow counted from the write side's power-up state, and
+sets the core side's settle count to twelve (`runs/rtl_repair.rst`).
 Any later change to the RTL needs a reason from a report, a review or a
 failing test. Release 1.1's layouts were built from the RTL before these
-mends (`1b4b325`, the same as at `ffaba69`), and build 3's from the frozen
-RTL.
+mends (`1b4b325`, the same as at `ffaba69`), build 3's from the RTL of
+`d382ae5`, before the power-up mend, and build 4's from the frozen RTL.
 
 The outlines join the specification's limits at the freeze: the partition's
 die is 96.336 x 117.720 um (11,340.7 um²) and the top's is 821.718 x
