@@ -191,3 +191,59 @@ count at 9 (three cycles), as the case of the old count did.
 
 The top's survivors are numbered 102 and 106 in this RTL (103 and 107
 before); they are the same two mutants.
+
+Overflow counted from the write side's power-up state
+-----------------------------------------------------
+
+The mend of the counts lost before a FLUSH write (``f8cca4f``) made the
+counters ignore overflow toggle edges only in the drop phase of a handshake.
+Runs of the partition and the top from random flop states, with both resets
+at their minimum lengths and overlapping, then read 1 in some COUNT[c][3]
+after the flush that follows the resets, though no word was dropped after
+them (design review R57). In the failing case the core side's synchronized
+reset ends first and its flush is in the request phase; at the mac edge at
+which the write side's reset acts, the write side still holds its power-up
+state (not in a flush, channel 0 read as full), takes the word in its input
+register as an overflow and flips ``overflow_toggle[0]``, since its
+per-channel block has no reset term. The edge crosses ``u_overflow_sync`` and
+reaches the counters in the request phase, where they no longer ignored it.
+
+The same holds for every toggle edge that reaches the counters before the
+first handshake after the core side's reset has cleared the write side: it
+comes from the write side's power-up state, or from write pointers that no
+longer match the read pointers that the core reset cleared, and is not a
+dropped word. ``ccm_flush_ctrl`` now holds ``overflow_mask`` from its reset
+until that first flush has ended (``first_q``), and in the drop phase of every
+later flush as before (``e5fd435``). A mask over only the twelve settle cycles
+after the core reset also removes the failing cases but does not cover a
+``core_rst_n`` released long before ``mac_rst_n``, so it was not taken.
+
+The partition bench's ``power_up_overflow`` test starts from random flop
+states (seeds 1 to 32) and from all-one states, with four reset patterns each:
+the failing case's times, random overlapping times, both resets held from the
+start, and ``mac_rst_n`` long after the core side's reset and flush. Words
+arrive on every mac cycle; after the flush every COUNT[c][3] must read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``/work/main`` at ``ddc1e9a``, RTL of ``e5fd435``)
+     - result
+   * - ``make group-bench`` (power-up-bench-1)
+     - PASS: refill at depths 3 and 4, overflow_flush, flush_reset_skew, and power_up_overflow in 132 of 132 runs
+   * - ``make group-bench-frozen`` (RTL of ``1b4b325``)
+     - every earlier test fails, as it must
+   * - ``make group-bench-power-up-frozen`` (RTL of ``d382ae5``)
+     - power_up_overflow fails in 10 of 132 runs, as it must: COUNT[0][3] reads 1 (seeds 13 and 23 in three patterns, seeds 2, 4, 12 and 23 with both resets held from the start)
+   * - ``make four-state-rtl`` (four-state-power-up-rtl)
+     - PASS, 0 unknown of 15,300 samples in both scenarios
+   * - sign-off bench, coverage, mutants, partition (fn-power-up-group)
+     - 16 of 16 runs; lines 98.96%, branches 99.41%; mutants 28 of 30, control 17 of 20, the same survivors
+   * - sign-off bench, coverage, mutants, top (fn-power-up-top)
+     - 23 of 23 runs; lines 99.28%, branches 99.61%; mutants 30 of 30, control 18 of 20, the same survivors
+
+The RTL before the mend of ``f8cca4f`` passes power_up_overflow, since its
+mask covered the whole flush; the test is therefore checked against
+``d382ae5`` only. The earlier tests still pass on the mended RTL, so drops
+before a FLUSH write and the flush held over a late ``mac_rst_n`` are
+unchanged.

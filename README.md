@@ -103,8 +103,8 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 | DRC and LVS | kit deck clean | 0 violations and LVS pass at all four levels | rel11-release-group-3, rel11-release-group-eco-2, rel11-release-top-1, rel11-release-top-eco-1 |
 | throughput | 800 Gb/s | 800.000 Gb/s | bench workload, rel11-release-top-1 |
 | refill underflow | no idle block inside a frame | RTL of `f8cca4f`: the sign-off bench's `refill_underflow` run and `make bench-underflow` pass for seeds 1 to 24, and `make group-bench` at depths 3 and 4; release 1.1's RTL fails all three | bench12-group, bench12-top, rtl-repair-1 |
-| bench, coverage | every run passes, 90% lines and branches | RTL of `d382ae5`, 12 runs: 98.95% and 99.41% (partition), 99.28% and 99.61% (top) | fn-settle-group, fn-settle-top |
-| mutants | 26 of 30, and 14 of 20 in control | RTL of `d382ae5`: 28 of 30 and 17 of 20 in control (partition), 30 of 30 and 18 of 20 (top) | fn-settle-group, fn-settle-top |
+| bench, coverage | every run passes, 90% lines and branches | RTL of `e5fd435`, 12 runs: 98.96% and 99.41% (partition), 99.28% and 99.61% (top) | fn-power-up-group, fn-power-up-top |
+| mutants | 26 of 30, and 14 of 20 in control | RTL of `e5fd435`: 28 of 30 and 17 of 20 in control (partition), 30 of 30 and 18 of 20 (top) | fn-power-up-group, fn-power-up-top |
 | gate-level simulation, top | every run from random and all-one starts | passes | rel11-release-top-1 |
 | scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +1,933.8 ps at SS, hold +4,400.2 ps at SS and +4,663.3 ps at FF | rel11-flat-1 |
 | scan shift | every chain shifts | 42 chains of the top and 5 of the partition | scan-shift step |
