@@ -242,8 +242,9 @@ arrive on every mac cycle; after the flush every COUNT[c][3] must read 0.
    * - sign-off bench, coverage, mutants, top (fn-power-up-top)
      - 23 of 23 runs; lines 99.28%, branches 99.61%; mutants 30 of 30, control 18 of 20, the same survivors
 
-The RTL before the mend of ``f8cca4f`` passes power_up_overflow, since its
-mask covered the whole flush; the test is therefore checked against
-``d382ae5`` only. The earlier tests still pass on the mended RTL, so drops
+The RTL before the mend of ``f8cca4f`` (``1b4b325``) passes
+power_up_overflow in 132 of 132 runs, since its mask covered the whole flush
+(a bench built by hand from its files and the bench of ``ddc1e9a``); the
+test is therefore checked against ``d382ae5`` only. The earlier tests still pass on the mended RTL, so drops
 before a FLUSH write and the flush held over a late ``mac_rst_n`` are
 unchanged.
