@@ -94,8 +94,10 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
 	@test -s $@
 
 # Back end of the top
-# Six threads, because detailed routing is most of the run. The GDS takes the partition's own GDS.
+# Six threads beside the partition's sign-off runs, and twelve for detailed route, most of the run.
+# The GDS takes the partition's own GDS.
 TOP_BACK_END := openroad -exit -no_init -threads 6
+TOP_ROUTE := openroad -exit -no_init -threads 12
 GROUP_GDS ?= $(GROUP_BUILD)/6_final.gds
 PYTHON_EXE ?= python3
 
@@ -140,9 +142,11 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/groute.stamp
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_1_groute.odb FORCE
 	$(call stamp,$(TOP_BUILD)/5_1_groute.odb $(COMMON_TCL) $(TOP_TCL) flow/ccm/route.tcl)
 
+# The partition's sign-off runs, which share the machine with the top's earlier stages, end about when
+# detailed route starts.
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	@rm -f $@
-	$(TOP_ENV) THREADS=6 $(TOP_BACK_END) flow/ccm/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_route.log | \
+	$(TOP_ENV) THREADS=12 $(TOP_ROUTE) flow/ccm/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_route.log | \
 	  { grep -E "^route:|ERROR" || true; }
 	@test -s $@
 
