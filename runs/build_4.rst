@@ -1,0 +1,113 @@
+Build 4
+=======
+
+Build 4 lays the partition and the top out from the RTL of ``e5fd435``,
+which adds the counters' mask from a core reset to the end of its first
+flush (design review R57, record rtl_repair) to build 3's RTL, and signs
+every level off with ``make release``. The flow, constraints and floorplan
+are build 3's, except that the top's detailed route runs on 12 threads
+(``17544fd``).
+
+The machine was new: /var/cache was empty. ``make release`` started at
+16:13 UTC at ``e5fd435`` in a fresh checkout that sees the locked limits,
+with an empty build, and the checkout was moved to ``17544fd`` at 16:31,
+before the top's layout began; no partition stage input changed in between.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk setup (SS)
+     - hold (FF)
+     - notes
+   * - synthesis
+     -
+     -
+     - 23,443 cells, 8,313 flops (one more than build 3: ``first_q``)
+   * - global placement
+     - −7.0 ps
+     - −1.5 ps
+     - 23,799 cells, utilization 53.7%
+   * - detailed placement
+     - +11.5 ps
+     - −1.8 ps
+     - 24,182 cells
+   * - clock tree
+     - +4.9 ps
+     - +4.2 ps
+     - 29,380 cells, 169 s and 78 s
+   * - global route
+     - +0.06 ps
+     - +5.1 ps
+     - 0 overflow, worst clock-pin slew 43.1 ps, 445 s
+   * - detailed route, first stage
+     -
+     -
+     - 3,167 s on 12 threads beside the proofs and a CI trial; 19,902 violations after the first iteration, 0 after the last
+   * - swaps on the routed block
+     - +14.3 ps before and after
+     - −2.2 ps before, +2.2 ps after
+     - 0 cells to SLVT for setup, 4 to RVT for hold, 1 capture clock buffer to SLVT; shift: none
+   * - final
+     - +14.3 ps
+     - +2.9 ps
+     - 29,475 cells, utilization 84.6%, SLVT 0.5%; worst clock-pin slew 34.4 ps at TT
+
+.. image:: ccm_group_build_4.png
+   :alt: build 4's partition from its GDS, M7 and above hidden
+
+Build 4's partition from its final GDS (build4-group-1,
+``scripts/gds_picture.py``, M7 and above hidden): the logic above, the five
+SRAMs in a band near the south edge, as in build 3. The views were written
+at 17:33 UTC.
+
+Partition sign-off
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - b4-signoff-group-1 (``signoff/ccm_group.toml --record``, 17:33 to 17:58)
+     - SIGNOFF PASS, 28 checks
+     - setup +14.3 ps at SS, +267.1 ps at TT, +364.3 ps at FF; hold +2.9 ps at FF, +11.6 ps at SS, +11.9 ps at TT in both modes; shift setup +492.4 ps at SS; clock-pin slew 34.4 ps; IR drop 0.34%; 34.2 mW; 29,477 placed cells
+   * - b4-signoff-group-eco-1 (``signoff/ccm_group_eco.toml --record``, 17:40 to 18:05)
+     - SIGNOFF PASS, 29 checks
+     - the kit-update ECO (build4-group-eco-1): 0 banned instances found, 0 cells swapped, so 0 cells added, moved, removed or resized; setup +7.3 ps at SS, hold +3.9 ps at FF and +8.9 ps at SS; clock-pin slew 35.8 ps; IR drop 0.34%
+   * - b4-release-group-1 (``--release``, 17:58 to 18:35)
+     - SIGNOFF PASS, 29 checks
+     - the record's figures
+   * - b4-release-group-eco-1 (``--release``, 18:05 to 18:46)
+     - SIGNOFF PASS, 30 checks
+     - the record's figures
+
+The partition's kit-update ECO found none of the 216 masters that the kit
+update bans in build 4's partition, and its session left setup at +7.3 ps
+and hold at +3.9 ps, inside the stage's margins, so it swapped nothing; in
+build 3 it resized 24 cells.
+
+Other steps of the release
+--------------------------
+
+- group-bench, refill-model and bench-underflow passed at 16:14 to 16:16, at
+  ``e5fd435``: this call's group-bench step ran the bench before
+  power_up_overflow was added (``ddc1e9a``), which ran by hand and in CI
+  (power-up-bench-1, ci-b4-1).
+- formal (16:13 to 17:23, formal-11): 7 of 12 properties proved, the same
+  seven as formal-10; rtl_checks, prefetch_ready, flush_clears, no_overflow
+  and no_underflow time out at 1,801 to 1,885 s; all 12 broken copies fail.
+- four-state (17:33 to 17:35, four-state-b4-1): the RTL run passes. The run
+  from known power-up states fails, where it passed on build 3's netlist:
+  three random starts differ from the all-zero start in ``scan_out`` from
+  the first core cycle after reset (``11xxx`` against ``10xxx``), and in
+  nothing else. With ``scan_en`` low, ``scan_out`` is the output of the last
+  flop of each chain, and in build 4's chain order that flop is one that no
+  reset sets, so it shows its power-up value until it is written; in build 3
+  the chains ended on other flops. The run from unknown flops fails as
+  before (1,405 and 1,390 of 2,400 samples unknown).
+- group-check passed, and group-eco-banned (0 banned instances).
