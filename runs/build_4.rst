@@ -106,8 +106,13 @@ Other steps of the release
   three random starts differ from the all-zero start in ``scan_out`` from
   the first core cycle after reset (``11xxx`` against ``10xxx``), and in
   nothing else. With ``scan_en`` low, ``scan_out`` is the output of the last
-  flop of each chain, and in build 4's chain order that flop is one that no
-  reset sets, so it shows its power-up value until it is written; in build 3
-  the chains ended on other flops. The run from unknown flops fails as
+  flop of each chain. In build 4's netlist ``scan_out[3]`` is driven,
+  through two buffers, by ``overflow_toggle_sync[2]``, the core-side flop of
+  the overflow toggle's synchronizer: it follows the write side's
+  ``overflow_toggle[2]``, which no reset sets and which holds its power-up
+  value until the first handshake clears it (read from the netlist; the
+  trace comparison stops at the first differing cycle, so whether the starts
+  agree after the handshake was not seen). In build 3 the chains ended on
+  other flops. The run from unknown flops fails as
   before (1,405 and 1,390 of 2,400 samples unknown).
 - group-check passed, and group-eco-banned (0 banned instances).
