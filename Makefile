@@ -265,7 +265,11 @@ formal:
 # A step waits for another where it reads that one's result: the top's run reads the partition's (levels),
 # the top ECO's run the partition ECO's, and the IR sum both frozen runs. The top's run, the top ECO's run
 # and the flat run (two sessions of 19 GB) take turns: a top ECO run beside the top's was killed for memory
-# on this 47 GB machine.
+# on this 47 GB machine. A turn starts once the run before it has reported the checks that load the whole
+# design into timing sessions (TURN_CHECKS) and TURN_MEMORY_GB are free (the flat run: FLAT_TURN_MEMORY_GB),
+# or once that run has ended: what a run does after those checks (DRC, simulation) needs far less memory.
+# The release runs of the top levels start after the flat run, and the top's release run after both record
+# runs have recorded.
 # The partition's run goes to the default folder, where the top's levels check reads it.
 # SIGNOFF_KEEP_PASSED = 1 keeps the outcome of every step that passed in an earlier call in the same build,
 # so that a call cut short (a session's end) goes on from the steps that had not passed. The top's layout
@@ -274,7 +278,11 @@ formal:
 -include flow/checks.mk flow/flat.mk flow/kit_update.mk flow/docs.mk flow/eco.mk flow/bench.mk
 include flow/group_bench.mk
 .PHONY: signoff signoff-layout-group signoff-steps release
-SIGNOFF_PARALLEL ?= 4
+SIGNOFF_PARALLEL ?= 5
+TURN_MEMORY_GB ?= 26
+FLAT_TURN_MEMORY_GB ?= 40
+TURN_CHECKS := placement grid lvs electrical parasitics slack corners equiv constrained clocks exceptions sdc \
+  power macros ir crossings routing
 SIGNOFF_KEEP_PASSED ?= 0
 STEP_DIR := build/signoff/steps
 SIGNOFF_STEPS := layout-top group group-eco formal four-state group-check top top-eco group-eco-banned \
@@ -304,7 +312,7 @@ signoff-layout-group:
 run_step = @mkdir -p $(STEP_DIR); \
   if [ "$(SIGNOFF_KEEP_PASSED)" = 1 ] && [ "$(1)" != layout-top ] \
       && [ "$$(cat $(STEP_DIR)/$(1).status 2>/dev/null)" = pass ]; then \
-    echo "signoff: $(1) kept: passed in an earlier call"; exit 0; fi; \
+    touch $(STEP_DIR)/$(1).status; echo "signoff: $(1) kept: passed in an earlier call"; exit 0; fi; \
   rm -f $(STEP_DIR)/$(1).status; echo "signoff: $(1) started $$(date -u +%H:%M)"; \
   if { $(2); } > $(STEP_DIR)/$(1).log 2>&1; then echo pass > $(STEP_DIR)/$(1).status; \
   else echo fail > $(STEP_DIR)/$(1).status; fi; \
@@ -328,7 +336,8 @@ signoff-step-scan-shift: signoff-step-layout-top
 	$(call run_step,scan-shift,$(MAKE) scan-shift)
 signoff-step-four-state: signoff-layout-group
 	$(call run_step,four-state,$(MAKE) four-state)
-signoff-step-flat: signoff-step-top signoff-step-top-eco-signoff
+signoff-step-flat: signoff-step-top signoff-step-top-eco
+	@scripts/wait_turn.sh $(STEP_DIR) top-eco-signoff $(FLAT_TURN_MEMORY_GB) $(TURN_CHECKS)
 	$(call run_step,flat,$(MAKE) flat-timing)
 signoff-step-ir-total: signoff-step-group signoff-step-top
 	$(call run_step,ir-total,$(MAKE) ir-total)
@@ -352,7 +361,8 @@ signoff-step-top-eco: signoff-step-group-eco signoff-step-layout-top
 	$(call run_step,top-eco,$(MAKE) ccm_eco)
 signoff-step-top-eco-banned: signoff-step-top-eco
 	$(call run_step,top-eco-banned,$(MAKE) ccm_eco-banned)
-signoff-step-top-eco-signoff: signoff-step-top-eco signoff-step-group-eco-signoff signoff-step-top
+signoff-step-top-eco-signoff: signoff-step-top-eco signoff-step-group-eco-signoff signoff-step-layout-top
+	@scripts/wait_turn.sh $(STEP_DIR) top $(TURN_MEMORY_GB) $(TURN_CHECKS)
 	$(call run_step,top-eco-signoff,signoff run signoff/ccm_eco.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 signoff-step-handoff: signoff-step-top-eco
 	$(call run_step,handoff,$(MAKE) handoff)
@@ -361,9 +371,11 @@ signoff-step-release-group: signoff-step-group
 	$(call run_step,release-group,$(call release_run,ccm_group,$(GROUP_SIGNOFF_JOBS)))
 signoff-step-release-group-eco: signoff-step-group-eco-signoff
 	$(call run_step,release-group-eco,$(call release_run,ccm_group_eco,$(GROUP_SIGNOFF_JOBS)))
-signoff-step-release-top: signoff-step-top signoff-step-top-eco-signoff signoff-step-flat
+signoff-step-release-top: signoff-step-top signoff-step-flat
+	@scripts/wait_turn.sh $(STEP_DIR) top-eco-signoff $(TURN_MEMORY_GB) $(TURN_CHECKS)
 	$(call run_step,release-top,$(call release_run,ccm,$(TOP_SIGNOFF_JOBS)))
-signoff-step-release-top-eco: signoff-step-release-top
+signoff-step-release-top-eco: signoff-step-top-eco-signoff signoff-step-layout-top
+	@scripts/wait_turn.sh $(STEP_DIR) release-top $(TURN_MEMORY_GB) $(TURN_CHECKS)
 	$(call run_step,release-top-eco,$(call release_run,ccm_eco,$(TOP_SIGNOFF_JOBS)))
 
 signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
