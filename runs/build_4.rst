@@ -116,3 +116,63 @@ Other steps of the release
   other flops. The run from unknown flops fails as
   before (1,405 and 1,390 of 2,400 samples unknown).
 - group-check passed, and group-eco-banned (0 banned instances).
+
+Top
+---
+
+The top's layout (build4-top-1) started at 17:33 UTC on the partition's
+final views and wrote its GDS at 18:56: 1 h 23 min, against 2 h 08 min in
+build 3, since detailed route ran on 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk setup (SS)
+     - hold (FF)
+     - notes
+   * - detailed placement
+     - +60.7 ps
+     - +5.6 ps
+     - 25,723 cells
+   * - clock tree
+     - +3.4 ps
+     - +4.6 ps
+     - 26,624 cells
+   * - global route, before repair
+     - −36.6 ps
+     - −2.7 ps
+     - 27,420 cells
+   * - global route
+     - −58.7 ps
+     - +15.1 ps
+     - 0 overflow, 29,054 cells; 923 slew violations mended by 1,445 buffers, setup repair to +10.2 ps, 143 hold buffers, then 33 more buffers for slew
+   * - detailed route
+     -
+     -
+     - 41 min 42 s on 12 threads, peak 29.2 GB; 19,369 violations after the first iteration, 0 after the last
+   * - swaps on the routed top
+     - −36.8 ps before, +6.5 ps after
+     - −13.0 ps before, +1.7 ps after
+     - 176 cells swapped: 149 to SLVT for setup, 16 to RVT for hold, 10 register tree cells to RVT, 1 leaf driver to SLVT; shift: none
+   * - final
+     - +6.5 ps
+     - +1.7 ps
+     - 29,054 cells, SLVT 1.8%
+
+The worst path at global route runs from the top's register
+``reg_addr[5]`` to ``u_group7/reg_addr[5]``, the farthest partition, through
+a hold buffer (``hold12703``) that the hold repair put on the register's
+output, ahead of the branches to all eight partitions, and eight wire
+buffers across the band: 58.7 ps short at SS. Global route had reached
++10.2 ps before the hold repair. A session on the global-route database
+that moved the cells of the paths under 5 ps to SLVT, as the swap stage
+does, read +6.0 ps after 16 swaps, so detailed route went ahead; the swap
+stage on the routed top then read +6.5 ps.
+
+.. image:: ccm_build_4.png
+   :alt: build 4's top from its GDS, M7 and above hidden
+
+Build 4's top from its GDS (build4-top-1, ``scripts/gds_picture.py``, M7
+and above hidden): the band's logic gathered at the centre above the eight
+partitions, as in build 3.

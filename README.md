@@ -203,8 +203,9 @@ through global placement with its floorplan and scan check and `signoff run
 --early`, the top's synthesis with `signoff run --early`, the sub-x1 cell
 count, and the check of the top's early derate against the partition views
 that CI writes, with its bad inputs (`make views-early`, `views-early-cases`),
-the partition's directed bench on the current RTL and on the RTL before the
-refill, overflow and flush mends (`make group-bench`, `group-bench-frozen`),
+the partition's directed bench on the current RTL, on the RTL before the
+refill, overflow and flush mends and on the RTL before the power-up overflow
+mend (`make group-bench`, `group-bench-frozen`, `group-bench-power-up-frozen`),
 and the refill model (`make refill-model`).
 
 The layout, level by level, and the whole sign-off:
@@ -230,21 +231,24 @@ partition copy's parasitics at every corner and mode, scan_en's own change
 included in shift (`make flat-timing`),
 the two levels' IR drops added against 2% (`make ir-total`), the proofs,
 the refill underflow run (`make bench-underflow`), the partition's directed
-bench on the current RTL and on the RTL before the mends (`make group-bench`,
-`group-bench-frozen`), the refill model (`make refill-model`), and the top's early derate
+bench on the current RTL and on the RTLs before the mends (`make group-bench`,
+`group-bench-frozen`, `group-bench-power-up-frozen`), the refill model (`make refill-model`), and the top's early derate
 on the partition copies against the frozen and ECO views (`make views-early`).
 The flat run also checks every copy's clock pins against the transition
 budgets that the views are taken at (`flow/common/view_budgets.tcl`).
 It also builds both ECO levels, counts their banned instances, signs them
 off, and collects the hand-off. Each of these steps is a make target of its own,
-and `make signoff` runs four at a time (`SIGNOFF_PARALLEL`): the partition's
+and `make signoff` runs five at a time (`SIGNOFF_PARALLEL`): the partition's
 steps start once its layout and views are built, beside the top's layout,
 which is a step too. Every step runs even when another fails, each writes its
 outcome and log to `build/signoff/steps`, and the target fails at the end if
 any step did. The top's run waits for the partition's, whose result its
-`levels` check reads, and the top's run, the top ECO's run and the flat run
-take turns, for memory. `make release` is the same call with the runs
-recorded, followed by the four release runs.
+`levels` check reads, and the top's run, the top ECO's run, the flat run and
+the two top release runs take turns, for memory: each starts once the run
+before it has reported the checks that hold the whole design in timing
+sessions and enough memory is free (`scripts/wait_turn.sh`, 26 GB, 40 GB for
+the flat run), or once that run has ended. `make release` is the same call
+with the runs recorded, followed by the four release runs.
 Each of these checks fails on the bad inputs kept under `tests/cases`
 (`make scan-shift-cases`, `four-state-cases`, `flat-timing-cases`,
 `banned-cases`, `pin-order-cases`, `handoff-cases`, `views-early-cases`,
