@@ -103,9 +103,10 @@ Other steps of the release
   and no_underflow time out at 1,801 to 1,885 s; all 12 broken copies fail.
 - four-state (17:33 to 17:35, four-state-b4-1): the RTL run passes. The run
   from known power-up states fails, where it passed on build 3's netlist:
-  three random starts differ from the all-zero start in ``scan_out`` from
-  the first core cycle after reset (``11xxx`` against ``10xxx``), and in
-  nothing else. With ``scan_en`` low, ``scan_out`` is the output of the last
+  the all-one start and three of the four random starts differ from the
+  all-zero start in ``scan_out`` from the first core cycle after reset, in
+  both reset scenarios (``11xxx`` against ``10xxx``), and in nothing else; no
+  control signal is unknown in any start. With ``scan_en`` low, ``scan_out`` is the output of the last
   flop of each chain. In build 4's netlist ``scan_out[3]`` is driven,
   through two buffers, by ``overflow_toggle_sync[2]``, the core-side flop of
   the overflow toggle's synchronizer: it follows the write side's
