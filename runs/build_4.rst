@@ -177,3 +177,44 @@ stage on the routed top then read +6.5 ps.
 Build 4's top from its GDS (build4-top-1, ``scripts/gds_picture.py``, M7
 and above hidden): the band's logic gathered at the centre above the eight
 partitions, as in build 3.
+
+Top sign-off
+------------
+
+The call at ``e5fd435`` was stopped at 18:57 UTC, once the top's layout
+step had passed, and started again with ``SIGNOFF_KEEP_PASSED=1`` at
+``f4c228b``, whose release takes the top-level runs in memory turns
+(``scripts/wait_turn.sh``). The stop ended the top's record run, the top
+ECO stage and scan shift, which had just started; every layout stage was
+kept, since none of its inputs changed, and the steps that had passed were
+kept. The group-bench step ran again at ``f4c228b`` with power_up_overflow
+(pass, 19:03 to 19:05), and the formal and four-state steps, which had
+failed as listed, ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - b4-signoff-top-1 (``signoff/ccm.toml --record``, 19:03 to 19:45)
+     - SIGNOFF PASS, 29 checks
+     - setup +6.5 ps at SS, +187.3 ps at TT, +258.4 ps at FF; hold +0.71 ps at FF, +4.2 ps at TT, +7.5 ps at SS, in both modes; shift setup +434.5 ps at SS; clock-pin slew 55.1 ps at TT; port skew 40.0 ps on core_clk; partition pin slew 31.4 ps at worst (u_group7/pcs_data[33], 40 ps limit); IR drop 1.31% VDD and 1.22% VSS; 294.2 mW; 29,055 placed cells, 185,741 over both levels
+
+Its checks reported in this order (seconds from the start): timing
+(parasitics, electrical, slack, corners) by 263 s, gatesim 333 s, lvs 492 s,
+clocks, constrained and sdc by 592 s, ir 925 s, routing 1,586 s, and drc
+last at about 2,500 s. The top ECO's record run started at 19:30, when
+routing had reported and 31 GB were free.
+
+Other steps on build4-top-1 that passed: the IR sum (1.644% VDD and 1.545%
+VSS against 2%), scan shift (every chain of both levels), the top's
+floorplan and scan check, sub-x1, banned (0), views-early, and the
+hand-off (15 files at each level).
+
+The top's kit-update ECO (build4-top-eco-1): 0 banned instances found;
+the session read setup −2.0 ps at SS before and +9.5 ps estimated after 40
+cells moved to SLVT for setup; hold +2.8 ps at FF unchanged; SLVT share
+1.80% to 1.94%. The register leaf ``clkbuf_leaf_57_core_clk_regs`` was
+again widened from BUFx8 to BUFx10 in SLVT into the fill beside it (72.6 to
+64.6 ps at SS, two fill cells placed), so ``eco/widen.tcl`` is still needed.

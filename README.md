@@ -8,7 +8,7 @@ calendar and sends them out on four 256-bit segment lanes, with every frame's
 start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 `ccm_group` partitions (five two-clock 64x64 SRAMs each) under the `ccm` top.
 
-![Build 3's top ccm from its GDS (build3-top-3), M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_build_3.png)
+![Build 4's top ccm from its GDS (build4-top-1), M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_build_4.png)
 
 The RTL is frozen at `e5fd435`, which mends four faults of the RTL that
 release 1.1 was built from (record `runs/rtl_repair.rst`, design review R27,
@@ -76,8 +76,8 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| setup and hold, partition, build 3 | 941 ps core_clk at SS, hold at every corner | SIGNOFF PASS, 28 checks: setup +10.7 ps at SS, hold +2.0 ps at SS and +3.1 ps at FF, clock-pin slew 34.9 ps, port skew 26.8 ps core_clk and 35.5 ps mac_clk, IR drop 0.34% VDD and 0.32% VSS; layout of commit `922d3d5` on the RTL of `d382ae5` (picture `runs/ccm_group_build_3.png`) | b3-signoff-group-1, b3-release-group-1 |
-| setup and hold, top, build 3 | 941 ps core_clk at SS, hold at every corner | SIGNOFF PASS, 29 checks: setup +8.1 ps at SS, +162.8 ps at TT, +251.2 ps at FF; hold +0.35 ps at FF, +4.5 ps at TT, +7.1 ps at SS in both modes; clock-pin slew 56.3 ps; port skew 39.9 ps core_clk; partition pin slew 34.4 ps at worst (40 ps limit); IR drop 1.31% VDD and 1.23% VSS (sums with the partition 1.65% and 1.55%); 29,057 placed cells, 185,701 over both levels; layout of commit `43e6cbd` (picture `runs/ccm_build_3.png`) | b3-signoff-top-2, ir-total step |
+| setup and hold, partition, build 4 | 941 ps core_clk at SS, hold at every corner | SIGNOFF PASS, 28 checks: setup +14.3 ps at SS, hold +2.9 ps at FF and +11.6 ps at SS, clock-pin slew 34.4 ps, port skew 31.8 ps core_clk and 54.8 ps mac_clk, IR drop 0.34% VDD and 0.32% VSS; layout of commit `17544fd` on the RTL of `e5fd435` (picture `runs/ccm_group_build_4.png`) | b4-signoff-group-1, b4-release-group-1 |
+| setup and hold, top, build 4 | 941 ps core_clk at SS, hold at every corner | SIGNOFF PASS, 29 checks: setup +6.5 ps at SS, +187.3 ps at TT, +258.4 ps at FF; hold +0.71 ps at FF, +4.2 ps at TT, +7.5 ps at SS in both modes; clock-pin slew 55.1 ps; port skew 40.0 ps core_clk; partition pin slew 31.4 ps at worst (40 ps limit); IR drop 1.31% VDD and 1.22% VSS (sums with the partition 1.64% and 1.55%); 294.2 mW; 29,055 placed cells, 185,741 over both levels; layout of commit `17544fd` (picture `runs/ccm_build_4.png`) | b4-signoff-top-1, ir-total step |
 | core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +16.3 ps at SS, +262.8 ps at TT, +364.9 ps at FF | rel11-release-group-3 |
 | mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +811.2 ps, extracted | rel11-group-2 (final stage) |
 | hold, partition | 10 ps uncertainty, every corner | +3.4 ps at FF, +5.4 ps at SS, +9.7 ps at TT, in both modes | rel11-release-group-3 |
@@ -112,7 +112,7 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 | partition cells | about 23,000 | 23,349 synthesized, 29,297 placed | rel11-release-group-3 |
 | top cells | about 17,000 | 11,447 synthesized, 29,055 placed, without the partitions; 185,061 logic cells over both levels | rel11-release-top-1 |
 | kit update, banned instances | 0 after the ECO | 0 at both ECO levels | group-eco-banned and top-eco-banned steps |
-| kit update, partition, build 3 | every target, outline, pins and macros unmoved | SIGNOFF PASS, 29 checks: placement, pins, pin order and outline 0 changes, 24 cells resized; setup +6.9 ps at SS, hold +2.95 ps at FF and +3.3 ps at SS, clock-pin slew 36.3 ps, port skew 26.9 ps core_clk and 36.0 ps mac_clk, IR drop 0.34% VDD and 0.32% VSS; ECO of commit `922d3d5` on the layout above | b3-signoff-group-eco-1, b3-release-group-eco-1 |
+| kit update, partition, build 4 | every target, outline, pins and macros unmoved | SIGNOFF PASS, 29 checks: placement, pins, pin order and outline 0 changes, 0 cells resized (none banned, none needed); setup +7.3 ps at SS, hold +3.9 ps at FF and +8.9 ps at SS, clock-pin slew 35.8 ps, port skew 32.4 ps core_clk and 56.3 ps mac_clk, IR drop 0.34% VDD; ECO of commit `17544fd` on the layout above | b4-signoff-group-eco-1, b4-release-group-eco-1 |
 | kit update, partition | every target | SIGNOFF PASS: setup +11.8 ps, hold +3.9 ps at FF and +4.2 ps at SS, clock-pin slew 35.5 ps | rel11-release-group-eco-2 |
 | kit update, top | every target | SIGNOFF PASS: setup +5.5 ps at SS, hold +2.0 ps at FF and +12.8 ps at SS, clock-pin slew 56.6 ps (one leaf driver widened from BUFx8 to BUFx10), port skew 42.4 ps, IR drop 1.31%, 37 cells resized and none added, moved or removed | rel11-release-top-eco-1, rel11-top-eco-4 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 15 files at each of the four levels | handoff step |
