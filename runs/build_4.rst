@@ -203,8 +203,8 @@ failed as listed, ran again.
 
 Its checks reported in this order (seconds from the start): timing
 (parasitics, electrical, slack, corners) by 263 s, gatesim 333 s, lvs 492 s,
-clocks, constrained and sdc by 592 s, ir 925 s, routing 1,586 s, and drc
-last at about 2,500 s. The top ECO's record run started at 19:30, when
+clocks, constrained and sdc by 592 s, ir 925 s, routing and mutants by 1,587 s, and drc
+last at 2,496 s. The top ECO's record run started at 19:30, when
 routing had reported and 31 GB were free.
 
 Other steps on build4-top-1 that passed: the IR sum (1.644% VDD and 1.545%
