@@ -218,3 +218,13 @@ cells moved to SLVT for setup; hold +2.8 ps at FF unchanged; SLVT share
 1.80% to 1.94%. The register leaf ``clkbuf_leaf_57_core_clk_regs`` was
 again widened from BUFx8 to BUFx10 in SLVT into the fill beside it (72.6 to
 64.6 ps at SS, two fill cells placed), so ``eco/widen.tcl`` is still needed.
+   * - b4-signoff-top-eco-1 (``signoff/ccm_eco.toml --record``, 19:30 to 20:14)
+     - SIGNOFF PASS, 30 checks
+     - [frozen] ports, logic, placement, pins, pin order and outline: 0 changes; 41 cells resized, none added, moved or removed; setup +9.5 ps at SS, +182.7 ps at TT, +260.8 ps at FF; hold +2.7 ps at FF, +7.8 ps at TT, +12.5 ps at SS; clock-pin slew 54.0 ps at TT; port skew 40.2 ps; partition pin slew 32.8 ps at worst; IR drop 1.31% VDD and 1.23% VSS; 295.7 mW
+
+The top ECO's record run ran beside the tail of the top's (DRC, 19:30 to
+19:45) and ended at 20:14 with drc last at 2,643 s. The flat run waited
+for 40 GB to be free, which came only when that run ended (20:14).
+
+The record runs of all four levels wrote their figures to
+``runs/signoff.csv``, which is committed from the release checkout.

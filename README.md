@@ -114,6 +114,7 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 | kit update, banned instances | 0 after the ECO | 0 at both ECO levels | group-eco-banned and top-eco-banned steps |
 | kit update, partition, build 4 | every target, outline, pins and macros unmoved | SIGNOFF PASS, 29 checks: placement, pins, pin order and outline 0 changes, 0 cells resized (none banned, none needed); setup +7.3 ps at SS, hold +3.9 ps at FF and +8.9 ps at SS, clock-pin slew 35.8 ps, port skew 32.4 ps core_clk and 56.3 ps mac_clk, IR drop 0.34% VDD; ECO of commit `17544fd` on the layout above | b4-signoff-group-eco-1, b4-release-group-eco-1 |
 | kit update, partition | every target | SIGNOFF PASS: setup +11.8 ps, hold +3.9 ps at FF and +4.2 ps at SS, clock-pin slew 35.5 ps | rel11-release-group-eco-2 |
+| kit update, top, build 4 | every target, ports, logic, placement, pins and outline unmoved | SIGNOFF PASS, 30 checks: [frozen] 6 of 6 with 0 changes, 41 cells resized (40 to SLVT for setup, one register leaf driver widened from BUFx8 to BUFx10 into the fill beside it, 72.6 to 64.6 ps), 0 banned; setup +9.5 ps at SS, +182.7 ps at TT; hold +2.7 ps at FF, +7.8 ps at TT, +12.5 ps at SS; clock-pin slew 54.0 ps; port skew 40.2 ps; partition pin slew 32.8 ps; IR drop 1.31% VDD and 1.23% VSS; 295.7 mW | b4-signoff-top-eco-1 |
 | kit update, top | every target | SIGNOFF PASS: setup +5.5 ps at SS, hold +2.0 ps at FF and +12.8 ps at SS, clock-pin slew 56.6 ps (one leaf driver widened from BUFx8 to BUFx10), port skew 42.4 ps, IR drop 1.31%, 37 cells resized and none added, moved or removed | rel11-release-top-eco-1, rel11-top-eco-4 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 15 files at each of the four levels | handoff step |
 
