@@ -31,20 +31,24 @@ prefetch depths 3 and 4 (`make refill-model`), and the sign-off bench's
 twelve runs, its coverage and its mutants pass at both levels
 (fn-power-up-group, fn-power-up-top).
 
-Build 3 lays both levels out from `d382ae5` with `make release` in an empty
-build (record `runs/build_3.rst`). Its partition is routed with 0 violations
-and is **SIGNOFF PASS** in its record and release runs (b3-signoff-group-2,
-28 checks: setup +10.7 ps at SS, hold +2.0 ps at its worst corner, 34.2 mW;
-b3-release-group-2). Its kit-update ECO is **SIGNOFF PASS** in both runs with
-placement, pins, pin order and outline frozen: no cell or SRAM added,
-removed or moved, 24 cells resized (b3-signoff-group-eco-2, 29 checks;
-b3-release-group-eco-2). The top, laid out on the partition's final views
-with the swap stage of `43e6cbd`, is **SIGNOFF PASS** in its record run
-(b3-signoff-top-2, 29 checks: setup +8.1 ps at SS, hold +0.35 ps at FF,
-clock-pin slew 56.3 ps, IR drop 1.31%), and the IR sum, scan shift, the
-banned counts and the hand-off pass on it. The top ECO's record run, the
-flat run and the top levels' release runs have not run on build 3, so build
-3 is not yet released.
+Build 4 lays both levels out from the frozen RTL with `make release` in an
+empty build, with the flow of `17544fd` and the release's memory turns of
+`f4c228b` (record `runs/build_4.rst`). Its partition is routed with 0
+violations and is **SIGNOFF PASS** in its record and release runs
+(b4-signoff-group-1, 28 checks: setup +14.3 ps at SS, hold +2.9 ps at FF,
+34.2 mW; b4-release-group-1), and so is its kit-update ECO, with placement,
+pins, pin order and outline frozen and no cell changed
+(b4-signoff-group-eco-1, b4-release-group-eco-1). The top, laid out on the
+partition's final views, is **SIGNOFF PASS** in its record run
+(b4-signoff-top-1, 29 checks: setup +6.5 ps at SS, hold +0.71 ps at FF,
+clock-pin slew 55.1 ps, IR drop 1.31%), and so is its kit-update ECO
+(b4-signoff-top-eco-1, 30 checks: [frozen] 0 changes, 41 cells resized,
+setup +9.5 ps, hold +2.7 ps). The IR sum, scan shift, the banned counts and
+the hand-off pass on build 4. Its flat run fails: timing passes at every
+corner and mode (func hold +0.7 ps at FF), but four partition copies' mac_clk
+pins see 24.2 ps at FF, under the 25 ps at which the views were taken; the
+views of the next layout take 20 ps (`7ac465c`). Build 4 is therefore not
+released. RELEASE_PLACEHOLDER
 
 Release 1.1 is the last release whose four levels are signed off. It was
 built from the RTL before the mends at commit `ffaba69` (layout, flow,
@@ -55,9 +59,11 @@ and the hand-off pass in the same build. The table below gives its figures.
 
 Two of the project's own checks stay open, each on a row of
 `signoff/pending` with its figure and cause: seven of the twelve control
-proofs pass and five stay undecided (runs formal-8 and formal-9), and the netlist run from
-unknown flops fails on one flop's reset logic (the run from known power-up
-states passes; the RTL run passes, four-state-settle-1). A deletion can wait when three channels of a group take
+proofs pass and five stay undecided (formal-11), and the netlist run from
+unknown flops fails on one flop's reset logic, while the run from known
+power-up states fails on build 4's netlist in `scan_out[3]` alone, whose
+chain ends on an unreset synchronizer flop (the RTL run passes,
+four-state-b4-1). A deletion can wait when three channels of a group take
 slots faster than their shares, and whether one can wait at a calendar that
 paces all four has not been checked (R55). No test pattern generation has
 been run for the scan chains.
