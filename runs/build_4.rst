@@ -98,8 +98,9 @@ Other steps of the release
   ``e5fd435``: this call's group-bench step ran the bench before
   power_up_overflow was added (``ddc1e9a``), which ran by hand and in CI
   (power-up-bench-1, ci-b4-1).
-- formal (16:13 to 17:23, formal-11): 7 of 12 properties proved, the same
-  seven as formal-10; rtl_checks, prefetch_ready, flush_clears, no_overflow
+- formal (16:13 to 17:23, formal-11, and again in the second call, 19:03 to
+  20:03, with the same outcome): 7 of 12 properties proved, the same seven
+  as formal-10; rtl_checks, prefetch_ready, flush_clears, no_overflow
   and no_underflow time out at 1,801 to 1,885 s; all 12 broken copies fail.
 - four-state (17:33 to 17:35, four-state-b4-1): the RTL run passes. The run
   from known power-up states fails, where it passed on build 3's netlist:

@@ -114,6 +114,7 @@ on the SRAMs rests on their typical-only Liberty, so it is an estimate.
 | gate-level simulation, top | every run from random and all-one starts | passes | rel11-release-top-1 |
 | scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +1,933.8 ps at SS, hold +4,400.2 ps at SS and +4,663.3 ps at FF | rel11-flat-1 |
 | scan shift | every chain shifts | 42 chains of the top and 5 of the partition | scan-shift step |
+| flat timing, build 4 | the levels agree, every copy's clock pins within the views' budgets | FAIL: timing passes at every corner and mode (func setup +11.4 ps, func hold +7.5 ps at SS and +0.7 ps at FF, shift hold +4.1 ps at FF, boundary hold +12.1 ps), but the mac_clk pins of u_group1 to u_group4 see 24.2 ps at FF against the views' 25 ps; the next layout's views take 20 ps (`7ac465c`) | flat-b4-1 |
 | flat timing | the levels agree | passes at every corner and mode: func setup +11.7 ps, func hold +0.1 ps at FF, shift hold +6.0 ps at SS and +6.3 ps at FF, boundary hold +6.0 ps | rel11-flat-1 |
 | partition cells | about 23,000 | 23,349 synthesized, 29,297 placed | rel11-release-group-3 |
 | top cells | about 17,000 | 11,447 synthesized, 29,055 placed, without the partitions; 185,061 logic cells over both levels | rel11-release-top-1 |
@@ -130,13 +131,14 @@ A release is `make release` from a clean checkout at the release commit:
 `make signoff`, whose four sign-off runs (`ccm_group`, `ccm`, `ccm_group_eco`
 and `ccm_eco`) record their figures in `runs/signoff.csv`, then `signoff run
 --release` on each of the four, which compares its figures with that record
-(the command refuses `--release` and `--record` in one run). In build 3's
-fourth call the partition took 1 h 15 min to its views, the top 2 h 08 min
-from synthesis to GDS (1 h 25 min of it detailed route), each partition
-sign-off run about 27 minutes and the top's 44 minutes. The top's runs, the
-top ECO's and the flat run take turns, so a release from an empty build
-takes about seven hours on such a machine (an estimate from these times, since
-no call has yet run it whole). The call may then be made again in the same
+(the command refuses `--release` and `--record` in one run). In build 4's
+call the partition took 1 h 20 min from synthesis to its views (53 min of
+it detailed route on 12 threads), the top 1 h 23 min from synthesis to GDS
+(42 min of it detailed route on 12 threads), each partition sign-off run
+25 to 41 minutes beside the top's layout, the top's record run 42 minutes
+and the top ECO's 44, the second starting beside the first's DRC, and the
+flat run 10 minutes. RELEASE_TIMES_PLACEHOLDER
+The call may then be made again in the same
 checkout and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are
 redone only where their inputs changed, and steps that passed keep their
 outcome. The record that the release compares with is then committed.
