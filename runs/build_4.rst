@@ -229,3 +229,39 @@ for 40 GB to be free, which came only when that run ended (20:14).
 
 The record runs of all four levels wrote their figures to
 ``runs/signoff.csv``, which is committed from the release checkout.
+
+Flat run and release runs
+-------------------------
+
+The flat run (flat-b4-1, 20:14 to 20:24 UTC) waited for 40 GB to be free and
+started when the top ECO's record run ended. Its timing passes at every
+corner and mode: func setup +11.4 ps and hold +7.5 ps at SS, func hold
++0.7 ps at FF, shift hold +12.1 ps at SS and +4.1 ps at FF, boundary hold
++12.1 ps, scan_en setup +2,102.7 ps and hold +4,408.4 ps at SS. It fails on
+the views' clock budgets at FF:
+
+.. code-block:: text
+
+   flat: mac_clk pins of the copies at 24.2 to 32.8 ps, budget 25 to 45 ps
+   flat: clock pin outside the views' budget: u_group1/mac_clk 24.2 to 29.5 ps
+   flat: clock pin outside the views' budget: u_group2/mac_clk 24.3 to 29.5 ps
+   flat: clock pin outside the views' budget: u_group3/mac_clk 24.2 to 29.5 ps
+   flat: clock pin outside the views' budget: u_group4/mac_clk 24.4 to 29.6 ps
+   flat: func fast FAIL hold WNS 0.7 TNS 0.0, boundary hold 14.9 ps
+
+Each copy's mac_clk is driven by its port's BUFx4 in RVT; the four middle
+copies have the shortest wires. A session on build4-top-1's final database
+and extraction read 25.1 ps at those pins at FF (block pins, against 24.2 ps
+at the nearest load inside the copy in the flat run), and 22.7 ps with the
+port buffers in LVT, so a threshold swap goes the wrong way: the kit has no
+flavour slower than RVT. The views' low bound for mac_clk at FF and TT is
+20 ps from ``7ac465c``, which changes the views and so takes effect in the
+next layout. Build 4's flat run stays failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - b4-release-top-1 (``signoff/ccm.toml --release``, 20:24 to 21:07)
+     - SIGNOFF PASS, 30 checks; the record's 17 items equal
