@@ -265,3 +265,19 @@ next layout. Build 4's flat run stays failed.
      - verdict
    * - b4-release-top-1 (``signoff/ccm.toml --release``, 20:24 to 21:07)
      - SIGNOFF PASS, 30 checks; the record's 17 items equal
+   * - b4-release-top-eco-1 (``signoff/ccm_eco.toml --release``, 20:51 to 21:32)
+     - SIGNOFF PASS, 31 checks
+
+The top ECO's release run started at 20:51, when the top's release run had
+reported its routing check and 35 GB were free. The call ended at 21:32
+UTC with every level's release run passed and three own steps failed, as
+listed: formal, four-state and flat.
+
+.. code-block:: text
+
+   signoff: release-top pass 21:07: SIGNOFF PASS ccm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: release-top-eco pass 21:32: SIGNOFF PASS ccm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: failed: formal four-state flat (logs in build/signoff/steps)
+
+From an empty build to the last release run the call took 5 h 19 min,
+against the seven hours estimated from build 3's times.

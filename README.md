@@ -43,14 +43,18 @@ partition's final views, is **SIGNOFF PASS** in its record run
 (b4-signoff-top-1, 29 checks: setup +6.5 ps at SS, hold +0.71 ps at FF,
 clock-pin slew 55.1 ps, IR drop 1.31%), and so is its kit-update ECO
 (b4-signoff-top-eco-1, 30 checks: [frozen] 0 changes, 41 cells resized,
-setup +9.5 ps, hold +2.7 ps). The IR sum, scan shift, the banned counts and
-the hand-off pass on build 4. Its flat run fails: timing passes at every
-corner and mode (func hold +0.7 ps at FF), but four partition copies' mac_clk
-pins see 24.2 ps at FF, under the 25 ps at which the views were taken; the
-views of the next layout take 20 ps (`7ac465c`). Build 4 is therefore not
-released. RELEASE_PLACEHOLDER
+setup +9.5 ps, hold +2.7 ps). All four levels pass their release runs in
+the same build (b4-release-group-1, b4-release-group-eco-1,
+b4-release-top-1, b4-release-top-eco-1), and the IR sum, scan shift, the
+banned counts and the hand-off pass on build 4. Its flat run fails: timing
+passes at every corner and mode (func hold +0.7 ps at FF), but four
+partition copies' mac_clk pins see 24.2 ps at FF, under the 25 ps at which
+the views were taken, so the top's sign-off rests on views of a transition
+that those pins do not see. The views of the next layout take 20 ps
+(`7ac465c`). `make release` therefore fails on build 4, on the flat run and
+on the proofs and four-state runs listed below, and build 4 is not released.
 
-Release 1.1 is the last release whose four levels are signed off. It was
+Release 1.1 is the last release, with its four levels and its flat run passed. It was
 built from the RTL before the mends at commit `ffaba69` (layout, flow,
 constraints and RTL), with the top's kit-update ECO stage of `51cf22f` and
 its sign-off configuration of `421ef79` (section Release): every level passes
@@ -137,7 +141,11 @@ it detailed route on 12 threads), the top 1 h 23 min from synthesis to GDS
 (42 min of it detailed route on 12 threads), each partition sign-off run
 25 to 41 minutes beside the top's layout, the top's record run 42 minutes
 and the top ECO's 44, the second starting beside the first's DRC, and the
-flat run 10 minutes. RELEASE_TIMES_PLACEHOLDER
+flat run 10 minutes.The top's release run
+started after the flat run and the top ECO's beside its DRC. The whole call,
+from an empty build to the last release run, took 5 h 19 min (16:13 to
+21:32 UTC, with a stop of six minutes at 18:57 to take up the memory turns,
+after which the call went on with `SIGNOFF_KEEP_PASSED=1`).
 The call may then be made again in the same
 checkout and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are
 redone only where their inputs changed, and steps that passed keep their
