@@ -801,6 +801,24 @@ module ccm_group_tb #(
     end_words();
   endtask
 
+  // Drop one reset at a time after power-up and hold it for four edges of its own clock
+  task automatic power_up_reset(bit mac, time fall);
+    #(fall);
+    if (mac) begin
+      mac_rst_n = 1'b0;
+      repeat (4) @(posedge mac_clk);
+      #300;
+      mac_rst_n = 1'b1;
+      note($sformatf("mac_rst_n rises at %0d ps", $time));
+    end else begin
+      core_rst_n = 1'b0;
+      repeat (4) @(posedge core_clk);
+      #200;
+      core_rst_n = 1'b1;
+      note($sformatf("core_rst_n rises at %0d ps", $time));
+    end
+  endtask
+
   task automatic test_power_up_overflow();
     int          pattern;
     time         core_fall;
@@ -833,22 +851,8 @@ module ccm_group_tb #(
       pcs_words();
     join_none
     fork
-      begin
-        #(core_fall);
-        core_rst_n = 1'b0;
-        repeat (4) @(posedge core_clk);
-        #200;
-        core_rst_n = 1'b1;
-        note($sformatf("core_rst_n rises at %0d ps", $time));
-      end
-      begin
-        #(mac_fall);
-        mac_rst_n = 1'b0;
-        repeat (4) @(posedge mac_clk);
-        #300;
-        mac_rst_n = 1'b1;
-        note($sformatf("mac_rst_n rises at %0d ps", $time));
-      end
+      power_up_reset(1'b0, core_fall);
+      power_up_reset(1'b1, mac_fall);
     join
     repeat (6) @(negedge core_clk);
     wait_flush_end(400);
