@@ -61,9 +61,9 @@ its sign-off configuration of `421ef79` (section Release): every level passes
 its release run, and the flat run, the IR sum, scan shift, the banned counts
 and the hand-off pass in the same build. The table below gives its figures.
 
-Three of the project's own checks fail on build 4. The flat run's budget
-miss is described above. Two stay open on rows of
-`signoff/pending`, each with its figure and cause: seven of the twelve control
+Three of the project's own checks fail on build 4, each on a row of
+`signoff/pending` with its figure and cause: the flat run's budget miss
+described above, seven of the twelve control
 proofs pass and five stay undecided (formal-11), and the netlist run from
 unknown flops fails on one flop's reset logic, while the run from known
 power-up states fails on build 4's netlist in `scan_out[3]` alone, whose
