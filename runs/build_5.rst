@@ -1,0 +1,134 @@
+Build 5
+=======
+
+Build 5 lays the partition and the top out again from the frozen RTL of
+``e5fd435``, with the flow of build 4 and the views' mac_clk low bound of
+20 ps at FF and TT (``7ac465c``), which the flat run of build 4 needed
+(record build_4). It was cut short by the session's end, before the top's
+layout had finished: no top-level sign-off, flat or release run of the top
+ran on it.
+
+The machine was new: /var/cache was empty. ``make release`` started at
+21:47 UTC at ``6c21b32`` in a fresh checkout that sees the locked limits,
+with an empty build. A CI trial (ci-b5-0) ran beside it from 21:49 to 22:23.
+
+This machine ran the flow's stages 1.7 to 1.9 times slower than build 4's:
+the partition's global route took 855 s against 445 s, its detailed route
+5,662 s against 3,167 s (12 threads, beside the proofs and, for its first
+minutes, the CI trial), and its views were written 2 h 25 min after the start
+against 1 h 20 min. The stage figures are the same as build 4's to the
+0.1 ps at every stage that both reached.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk setup (SS)
+     - hold (FF)
+     - notes
+   * - synthesis
+     -
+     -
+     - 23,443 cells, 8,313 flops
+   * - detailed placement
+     - +11.5 ps
+     - −1.8 ps
+     - 24,182 cells, utilization 54.9%
+   * - clock tree
+     -
+     -
+     - 264 s and 149 s
+   * - global route
+     - +0.06 ps
+     - +5.1 ps
+     - 0 overflow, worst clock-pin slew 43.1 ps, 855 s
+   * - detailed route, first stage
+     -
+     -
+     - 5,662 s on 12 threads
+   * - swaps on the routed block
+     - +14.3 ps before and after
+     - −2.2 ps before, +2.2 ps after
+     - 0 cells to SLVT for setup, 4 to RVT for hold, 1 capture clock buffer to SLVT; 231 s, shift 142 s
+   * - final
+     - +14.3 ps
+     - +2.9 ps
+     - 29,475 cells, SLVT 0.5%; views at 00:12 UTC
+
+Partition sign-off
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - b5-signoff-group-1 (``signoff/ccm_group.toml --record``, 00:12 to 01:01)
+     - SIGNOFF PASS, 28 checks
+     - setup +14.3 ps at SS, +267.1 ps at TT, +364.3 ps at FF; hold +2.9 ps at FF, +11.6 ps at SS, +11.9 ps at TT in both modes; shift setup +492.4 ps at SS; clock-pin slew 34.4 ps; IR drop 0.34%; 34.2 mW; 29,477 placed cells
+   * - b5-signoff-group-eco-1 (``signoff/ccm_group_eco.toml --record``, 00:23 to 01:12)
+     - SIGNOFF PASS, 29 checks
+     - the kit-update ECO: 0 banned instances, 0 cells added, moved, removed or resized; hold +3.9 ps at FF and +8.9 ps at SS; clock-pin slew 35.8 ps
+
+   * - b5-release-group-1 (``--release``, 01:01 to 02:34)
+     - SIGNOFF PASS, 29 checks
+     - the record's figures; record 17 of 17 items
+   * - b5-release-group-eco-1 (``--release``, 01:12 to 02:49)
+     - SIGNOFF PASS, 30 checks
+     - the record's figures; record 17 of 17 items
+
+Both record runs wrote figures equal to build 4's, so ``runs/signoff.csv``
+is unchanged. The release runs ran at nice 15 beside the top's global and
+detailed route, and took 93 and 97 minutes against 37 and 41 in build 4.
+
+Other steps
+-----------
+
+- refill-model, bench-underflow and group-bench (with group-bench-frozen and
+  group-bench-power-up-frozen) passed at 21:49 to 21:51.
+- formal (21:47 to 22:49, formal-12): the outcome of formal-11, 7 of 12
+  proved; rtl_checks, prefetch_ready, flush_clears, no_overflow and
+  no_underflow time out at 1,801 to 1,802 s; all 12 broken copies fail.
+- four-state (00:12 to 00:16, four-state-b5-1): the outcome of
+  four-state-b4-1. The RTL run passes; the power-up run fails in
+  ``scan_out`` alone (``11xxx`` against ``10xxx`` from core cycle 1, the
+  all-one start and random starts 1, 2 and 4, both reset scenarios), and the
+  run from unknown flops fails.
+- group-check passed (chains 1,887, 1,887, 1,887, 1,887 and 765 flops), and
+  group-eco-banned (0 banned instances).
+
+Top
+---
+
+The top's layout started at 00:12 UTC on the partition's final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk setup (SS)
+     - hold (FF)
+     - notes
+   * - detailed placement
+     - +60.7 ps
+     - +5.6 ps
+     - 25,723 cells
+   * - clock tree
+     -
+     -
+     - 27,420 cells
+   * - global route
+     - −58.7 ps
+     - +15.1 ps
+     - 29,054 cells, ended 01:14 UTC; the figures of build 4's global route
+   * - detailed route
+     -
+     -
+     - 12 threads, beside the partition's release runs; 19,200 violations at 10% of its first optimization iteration, 621 at 80% of its third at 02:58 UTC, 1 h 44 min in
+
+The views' lower mac_clk bound left the top's stage figures unchanged to
+the 0.1 ps through global route.
