@@ -128,7 +128,28 @@ The top's layout started at 00:12 UTC on the partition's final views.
    * - detailed route
      -
      -
-     - 12 threads, beside the partition's release runs; 19,200 violations at 10% of its first optimization iteration, 621 at 80% of its third at 02:58 UTC, 1 h 44 min in
+     - 1 h 44 min on 12 threads beside the partition's release runs, peak 28.9 GB; 19,200 violations at 10% of the first iteration, 0 after the last
+   * - swaps on the routed top
+     - −39.1 ps before, +16.0 ps after
+     - −13.0 ps before, +2.0 ps after
+     - 188 cells swapped: 161 to SLVT for setup, 16 to RVT for hold, 1 leaf clock buffer to SLVT; shift: none
+   * - final
+     - +16.0 ps
+     - +2.0 ps
+     - 29,054 cells, SLVT 1.8%; GDS at 03:11 UTC
 
 The views' lower mac_clk bound left the top's stage figures unchanged to
-the 0.1 ps through global route.
+the 0.1 ps through global route. After detailed route they differ from
+build 4's (−39.1 against −36.8 ps before the swaps, +16.0 against +6.5 ps
+after); whether the views or the router's run under a different load made
+the difference was not examined.
+
+.. image:: ccm_build_5.png
+   :alt: build 5's top from its GDS, M7 and above hidden
+
+Build 5's top from its GDS (build5-top-1, ``scripts/gds_picture.py``, M7
+and above hidden): the floorplan of build 4.
+
+At the session's stop the top's record run, the top's kit-update ECO stage,
+scan shift and the steps after them were running or waiting; none had
+reported. top-check, sub-x1 and banned (0) had passed on build5-top-1.
