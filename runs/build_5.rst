@@ -12,8 +12,8 @@ The machine was new: /var/cache was empty. ``make release`` started at
 21:47 UTC at ``6c21b32`` in a fresh checkout that sees the locked limits,
 with an empty build. A CI trial (ci-b5-0) ran beside it from 21:49 to 22:23.
 
-This machine ran the flow's stages 1.7 to 1.9 times slower than build 4's:
-the partition's global route took 855 s against 445 s, its detailed route
+This machine ran the flow's stages 1.6 to 1.9 times slower than build 4's:
+the partition's clock tree took 264 s and 149 s against 169 s and 78 s, its global route 855 s against 445 s, its detailed route
 5,662 s against 3,167 s (12 threads, beside the proofs and, for its first
 minutes, the CI trial), and its views were written 2 h 25 min after the start
 against 1 h 20 min. The stage figures are the same as build 4's to the
@@ -153,3 +153,28 @@ and above hidden): the floorplan of build 4.
 At the session's stop the top's record run, the top's kit-update ECO stage,
 scan shift and the steps after them were running or waiting; none had
 reported. top-check, sub-x1 and banned (0) had passed on build5-top-1.
+
+Excerpts
+--------
+
+The release's step lines for the partition, from the call's output:
+
+.. code-block:: text
+
+   signoff: formal fail 22:49: make[3]: *** [Makefile:258: formal] Error 2
+   signoff: four-state fail 00:16: make[3]: *** [flow/checks.mk:44: four-state] Error 1
+   signoff: group pass 01:01: SIGNOFF PASS ccm_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: group-eco-signoff pass 01:12: SIGNOFF PASS ccm_group_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff: release-group pass 02:34: SIGNOFF PASS ccm_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: release-group-eco pass 02:49: SIGNOFF PASS ccm_group_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The top's detailed route and final stage (build5-top-1):
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 17:36:51, elapsed time = 01:44:14, memory = 23447.64 (MB), peak = 28851.56 (MB)
+   route: 0 violations left
+   swaps: 188 cells swapped
+   clock         setup_wns    setup_tns   hold_wns     hold_tns
+   core_clk           16.0          0.0        2.0          0.0
+   mac_clk_0        1030.8          0.0       19.1          0.0
