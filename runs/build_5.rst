@@ -4,9 +4,9 @@ Build 5
 Build 5 lays the partition and the top out again from the frozen RTL of
 ``e5fd435``, with the flow of build 4 and the views' mac_clk low bound of
 20 ps at FF and TT (``7ac465c``), which the flat run of build 4 needed
-(record build_4). It was cut short by the session's end, before the top's
-layout had finished: no top-level sign-off, flat or release run of the top
-ran on it.
+(record build_4). It ran as one ``make release`` in one checkout and build,
+in two calls: the first was cut short by a session's end after the top's
+GDS, and the second went on from the steps that had not passed.
 
 The machine was new: /var/cache was empty. ``make release`` started at
 21:47 UTC at ``6c21b32`` in a fresh checkout that sees the locked limits,
@@ -150,9 +150,89 @@ the difference was not examined.
 Build 5's top from its GDS (build5-top-1, ``scripts/gds_picture.py``, M7
 and above hidden): the floorplan of build 4.
 
-At the session's stop the top's record run, the top's kit-update ECO stage,
-scan shift and the steps after them were running or waiting; none had
-reported. top-check, sub-x1 and banned (0) had passed on build5-top-1.
+The first call stopped at 03:28 UTC, after the top's GDS; top-check,
+sub-x1, banned (0) and scan shift (every chain of both levels, 03:11 to
+03:32) had passed on build5-top-1.
+
+Second call
+-----------
+
+The machine and its build folder were kept between the sessions. The
+second call, ``make release SIGNOFF_KEEP_PASSED=1`` in the same checkout
+(``6c21b32``) and build, started at 05:29 UTC. Its layout step redid no
+stage (no input had changed, 05:30), the steps that had passed kept their
+outcome, and formal, four-state and every step that had not reported ran.
+
+- four-state (05:30 to 05:34, four-state-b5-2): the outcome of
+  four-state-b5-1.
+- formal (05:29 to 06:44, formal-13): the outcome of formal-12, 7 of 12
+  proved; rtl_checks, prefetch_ready, flush_clears, no_overflow and
+  no_underflow time out at 1,802 to 1,803 s; all 12 broken copies fail.
+- The top's kit-update ECO (build5-top-eco-1, 05:30 to 05:43): 0 banned
+  instances found; the session read setup −1.0 ps at SS before and +5.3 ps
+  estimated after 9 cells moved to SLVT for setup; hold +3.1 ps at FF and
+  +12.5 ps at SS unchanged; SLVT share 1.84% to 1.88%. The register leaf
+  ``clkbuf_leaf_57_core_clk_regs`` was widened from BUFx8 to BUFx10 in SLVT
+  into the fill beside it (72.6 to 64.6 ps at SS), as in builds 3 and 4.
+- top-eco-banned (0), views-early and the hand-off (15 files at each of the
+  four levels, 05:43 to 05:47) passed.
+
+Top sign-off
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - b5-signoff-top-1 (``signoff/ccm.toml -j 8 --record``, 05:30 to 06:52)
+     - SIGNOFF PASS, 29 checks
+     - setup +16.0 ps at SS, +185.7 ps at TT, +257.2 ps at FF; hold +0.97 ps at FF, +4.2 ps at TT, +7.6 ps at SS, in both modes; shift setup +432.2 ps at SS; clock-pin slew 55.1 ps at TT; port skew 40.0 ps on core_clk; partition pin slew 31.4 ps at worst (u_group7/pcs_data[33], 40 ps limit); IR drop 1.31% VDD and 1.22% VSS; 294.2 mW; 29,055 placed cells, 185,741 over both levels
+
+The top's record run ran beside the top ECO's stage and the proofs. Its
+checks reported in this order (seconds from the start): timing (parasitics,
+electrical, slack, corners) by 560 s, lvs 1,035 s, clocks, constrained and
+sdc by 1,351 s, ir 1,793 s, routing 2,981 s and drc last at 4,927 s, about
+twice build 4's times. Its worst setup path is ``reg_wdata[11]`` into
+``u_group7``, its worst hold path ``cfg_in_data[61]`` into the
+configuration skid buffer at FF. The IR sum passed on it: 1.644% VDD and
+1.545% VSS against 2% (06:52).
+
+The top ECO's sign-off and the flat run
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - b5-signoff-top-eco-1 (``signoff/ccm_eco.toml -j 8 --record``, 06:20 to 07:51)
+     - SIGNOFF PASS, 30 checks
+     - [frozen] ports, logic, placement, pins, pin order and outline: 0 changes; setup +5.3 ps at SS, +175.1 ps at TT, +249.4 ps at FF; hold +3.1 ps at FF, +7.9 ps at TT, +12.5 ps at SS; shift setup +417.7 ps at SS; clock-pin slew 54.0 ps at TT; port skew 40.2 ps on core_clk; partition pin slew 32.8 ps at worst; IR drop 1.31% VDD and 1.23% VSS; 295.7 mW
+
+The top ECO's record run started at 06:20, when the top's run had reported
+its routing check (2,981 s) and 26 GB were free, and ended at 07:51
+with drc last at 5,433 s.
+
+The flat run (flat-b5-1, 07:51 to 08:12 UTC) started when the top ECO's
+record run ended, and passes at every corner and mode, on the views'
+clock budgets too:
+
+.. code-block:: text
+
+   flat: func slow PASS setup WNS 14.3 TNS 0.0, boundary setup 19.9, hold WNS 7.6 TNS 0.0, boundary hold 12.1 ps, 709 s
+   flat: shift slow PASS scan_en setup 2102.4, scan_en hold 4408.1, setup WNS 189.4 TNS 0.0, boundary setup 189.4, hold WNS 12.1 TNS 0.0, boundary hold 12.1 ps, 605 s
+   flat: func fast PASS hold WNS 1.0 TNS 0.0, boundary hold 14.9 ps, 514 s
+   flat: shift fast PASS scan_en hold 4628.1, hold WNS 4.1 TNS 0.0, boundary hold 12.6 ps, 494 s
+   Clock pins of the copies against the views' transition budgets (ps)
+   core_clk   18.3   22.4   budget 15 to 30 ps
+   mac_clk    24.2   32.8   budget 20 to 45 ps
+
+The fast corner's mac_clk pins read 24.2 ps, as in build 4, and now lie
+inside the views' budget of 20 to 45 ps (at TT 45.3 to 63.8 ps against 45
+to 90 ps).
 
 Excerpts
 --------

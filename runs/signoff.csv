@@ -6,14 +6,14 @@ ccm,core_area_um2,215833
 ccm,die_area_um2,224970
 ccm,excepted_endpoints,152
 ccm,exceptions,8
-ccm,hold_slack_ns,0.000714
+ccm,hold_slack_ns,0.000969
 ccm,max_delays_ns,0.941
 ccm,period_ns,0.941
-ccm,power_mw,294.201
-ccm,setup_slack_ns,0.006508
+ccm,power_mw,294.2
+ccm,setup_slack_ns,0.016046
 ccm,synth_cells,11447
 ccm,timed_endpoints,15032
-ccm,wire_length_um,1.09085e+06
+ccm,wire_length_um,1.09083e+06
 ccm_eco,bench_cycles,8662
 ccm_eco,bench_throughput_gbps,800
 ccm_eco,cell_area_um2,4195.05
@@ -21,14 +21,14 @@ ccm_eco,core_area_um2,215833
 ccm_eco,die_area_um2,224970
 ccm_eco,excepted_endpoints,152
 ccm_eco,exceptions,8
-ccm_eco,hold_slack_ns,0.002708
+ccm_eco,hold_slack_ns,0.003058
 ccm_eco,max_delays_ns,0.941
 ccm_eco,period_ns,0.941
-ccm_eco,power_mw,295.715
-ccm_eco,setup_slack_ns,0.009512
+ccm_eco,power_mw,295.711
+ccm_eco,setup_slack_ns,0.005291
 ccm_eco,synth_cells,11447
 ccm_eco,timed_endpoints,15032
-ccm_eco,wire_length_um,1.09085e+06
+ccm_eco,wire_length_um,1.09083e+06
 ccm_group,bench_cycles,8662
 ccm_group,bench_throughput_gbps,800
 ccm_group,cell_area_um2,5291.46
