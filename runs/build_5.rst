@@ -200,7 +200,7 @@ configuration skid buffer at FF. The IR sum passed on it: 1.644% VDD and
 1.545% VSS against 2% (06:52).
 
 The top ECO's sign-off and the flat run
---------------------------------------
+---------------------------------------
 
 .. list-table::
    :header-rows: 1
