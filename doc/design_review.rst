@@ -303,8 +303,8 @@ These findings came up while the bench was extended against the mutants
      - medium
      - Each check arc of the views takes the slack that the partition's
        derates cost on the pin's worst path to its related clock.
-     - ``make flat-timing`` on a top built on such views (not yet run); the
-       top closed global route on them in top-route-10
+     - ``make flat-timing`` on a top built on such views (flat-b5-1
+       passes at every corner and mode)
    * - R38
      - The views give each register-to-output arc one value, the latest
        arrival, which the top reads in hold too; and they are taken with the
