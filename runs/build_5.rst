@@ -234,6 +234,24 @@ The fast corner's mac_clk pins read 24.2 ps, as in build 4, and now lie
 inside the views' budget of 20 to 45 ps (at TT 45.3 to 63.8 ps against 45
 to 90 ps).
 
+Release runs of the top
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - b5-release-top-1 (``signoff/ccm.toml --release -j 8``, 08:12 to 09:32)
+     - SIGNOFF PASS, 30 checks
+     - the record's figures; record 17 of 17 items
+
+The top's release run started when the flat run ended. Its checks reported
+timing by 468 s, lvs 1,120 s, ir 1,986 s, routing 2,709 s and drc last at
+4,813 s. The top ECO's release run started at 08:57, once the top's had
+reported its routing check and 26 GB were free.
+
 Excerpts
 --------
 
