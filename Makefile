@@ -37,12 +37,13 @@ GROUP_ENV := BUILD_DIR=$(CURDIR)/$(GROUP_BUILD) SDC_FILE=$(CURDIR)/$(GROUP_SDC)
 
 # Record a stage's inputs by content
 # The stamp file is rewritten only when the hash of the inputs changes, so a stage
-# reruns on a change of content and never on a change of date alone.
+# reruns on a change of content and never on a change of date alone. Sign-off's steps
+# run several makes at once that check the same stamps, so each writes its own
+# temporary file, named by its shell's process number, and renames it into place.
 define stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
-	@sha256sum $(1) > $@.new
-	@echo "$(2)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new; echo "$(2)" >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 # Apply the threshold swaps that a level's ECO session listed to its routed database as the router left it
