@@ -34,6 +34,11 @@ set masters [note_masters]
 set balance_limit 15
 set setup_margin 5
 
+# Hold target of this stage, in ps
+# Sign-off extracts the wires again and reads some hold paths at FF a few ps below this session, so the
+# stage leaves that much above zero.
+set hold_margin 5
+
 # Gap between the partitions' registers and the top's at one corner
 proc register_gap {scene} {
   lassign [core_clock_arrivals $scene] registers partitions
@@ -109,7 +114,7 @@ puts "5_2_eco: [speed_up_paths 200 $setup_margin] cells moved to SLVT for setup"
 set cells {}
 foreach scene {fast slow} {
   foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max 2] {
+    -slack_max $hold_margin] {
     set pins [[$path_end path] pins]
     lappend cells {*}[path_cells $path_end]
     foreach pin [lrange $pins 1 end] {
@@ -124,6 +129,76 @@ foreach scene {fast slow} {
   }
 }
 puts "5_2_eco: [slow_down_cells $cells $setup_margin 250] cells moved to RVT for hold"
+
+# Mend the hold paths still under the target at FF on their capture registers
+# Where the data side is RVT already or has no setup slack to give, the capture side is taken. The capture
+# register's clock driver goes to SLVT where the paths into its registers keep the setup margin and the paths
+# they launch the hold target, and then the register itself goes to RVT, whose hold time at FF is shorter,
+# where its inputs and outputs keep the setup margin and its hold improves. Only registers clocked after the
+# mean of the top's registers at both corners are advanced, so that no port register moves away from the
+# mean that sign-off's port skew counts from.
+proc hold_short_ends {margin} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $margin] {
+    set endpoint [get_property $path_end endpoint]
+    if {[string first / [get_full_name $endpoint]] >= 0} {
+      lappend ends $endpoint
+    }
+  }
+  return $ends
+}
+proc late_ends {endpoints} {
+  set means {}
+  foreach scene {slow fast} {
+    dict set means $scene [mean [lindex [core_clock_arrivals $scene] 0]]
+  }
+  set late {}
+  foreach endpoint $endpoints {
+    set clock_pin [lindex [lmap pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+      expr {[get_property $pin lib_pin_name] eq "CLK" ? [get_full_name $pin] : [continue]}
+    }] 0]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set after 1
+    foreach scene {slow fast} {
+      set arrival [lindex [clock_arrival $clock_pin $scene] 1]
+      if {$arrival eq "-" || $arrival <= [dict get $means $scene]} {
+        set after 0
+      }
+    }
+    if {$after} {
+      lappend late $endpoint
+    }
+  }
+  return $late
+}
+puts "5_2_eco: [advance_capture_clocks [late_ends [hold_short_ends $hold_margin]] $setup_margin $hold_margin] capture clock buffers moved to SLVT for hold"
+
+set register_swaps 0
+foreach endpoint [hold_short_ends $hold_margin] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+  set hold_before [get_property $endpoint slack_min]
+  set before [$inst getMaster]
+  if {![regexp {^(DFF|SDF)} [$before getName]] || ![swap_vt $inst R]} {
+    continue
+  }
+  set setup [lmap pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    expr {[get_property $pin lib_pin_name] eq "CLK" ? [continue] : [get_property $pin slack_max]}
+  }]
+  if {[tcl::mathfunc::min {*}$setup] < $setup_margin || [get_property $endpoint slack_min] <= $hold_before} {
+    $inst swapMaster $before
+  } else {
+    incr register_swaps
+  }
+}
+puts "5_2_eco: $register_swaps capture registers moved to RVT for hold"
+set short_ends [hold_short_ends $hold_margin]
+puts "5_2_eco: [llength $short_ends] endpoints under the hold target at FF"
+foreach endpoint [lrange $short_ends 0 19] {
+  puts [format "5_2_eco: %s hold %.1f ps at FF" [get_full_name $endpoint] [get_property $endpoint slack_min]]
+}
 
 # Drive the loads near the kit's slew limit harder by SLVT
 # The stage's own limit of 250 ps leaves hundreds of pins just over it, so only pins over 300 ps, 20 ps
