@@ -1,0 +1,198 @@
+Build 6
+=======
+
+Build 6 is ``make signoff`` from a clean checkout of ``6f97946`` on a new
+machine (/var/cache empty, an empty build), started at 02:29 UTC, with the
+two commits that the run itself called for pulled into the same checkout
+before the stages that they change had run:
+
+- ``f20f5b3``, the stamp files of the stage rules written through a
+  temporary file of each shell's own. The first call's top layout step
+  stopped at 04:35 on ``build/ccm_group/synth.stamp`` (``mv: cannot stat
+  'build/ccm_group/synth.stamp.new'``): the steps that start together ran
+  several makes on the same stamps, and one removed the temporary file that
+  another was about to rename.
+- ``a1bdeee``, the top's swap stage with a hold target of 5 ps and the
+  capture-side mends, for the top's hold misses at FF that ``make signoff``
+  on ``6f97946`` gave elsewhere (``cfg_in_data[52]`` to
+  ``u_cfg_skid.skid_beat_q[52]``, −0.88 ps, 5 of 6,225 endpoints, in both
+  modes). It was pulled at 05:02, while the top was in global route.
+
+Neither commit changes the partition's stages: the partition was laid out
+from ``6f97946`` in the first call, and its figures equal build 5's at every
+stage.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk setup (SS)
+     - hold (FF)
+     - notes
+   * - clock tree
+     -
+     -
+     - 221 s and 113 s (shift repair)
+   * - global route
+     -
+     -
+     - 681 s
+   * - detailed route
+     -
+     -
+     - 4,999 s on 12 threads beside the proofs; 0 violations after the mend (30 s)
+   * - swaps on the routed partition
+     -
+     -
+     - 5 cells swapped; shift session: none
+   * - final
+     - +14.3 ps
+     - +2.9 ps
+     - 29,475 cells, SLVT 0.5%, views written 04:28 to 04:35 UTC
+
+Partition sign-off
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - b6-signoff-group-1 (``signoff/ccm_group.toml -j 4``, the step of ``make signoff``, 04:35 to 05:17 UTC)
+     - SIGNOFF PASS, 29 checks
+     - setup +14.3 ps at SS, +267.1 ps at TT, +364.3 ps at FF; hold +2.9 ps at FF, +11.6 ps at SS, +11.9 ps at TT; shift setup +492.4 ps; clock-pin slew 34.4 ps; port skew 54.8 ps on mac_clk; IR drop 0.335%; 34.2 mW; 29,477 placed cells, utilisation 59.7%
+   * - b6-signoff-group-eco-1 (``signoff/ccm_group_eco.toml -j 4``, 04:46 to 05:28 UTC)
+     - SIGNOFF PASS, 30 checks
+     - 0 cells added, removed, resized or moved; setup +7.3 ps at SS; hold +3.9 ps at FF, +8.9 ps at SS; clock-pin slew 35.8 ps; port skew 56.3 ps on mac_clk; IR drop 0.336%; 34.3 mW
+
+Both runs gave the figures of b5-signoff-group-1 and b5-signoff-group-eco-1.
+
+Other steps of the first call
+-----------------------------
+
+- refill-model, bench-underflow and group-bench (with group-bench-frozen and
+  group-bench-power-up-frozen) pass (02:29 to 02:32).
+- formal fails (02:29 to 03:30), run formal-14: 7 of 12 properties proved
+  (gray_step, delete_rule, insert_rule, occupancy_tracks, pointer_lemmas,
+  pop_order, fifo_bounds); rtl_checks, prefetch_ready, flush_clears,
+  no_overflow and no_underflow undecided at 1,801 to 1,802 s; all 12 broken
+  copies fail. As formal-13.
+- four-state fails (04:35 to 04:39), run four-state-b6-1: the RTL run passes;
+  the power-up run differs from the all-zero start in ``scan_out[3]`` alone
+  (``11xxx`` against ``10xxx`` from core cycle 1) in both reset scenarios;
+  the run from unknown flops leaves 1,405 and 1,390 of 2,400 samples
+  unknown. As four-state-b5-2.
+- group-check, group-eco (0 cells changed), group-eco-banned (0),
+  views-early and top-check pass. The steps that read the top's layout
+  failed for want of it.
+
+Top
+---
+
+The top's layout was started by hand at 04:43 (``make ccm-gds LEVEL=ccm``
+in the same checkout, after ``f20f5b3``), once the top-check step had
+placed the top globally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk setup (SS)
+     - hold (FF)
+     - notes
+   * - detailed placement
+     - +60.7 ps
+     - +5.6 ps
+     - 25,723 cells, as in build 5
+   * - clock tree
+     -
+     -
+     - 27,420 cells
+   * - global route
+     - +8.7 ps
+     - +15.1 ps
+     - 29,077 cells (build 5: 29,054), 39 min beside the partition's sign-off runs
+   * - detailed route
+     -
+     -
+     - 1 h 33 min on 12 threads (05:32 to 07:08 UTC), peak 29.0 GB; 18,981 violations at 10% of the second iteration, 0 after the last
+   * - swaps on the routed top
+     - −34.5 ps before, +5.8 ps after
+     - −9.2 ps before, +5.0 ps after
+     - 9 register tree cells to RVT, 1 leaf clock driver to SLVT, 106 cells to SLVT for setup, 25 to RVT for hold, 5 capture clock drivers to SLVT and 3 capture registers to RVT for hold; 0 endpoints left under 5 ps at FF; shift session: none
+   * - final
+     - +5.8 ps
+     - +5.0 ps
+     - 29,077 cells, SLVT 1.7%; GDS at 07:16 UTC
+
+The swap stage times its own extraction of the routed wires; sign-off's
+hold at FF came out 0.9 ps below that session's (below).
+
+.. image:: ccm_build_6.png
+   :alt: build 6's top from its GDS, M7 and above hidden
+
+Build 6's top from its GDS (build6-top-1, ``scripts/gds_picture.py``, M7
+and above hidden): the floorplan of builds 4 and 5.
+
+Second call
+-----------
+
+``make signoff SIGNOFF_KEEP_PASSED=1`` in the same checkout and build at
+``a1bdeee``, from 07:16 UTC. The steps that passed in the first call kept
+their outcome; their inputs were not changed by ``f20f5b3`` or ``a1bdeee``.
+The top's layout step redid no stage.
+
+- sub-x1 (0 below x1) and banned (0) pass at 07:17, scan shift (every chain
+  of both levels) at 07:39.
+- The top's kit-update ECO (build6-top-eco-1, 07:17 to 07:31): the kit
+  update bans 216 library cells, of which the top uses none; setup −9.6 ps before and
+  +7.6 ps after in the stage's session, hold +4.4 ps at FF and +18.0 ps at
+  SS, by 77 cells to SLVT for setup, 1 for slew and the leaf driver
+  ``clkbuf_leaf_57_core_clk_regs`` widened from BUFx8 to BUFx10 into the
+  fill beside it (74.3 to 66.2 ps at SS); SLVT 1.66% to 1.93%, 0 banned
+  instances (top-eco-banned, 07:32). The hand-off collected 15 files at each
+  of the four levels (07:39).
+- four-state fails again (07:16 to 07:21, four-state-b6-2), with the figures
+  of four-state-b6-1.
+- formal fails again (07:16 to 08:21, formal-15): the same 7 of 12 proved,
+  the same 5 undecided at 1,802 to 1,803 s, all 12 broken copies fail.
+
+Top sign-off
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - b6-signoff-top-1 (``signoff/ccm.toml -j 8``, the step of the second call, from 07:17 UTC)
+     - SIGNOFF PASS, 30 checks
+     - setup +5.8 ps at SS (``calendar_entry[1]`` to ``u_group7``), +205.9 ps at TT, +272.4 ps at FF; hold +4.1 ps at FF (``cfg_in_data[60]`` to ``beat_data[60]``), +8.9 ps at TT, +12.3 ps at SS, in both modes; shift setup +406.5 ps at SS; clock-pin slew 56.5 ps at TT; port skew 44.9 ps on core_clk; IR drop 1.31%; 294.2 mW; 29,078 placed cells, 185,741 logic cells over both levels; coverage 99.28% of lines and 99.61% of branches; mutants 30 of 30, 18 of 20 in control
+
+Its checks reported in this order (seconds from the start): slack,
+electrical and corners at 508 s, gatesim 618 s, power 1,023 s, lvs 1,122 s,
+mutants 1,199 s, clocks, constrained, exceptions and sdc by 1,262 s, ir
+2,303 s, routing 3,294 s and drc last at 5,637 s (08:51 UTC). Its
+record check compared its figures with build 5's record in
+``runs/signoff.csv`` and passed 17 of 17. The IR sum passed on it and
+b6-signoff-group-1 (08:51).
+
+The top ECO's sign-off run (b6-signoff-top-eco-1) started at 08:12, once
+the top's run had reported routing. By 08:57 lock, size, structure, design, equiv, placement, bench, frozen (6 of 6, 0 changes), crossings, rtl, parasitics, slack, electrical, corners, coverage, gatesim, power, grid, macros, mutants, clocks, exceptions, constrained, sdc, lvs and ir had passed
+(setup +7.6 ps at SS, +187.5 ps at TT, +266.2 ps at FF; hold +4.4 ps at
+FF, +12.6 ps at TT, +18.0 ps at SS, in both modes; shift setup +389.6 ps).
+Its routing and drc checks had not reported, and the flat run, which waits
+for it, had not started, when the session stopped.
+
+On the configuration inputs, sign-off reads +4.1 to +4.8 ps at FF into the
+skid buffer and ``beat_data`` (``cfg_in_data[60]``, ``[54]`` and ``[63]``),
+where the swap stage's own session read at least +5.0 ps. The swap stage of
+``6f97946``, run by hand on the same routed database (run
+swap-6f97946-b6, ``flow/ccm/eco.tcl`` of ``6f97946`` in a scratch folder, 2
+threads; not signed off), moved 16 cells to RVT for hold and left +2.2 ps of
+hold at FF in its own session, with the same +5.8 ps of setup.

@@ -8,7 +8,7 @@ calendar and sends them out on four 256-bit segment lanes, with every frame's
 start block on lane 0. It is built in ASAP7 at 1.0625 GHz as eight hardened
 `ccm_group` partitions (five two-clock 64x64 SRAMs each) under the `ccm` top.
 
-![Build 4's top ccm from its GDS (build4-top-1), M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_build_4.png)
+![Build 6's top ccm from its GDS (build6-top-1), M7 and above hidden: the band's logic gathered at the centre above eight partitions, each with its five SRAMs along its south edge](runs/ccm_build_6.png)
 
 The RTL is frozen at `e5fd435`, which mends four faults of the RTL that
 release 1.1 was built from (record `runs/rtl_repair.rst`, design review R27,
@@ -29,105 +29,110 @@ for R56 the run from unknown flops,
 `make four-state-rtl`), the refill model finds no slot without a head at
 prefetch depths 3 and 4 (`make refill-model`), and the sign-off bench's
 twelve runs, its coverage and its mutants pass at both levels
-(fn-power-up-group, fn-power-up-top).
+(b5-signoff-group-1, b5-signoff-top-1).
 
-Build 4 lays both levels out from the frozen RTL with `make release` in an
-empty build, with the flow of `17544fd` and the release's memory turns of
-`f4c228b` (record `runs/build_4.rst`). Its partition is routed with 0
-violations and is **SIGNOFF PASS** in its record and release runs
-(b4-signoff-group-1, 28 checks: setup +14.3 ps at SS, hold +2.9 ps at FF,
-34.2 mW; b4-release-group-1), and so is its kit-update ECO, with placement,
-pins, pin order and outline frozen and no cell changed
-(b4-signoff-group-eco-1, b4-release-group-eco-1). The top, laid out on the
-partition's final views, is **SIGNOFF PASS** in its record run
-(b4-signoff-top-1, 29 checks: setup +6.5 ps at SS, hold +0.71 ps at FF,
-clock-pin slew 55.1 ps, IR drop 1.31%), and so is its kit-update ECO
-(b4-signoff-top-eco-1, 30 checks: [frozen] 0 changes, 41 cells resized,
-setup +9.5 ps, hold +2.7 ps). All four levels pass their release runs in
-the same build (b4-release-group-1, b4-release-group-eco-1,
-b4-release-top-1, b4-release-top-eco-1), and the IR sum, scan shift, the
-banned counts and the hand-off pass on build 4. Its flat run fails: timing
-passes at every corner and mode (func hold +0.7 ps at FF), but four
-partition copies' mac_clk pins see 24.2 ps at FF, under the 25 ps at which
-the views were taken, so the top's sign-off rests on views of a transition
-that those pins do not see. The views of the next layout take 20 ps
-(`7ac465c`). `make release` therefore fails on build 4, on the flat run and
-on the proofs and four-state runs listed below, and build 4 is not released.
+Build 6 is the layout of the current flow (record `runs/build_6.rst`):
+`make signoff` on a clean checkout of `6f97946` in an empty build on a new
+machine, with two mends taken into the same checkout before the stages that
+they change ran: stamp files written without a race between the makes that
+sign-off's steps start together (`f20f5b3`), and the top's swap stage with
+a hold target of 5 ps and mends on the capture side (`a1bdeee`). Its
+partition repeats build 5's figures at every stage and is **SIGNOFF PASS**,
+and so is its kit-update ECO, with no cell changed (b6-signoff-group-1, 29
+checks: setup +14.3 ps at SS, hold +2.9 ps at FF, 34.2 mW;
+b6-signoff-group-eco-1, 30 checks). The top is **SIGNOFF PASS**
+(b6-signoff-top-1, 30 checks: setup +5.8 ps at SS, hold +4.1 ps at FF and
++12.3 ps at SS in both modes, clock-pin slew 56.5 ps, port skew 44.9 ps, IR
+drop 1.31%, 294.2 mW), and the IR sum passes on it. The top's kit-update ECO
+had passed every check that had reported when the session stopped
+(b6-signoff-top-eco-1: [frozen] 0 changes, setup +7.6 ps, hold +4.4 ps at
+FF; routing and drc still running), and the flat run had not started, so
+build 6's `make signoff` has not been seen to its end.
 
-Release 1.1 is the last release, with its four levels and its flat run passed. It was
-built from the RTL before the mends at commit `ffaba69` (layout, flow,
-constraints and RTL), with the top's kit-update ECO stage of `51cf22f` and
-its sign-off configuration of `421ef79` (section Release): every level passes
-its release run, and the flat run, the IR sum, scan shift, the banned counts
-and the hand-off pass in the same build. The table below gives its figures.
+On two other machines, `make signoff` on a clean checkout of `6f97946`
+failed the top's hold at FF in both modes (`cfg_in_data[52]` to
+`u_cfg_skid.skid_beat_q[52]`, −0.88 ps, 5 of 6,225 endpoints), where build
+5's top had kept +0.97 ps. The top's layout has not repeated from one machine to
+another: build 6's global route already differs from build 5's (29,077
+against 29,054 cells). The swap stage held hold paths to 2 ps in its own
+session, which left sign-off's hold on the configuration inputs within about
+a picosecond of zero; it now holds them to 5 ps, and gives endpoints that
+the data side cannot reach an earlier capture clock or an RVT capture
+register. In build 6 its own session reads +5.0 ps at FF and sign-off
++4.1 ps (`cfg_in_data[60]` to `beat_data[60]`).
 
-Three of the project's own checks fail on build 4, each on a row of
-`signoff/pending` with its figure and cause: the flat run's budget miss
-described above, seven of the twelve control
-proofs pass and five stay undecided (formal-11), and the netlist run from
-unknown flops fails on one flop's reset logic, while the run from known
-power-up states fails on build 4's netlist in `scan_out[3]` alone, whose
-chain ends on an unreset synchronizer flop (the RTL run passes,
-four-state-b4-1). A deletion can wait when three channels of a group take
-slots faster than their shares, and whether one can wait at a calendar that
-paces all four has not been checked (R55). No test pattern generation has
-been run for the scan chains.
+Build 5 (record `runs/build_5.rst`, `make release` at `6c21b32` on another
+machine) passed at all four levels in its record runs and at three in its
+release runs; the top ECO's release run had not ended when that machine was
+replaced. Its flat run passed (flat-b5-1).
+
+The design is not signed off as a whole: two of the project's own checks
+fail, each on a row of `signoff/pending` with its figure and cause, so
+`make signoff` ends failed on those two steps. Seven of the twelve control
+proofs pass and five stay undecided at the time limit (formal-14). The
+netlist run from unknown flops fails on one flop's reset logic, and the run
+from known power-up states fails on the partition's netlist in
+`scan_out[3]` alone, whose chain ends on an unreset synchronizer flop (the
+RTL run passes, four-state-b6-1). A deletion can wait when three channels of
+a group take slots faster than their shares, and whether one can wait at a
+calendar that paces all four has not been checked (R55). No test pattern
+generation has been run for the scan chains.
 
 ## Targets and results
 
-Figures are from release 1.1's build (record `runs/release_1_1.rst`), whose
-runs `runs/index.rst` lists: the layout, flow, constraints and RTL of commit
-`ffaba69`, the top ECO's stage of `51cf22f` and its configuration of
-`421ef79`, except in the rows that name the RTL of `f8cca4f` or `d382ae5`.
-rel11-group-2 and rel11-top-3 are the partition's and the top's layouts, rel11-signoff-* the record runs
-and rel11-release-* the release runs of `signoff run`; both kinds judge the
-same databases. The own checks (flat, IR sum, scan shift, banned counts,
-hand-off) ran as steps of the same `make release`. Every figure that depends
-on the SRAMs rests on their typical-only Liberty, so it is an estimate.
+Figures are from builds 5 and 6 (records `runs/build_5.rst` and
+`runs/build_6.rst`), whose runs `runs/index.rst` lists, all on the RTL of
+`e5fd435`. Build 6 is the current flow's layout (`a1bdeee`): its
+partition's figures equal build 5's, so partition rows name both builds'
+runs, and the top's rows give build 6's top (build6-top-1, run
+b6-signoff-top-1 of `make signoff`) where that run has reported. Rows that
+name only build 5's runs (build5-*, b5-signoff-* record runs and
+b5-release-* release runs, from `make release` at `6c21b32`) have no build
+6 figure yet. The own checks (flat, IR sum, scan shift, banned counts,
+hand-off) ran as steps of the same `make` call as the runs they name. Rows naming top-route-5 come from the floorplan check of an
+earlier layout, whose floorplan script is unchanged. Every figure that
+depends on the SRAMs rests on their typical-only Liberty, so it is an
+estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| setup and hold, partition, build 4 | 941 ps core_clk at SS, hold at every corner | SIGNOFF PASS, 28 checks: setup +14.3 ps at SS, hold +2.9 ps at FF and +11.6 ps at SS, clock-pin slew 34.4 ps, port skew 31.8 ps core_clk and 54.8 ps mac_clk, IR drop 0.34% VDD and 0.32% VSS; layout of commit `17544fd` on the RTL of `e5fd435` (picture `runs/ccm_group_build_4.png`) | b4-signoff-group-1, b4-release-group-1 |
-| setup and hold, top, build 4 | 941 ps core_clk at SS, hold at every corner | SIGNOFF PASS, 29 checks: setup +6.5 ps at SS, +187.3 ps at TT, +258.4 ps at FF; hold +0.71 ps at FF, +4.2 ps at TT, +7.5 ps at SS in both modes; clock-pin slew 55.1 ps; port skew 40.0 ps core_clk; partition pin slew 31.4 ps at worst (40 ps limit); IR drop 1.31% VDD and 1.22% VSS (sums with the partition 1.64% and 1.55%); 294.2 mW; 29,055 placed cells, 185,741 over both levels; layout of commit `17544fd` (picture `runs/ccm_build_4.png`) | b4-signoff-top-1, ir-total step |
-| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +16.3 ps at SS, +262.8 ps at TT, +364.9 ps at FF | rel11-release-group-3 |
-| mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +811.2 ps, extracted | rel11-group-2 (final stage) |
-| hold, partition | 10 ps uncertainty, every corner | +3.4 ps at FF, +5.4 ps at SS, +9.7 ps at TT, in both modes | rel11-release-group-3 |
-| shift mode, partition | 100 MHz | setup +539.6 ps at SS, hold as above | rel11-release-group-3 |
-| clock-pin slew, partition | 60 ps at TT | 34.1 ps | rel11-release-group-3 |
-| port skew, partition | 47.05 ps core_clk, 128 ps mac_clk | 38.1 ps at worst | rel11-release-group-3 |
-| core_clk setup, top | 941 ps, SS | +5.9 ps, +202.2 ps at TT, +267.6 ps at FF | rel11-release-top-1 |
-| hold, top | 10 ps uncertainty, every corner | +0.1 ps at FF, +2.5 ps at SS, +4.9 ps at TT, in both modes | rel11-release-top-1 |
-| clock-pin slew, top | 60 ps at TT | 57.3 ps | rel11-release-top-1 |
-| slew, top | the kit's 320 ps, 40 ps at partition inputs | 0 pins over (electrical check) | rel11-release-top-1 |
-| port skew, top | 47.05 ps core_clk | 40.6 ps | rel11-release-top-1 |
-| PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | rel11-release-group-3, rel11-release-top-1 |
-| port buffers, top | a buffer between each port and logic | 2,344 of 2,344 south ports buffered once below their partition; the electrical check passes | top-check step, rel11-release-top-1 |
-| SLVT share | at most 35% of cells | 0.5% partition, 1.6% top; ECO top 1.65% | rel11-group-2, rel11-top-3, rel11-top-eco-3 |
+| core_clk setup, partition | 941 ps, 30 ps uncertainty, 5% OCV, SS | +14.3 ps at SS, +267.1 ps at TT, +364.3 ps at FF | b5-signoff-group-1, b5-release-group-1, b6-signoff-group-1 |
+| mac_clk setup, partition | 2,560 ps, 75 ps uncertainty, SS | +780.2 ps, extracted | build5-group-1, build6-group-1 (final stage) |
+| hold, partition | 10 ps uncertainty, every corner | +2.9 ps at FF, +11.6 ps at SS, +11.9 ps at TT, in both modes | b5-signoff-group-1, b6-signoff-group-1 |
+| shift mode, partition | 100 MHz | setup +492.4 ps at SS, hold as above | b5-signoff-group-1, b6-signoff-group-1 |
+| clock-pin slew, partition | 60 ps at TT | 34.4 ps | b5-signoff-group-1, b6-signoff-group-1 |
+| port skew, partition | 47.05 ps core_clk, 128 ps mac_clk | 31.8 ps core_clk, 54.8 ps mac_clk | b5-signoff-group-1, b6-signoff-group-1 |
+| core_clk setup, top | 941 ps, SS | +5.8 ps, +205.9 ps at TT, +272.4 ps at FF | b6-signoff-top-1 |
+| hold, top | 10 ps uncertainty, every corner | +4.1 ps at FF, +12.3 ps at SS, +8.9 ps at TT, in both modes | b6-signoff-top-1 |
+| shift mode, top | 100 MHz | setup +406.5 ps at SS, hold as above | b6-signoff-top-1 |
+| clock-pin slew, top | 60 ps at TT | 56.5 ps | b6-signoff-top-1 |
+| slew, top | the kit's 320 ps, 40 ps at partition inputs | 0 pins over; partition pins 31.4 ps at worst (`u_group7/pcs_data[33]`, SS) | b5-signoff-top-1 |
+| port skew, top | 47.05 ps core_clk | 44.9 ps | b6-signoff-top-1 |
+| PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | b5-signoff-group-1, b5-signoff-top-1 |
+| port buffers, top | a buffer between each port and logic | 2,344 of 2,344 south ports buffered once below their partition; the electrical check passes | top-check step, b5-signoff-top-1 |
+| SLVT share | at most 35% of cells | 0.5% partition, 1.8% top; ECO top 1.88% | build5-group-1, build5-top-1, build5-top-eco-1 |
 | SLVT flip-flops, latches and clock gates | none, ahead of the kit update | 0 at both levels | banned step on the final netlists |
-| partition starting utilization | 53% | 53.06% at the floorplan, 59.5% routed (sign-off's utilisation) | group-route-1, rel11-release-group-3 |
-| plain channels | at most 10 um | 4.32 um, no cells | top-route-5 (floorplan script unchanged since) |
-| band above the partitions | at least 60 um | 143.10 um | top-route-5 (floorplan script unchanged since) |
-| M7 reserved for chip routes | one third | 4,280 of 12,840 tracks | top-route-5 (floorplan script unchanged since) |
-| outline | about 3:1, at most the freeze's area | 821.718 x 273.780 um, 3.00:1 (224,970 um²); partition 96.336 x 117.720 um (11,340.7 um²) | rel11-release-top-1, rel11-release-group-3 |
+| partition starting utilization | 53% | 53.0% at the floorplan, 59.7% routed (sign-off's utilisation) | build5-group-1, b5-signoff-group-1, build6-group-1, b6-signoff-group-1 |
+| plain channels | at most 10 um | 4.32 um, no cells | top-check step on build5-top-1 |
+| band above the partitions | at least 60 um | 143.10 um | top-check step on build5-top-1 |
+| M7 reserved for chip routes | one third | 4,279 of 12,839 tracks | top-check step on build5-top-1 |
+| outline | about 3:1, at most the freeze's area | 821.718 x 273.780 um, 3.00:1 (224,970 um²); partition 96.336 x 117.720 um (11,340.7 um²) | b5-signoff-top-1, b5-signoff-group-1 |
 | logic cells below x1 | 0 | 0 at both levels | sub-x1 and banned steps |
-| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.336% VDD, 0.321% VSS; top 1.307% VDD, 1.223% VSS; sums 1.643% and 1.544% | rel11-signoff-group-3, rel11-signoff-top-3, ir-total step |
-| DRC and LVS | kit deck clean | 0 violations and LVS pass at all four levels | rel11-release-group-3, rel11-release-group-eco-2, rel11-release-top-1, rel11-release-top-eco-1 |
-| throughput | 800 Gb/s | 800.000 Gb/s | bench workload, rel11-release-top-1 |
-| refill underflow | no idle block inside a frame | RTL of `f8cca4f`: the sign-off bench's `refill_underflow` run and `make bench-underflow` pass for seeds 1 to 24, and `make group-bench` at depths 3 and 4; release 1.1's RTL fails all three | bench12-group, bench12-top, rtl-repair-1 |
-| bench, coverage | every run passes, 90% lines and branches | RTL of `e5fd435`, 12 runs: 98.96% and 99.41% (partition), 99.28% and 99.61% (top) | fn-power-up-group, fn-power-up-top |
-| mutants | 26 of 30, and 14 of 20 in control | RTL of `e5fd435`: 28 of 30 and 17 of 20 in control (partition), 30 of 30 and 18 of 20 (top) | fn-power-up-group, fn-power-up-top |
-| gate-level simulation, top | every run from random and all-one starts | passes | rel11-release-top-1 |
-| scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +1,933.8 ps at SS, hold +4,400.2 ps at SS and +4,663.3 ps at FF | rel11-flat-1 |
+| static IR drop | 2% over both levels (0.6% partition, 1.4% top) | partition 0.335% VDD, 0.321% VSS; top 1.308% VDD, 1.224% VSS; sums 1.644% and 1.545% | b5-signoff-group-1, b5-signoff-top-1, ir-total step |
+| DRC and LVS | kit deck clean | 0 violations and LVS pass at all four levels | b5-release-group-1, b5-release-group-eco-1, b5-release-top-1, b5-signoff-top-eco-1 |
+| throughput | 800 Gb/s | 800.000 Gb/s | bench workload, b5-signoff-top-1 |
+| refill underflow | no idle block inside a frame | the sign-off bench's `refill_underflow` run and `make bench-underflow` pass, and `make group-bench` at depths 3 and 4; the RTL before the mends fails `make group-bench-frozen` | b5-signoff-top-1, bench-underflow and group-bench steps of build 5 |
+| bench, coverage | every run passes, 90% lines and branches | 12 runs: 98.96% and 99.40% (partition), 99.28% and 99.61% (top) | b5-signoff-group-1, b5-signoff-top-1 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 17 of 20 in control (partition), 30 of 30 and 18 of 20 (top) | b5-signoff-group-1, b5-signoff-top-1 |
+| gate-level simulation, top | every run from random and all-one starts | passes | b5-signoff-top-1 |
+| scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +2,102.4 ps at SS, hold +4,408.1 ps at SS and +4,628.1 ps at FF | flat-b5-1 |
 | scan shift | every chain shifts | 42 chains of the top and 5 of the partition | scan-shift step |
-| flat timing, build 4 | the levels agree, every copy's clock pins within the views' budgets | FAIL: timing passes at every corner and mode (func setup +11.4 ps, func hold +7.5 ps at SS and +0.7 ps at FF, shift hold +4.1 ps at FF, boundary hold +12.1 ps), but the mac_clk pins of u_group1 to u_group4 see 24.2 ps at FF against the views' 25 ps; the next layout's views take 20 ps (`7ac465c`) | flat-b4-1 |
-| flat timing | the levels agree | passes at every corner and mode: func setup +11.7 ps, func hold +0.1 ps at FF, shift hold +6.0 ps at SS and +6.3 ps at FF, boundary hold +6.0 ps | rel11-flat-1 |
-| partition cells | about 23,000 | 23,349 synthesized, 29,297 placed | rel11-release-group-3 |
-| top cells | about 17,000 | 11,447 synthesized, 29,055 placed, without the partitions; 185,061 logic cells over both levels | rel11-release-top-1 |
+| flat timing | the levels agree, every copy's clock pins within the views' budgets | passes at every corner and mode: func setup +14.3 ps, func hold +7.6 ps at SS and +1.0 ps at FF, shift hold +12.1 ps at SS and +4.1 ps at FF, boundary hold +12.1 ps; core_clk pins 18.3 to 22.4 ps and mac_clk pins 24.2 to 32.8 ps at FF, within 15 to 30 and 20 to 45 ps | flat-b5-1 |
+| partition cells | about 23,000 | 23,438 synthesized, 29,477 placed | b5-signoff-group-1, b6-signoff-group-1 |
+| top cells | about 17,000 | 11,447 synthesized, 29,055 placed, without the partitions; 185,741 logic cells over both levels | b5-signoff-top-1 |
 | kit update, banned instances | 0 after the ECO | 0 at both ECO levels | group-eco-banned and top-eco-banned steps |
-| kit update, partition, build 4 | every target, outline, pins and macros unmoved | SIGNOFF PASS, 29 checks: placement, pins, pin order and outline 0 changes, 0 cells resized (none banned, none needed); setup +7.3 ps at SS, hold +3.9 ps at FF and +8.9 ps at SS, clock-pin slew 35.8 ps, port skew 32.4 ps core_clk and 56.3 ps mac_clk, IR drop 0.34% VDD; ECO of commit `17544fd` on the layout above | b4-signoff-group-eco-1, b4-release-group-eco-1 |
-| kit update, partition | every target | SIGNOFF PASS: setup +11.8 ps, hold +3.9 ps at FF and +4.2 ps at SS, clock-pin slew 35.5 ps | rel11-release-group-eco-2 |
-| kit update, top, build 4 | every target, ports, logic, placement, pins and outline unmoved | SIGNOFF PASS, 30 checks: [frozen] 6 of 6 with 0 changes, 41 cells resized (40 to SLVT for setup, one register leaf driver widened from BUFx8 to BUFx10 into the fill beside it, 72.6 to 64.6 ps), 0 banned; setup +9.5 ps at SS, +182.7 ps at TT; hold +2.7 ps at FF, +7.8 ps at TT, +12.5 ps at SS; clock-pin slew 54.0 ps; port skew 40.2 ps; partition pin slew 32.8 ps; IR drop 1.31% VDD and 1.23% VSS; 295.7 mW | b4-signoff-top-eco-1 |
-| kit update, top | every target | SIGNOFF PASS: setup +5.5 ps at SS, hold +2.0 ps at FF and +12.8 ps at SS, clock-pin slew 56.6 ps (one leaf driver widened from BUFx8 to BUFx10), port skew 42.4 ps, IR drop 1.31%, 37 cells resized and none added, moved or removed | rel11-release-top-eco-1, rel11-top-eco-4 |
+| kit update, partition | every target, outline, pins and macros unmoved | SIGNOFF PASS, 29 checks: placement, pins, pin order and outline 0 changes, 0 cells added, moved, removed or resized (none banned, none needed); setup +7.3 ps at SS, hold +3.9 ps at FF and +8.9 ps at SS, clock-pin slew 35.8 ps, port skew 32.4 ps core_clk and 56.3 ps mac_clk, IR drop 0.34% VDD | b5-signoff-group-eco-1, b5-release-group-eco-1, b6-signoff-group-eco-1 |
+| kit update, top | every target, ports, logic, placement, pins and outline unmoved | SIGNOFF PASS, 30 checks: [frozen] 6 of 6 with 0 changes; 9 cells to SLVT for setup and one register leaf driver widened from BUFx8 to BUFx10 into the fill beside it (72.6 to 64.6 ps), 0 banned; setup +5.3 ps at SS, +175.1 ps at TT; hold +3.1 ps at FF, +7.9 ps at TT, +12.5 ps at SS; clock-pin slew 54.0 ps; port skew 40.2 ps; partition pin slew 32.8 ps; IR drop 1.31% VDD and 1.23% VSS; 295.7 mW | build5-top-eco-1, b5-signoff-top-eco-1 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 15 files at each of the four levels | handoff step |
 
 ## Release
@@ -136,58 +141,76 @@ A release is `make release` from a clean checkout at the release commit:
 `make signoff`, whose four sign-off runs (`ccm_group`, `ccm`, `ccm_group_eco`
 and `ccm_eco`) record their figures in `runs/signoff.csv`, then `signoff run
 --release` on each of the four, which compares its figures with that record
-(the command refuses `--release` and `--record` in one run). In build 4's
-call the partition took 1 h 20 min from synthesis to its views (53 min of
-it detailed route on 12 threads), the top 1 h 23 min from synthesis to GDS
-(42 min of it detailed route on 12 threads), each partition sign-off run
-25 to 41 minutes beside the top's layout, the top's record run 42 minutes
-and the top ECO's 44, the second starting beside the first's DRC, and the
-flat run 10 minutes.The top's release run
-started after the flat run and the top ECO's beside its DRC. The whole call,
-from an empty build to the last release run, took 5 h 19 min (16:13 to
-21:32 UTC, with a stop of six minutes at 18:57 to take up the memory turns,
-after which the call went on with `SIGNOFF_KEEP_PASSED=1`).
-The call may then be made again in the same
-checkout and build with `SIGNOFF_KEEP_PASSED=1`: layout stages are
-redone only where their inputs changed, and steps that passed keep their
-outcome. The record that the release compares with is then committed.
+(the command refuses `--release` and `--record` in one run). A call cut
+short may be made again in the same checkout and build with
+`SIGNOFF_KEEP_PASSED=1`: layout stages are redone only where their inputs
+changed, and steps that passed keep their outcome. The record that the
+release compares with is then committed.
 
-Release 1.1 ran in one checkout with one build over five sessions (record
-`runs/release_1_1.rst`). The checkout stood at `ffaba69` until the top's
-release run had passed, and was then moved to `51cf22f` and `421ef79`,
-whose changes from `ffaba69` are the top ECO's clock driver widening
-(`eco/`, `flow/eco.mk`, a test case), one line of `signoff/ccm_eco.toml`,
-the removal of the flat timing pending row, and documents. No layout, flow,
-constraint or RTL input of the frozen levels changed, so their layouts and
-passed steps stand.
+Build 5's call ran at `6c21b32` from an empty build in two calls on one
+machine, whose stages ran 1.6 to 1.9 times slower than build 4's. The first
+(21:47 to 03:28 UTC) took the partition to its views in 2 h 25 min (detailed
+route 1 h 34 min on 12 threads), ran its record and release runs at both
+levels, and took the top to GDS by 03:11 (detailed route 1 h 44 min on 12
+threads). The second (from 05:29 UTC) redid no layout stage and ran the
+top's ECO (13 minutes), the top's record run (82 minutes) and the top ECO's
+(91 minutes, started beside the first's DRC), the flat run (21 minutes) and
+the two top release runs: the top's from 08:12 to 09:32 UTC, and the top
+ECO's from 08:57 UTC, whose outcome was not seen because the machine was
+replaced before it ended. Build 4's call, on a faster
+machine, took 5 h 19 min from an empty build to its last release run.
 
 | level | record run | release run | setup (SS) | hold | clock-pin slew (TT) | IR drop |
 |---|---|---|---|---|---|---|
-| `ccm_group` | **PASS** (rel11-signoff-group-3) | **PASS** (rel11-release-group-3) | +16.3 ps | +3.4 ps FF, +5.4 ps SS | 34.1 ps | 0.34% |
-| `ccm_group_eco` | **PASS** (rel11-signoff-group-eco-2) | **PASS** (rel11-release-group-eco-2) | +11.8 ps | +3.9 ps FF, +4.2 ps SS | 35.5 ps | 0.34% |
-| `ccm` | **PASS** (rel11-signoff-top-3) | **PASS** (rel11-release-top-1) | +5.9 ps | +0.1 ps FF, +2.5 ps SS | 57.3 ps | 1.31% |
-| `ccm_eco` | FAIL on one configuration line (rel11-signoff-top-eco-4), see below | **PASS** (rel11-release-top-eco-1) | +5.5 ps | +2.0 ps FF, +12.8 ps SS | 56.6 ps | 1.31% |
-| flat | **PASS** (rel11-flat-1): func setup +11.7 ps, hold +0.1 ps FF, shift hold +6.0 ps SS and +6.3 ps FF | | | | | |
+| `ccm_group` | **PASS** (b5-signoff-group-1) | **PASS** (b5-release-group-1) | +14.3 ps | +2.9 ps FF, +11.6 ps SS | 34.4 ps | 0.34% |
+| `ccm_group_eco` | **PASS** (b5-signoff-group-eco-1) | **PASS** (b5-release-group-eco-1) | +7.3 ps | +3.9 ps FF, +8.9 ps SS | 35.8 ps | 0.34% |
+| `ccm` | **PASS** (b5-signoff-top-1) | **PASS** (b5-release-top-1) | +16.0 ps | +0.97 ps FF, +7.6 ps SS | 55.1 ps | 1.31% |
+| `ccm_eco` | **PASS** (b5-signoff-top-eco-1) | not seen (b5-release-top-eco-1, started, machine replaced) | +5.3 ps | +3.1 ps FF, +12.5 ps SS | 54.0 ps | 1.31% |
+| flat | **PASS** (flat-b5-1): func setup +14.3 ps, hold +1.0 ps FF, shift hold +12.1 ps SS and +4.1 ps FF, clock pins within the views' budgets | | | | | |
 
-Every level of release 1.1 passes its release run, which compares its
-figures with the record in `runs/signoff.csv`. The top ECO's first record
-run (rel11-signoff-top-eco-3) failed clock-pin slew on one pin (61.3 ps), and
-its second (rel11-signoff-top-eco-4, on the widened leaf) failed only because
-the [frozen] table carried a fill exception that matched no change. Its
-figures, which the release run compared with, do not depend on that line.
-The flat run, the IR sum, scan shift, the banned counts (0 at every level)
-and the hand-off (15 files at each level) pass in the same build. On that
-RTL the proofs (8 of 12), the run from unknown flops and the refill
-underflow run failed. One `make release` from an empty build
-does not fit in one session on this machine: the partition alone took
-4 h 05 min to its views and the top's detailed route 3 h 03 min (rel11-group-2,
-rel11-top-3).
+In the same call the IR sum, scan shift, the banned counts (0 at every
+level), views-early and the hand-off (15 files at each level) pass; the
+proofs (formal-13) and the four-state runs (four-state-b5-2) fail as listed
+in `signoff/pending`.
 
-Release 1.0 (checkout `996d44d`, record `runs/release_1.rst`) was not
-released: its frozen partition missed hold by 0.4 ps at SS on one SRAM read,
-and on corrected partition views its top missed hold at three endpoints
-(worst −7.1 ps at SS, top-views-1) and its ECO top at five (worst −8.9 ps,
-top-eco-views-1).
+Build 6 ran `make signoff`, not a release, so it wrote no record and has
+no release runs; `runs/signoff.csv` holds build 5's record, and a release of
+build 6 needs `make release`. Its first call (02:29 to 05:37 UTC) laid out
+the partition and ran its steps; its top was laid out by hand in the same
+checkout after the first call's layout step had stopped on the stamp race
+(04:43 to 07:16 UTC), and a second call with `SIGNOFF_KEEP_PASSED=1` (from
+07:16 UTC) ran the rest.
+
+| level | sign-off run | setup (SS) | hold | clock-pin slew (TT) | IR drop |
+|---|---|---|---|---|---|
+| `ccm_group` | **PASS** (b6-signoff-group-1) | +14.3 ps | +2.9 ps FF, +11.6 ps SS | 34.4 ps | 0.34% |
+| `ccm_group_eco` | **PASS** (b6-signoff-group-eco-1) | +7.3 ps | +3.9 ps FF, +8.9 ps SS | 35.8 ps | 0.34% |
+| `ccm` | **PASS** (b6-signoff-top-1) | +5.8 ps | +4.1 ps FF, +12.3 ps SS | 56.5 ps | 1.31% |
+| `ccm_eco` | not ended at the session's stop (b6-signoff-top-eco-1); every check reported by then passed, routing and drc still running | +7.6 ps | +4.4 ps FF, +18.0 ps SS | | |
+| flat | not run at the session's stop (flat-b6-1) | | | | |
+
+In build 6's calls the top's layout checks, sub-x1, the banned counts (0),
+scan shift, views-early and the hand-off (15 files at each level) pass; the
+proofs (formal-14) and the four-state runs (four-state-b6-1) fail as listed
+in `signoff/pending`.
+
+Every ECO script of `eco/` runs in build 5's flow: the top's swaps and the
+clock leaf widening (`eco/widen.tcl`, `eco/apply_widened.tcl`) and the
+partition's ECO, which changed no cell. No metal-change script exists.
+
+Release 1.1 (record `runs/release_1_1.rst`) was built from the RTL before
+the mends at commit `ffaba69`, with the top's kit-update ECO stage of
+`51cf22f` and its sign-off configuration of `421ef79`; its four levels
+passed their release runs and its flat run passed (rel11-release-group-3,
+rel11-release-group-eco-2, rel11-release-top-1, rel11-release-top-eco-1,
+rel11-flat-1). Build 4 (record `runs/build_4.rst`), from the frozen RTL,
+passed at all four levels and failed its flat run on the views' mac_clk
+budget (24.2 ps at FF against 25 ps, flat-b4-1), which build 5's views
+take at 20 ps. Release 1.0 (checkout `996d44d`, record `runs/release_1.rst`)
+was not released: its frozen partition missed hold by 0.4 ps at SS on one
+SRAM read, and on corrected partition views its top missed hold at three
+endpoints (worst −7.1 ps at SS, top-views-1) and its ECO top at five (worst
+−8.9 ps, top-eco-views-1).
 
 ## RTL freeze
 
@@ -198,7 +221,7 @@ sets the core side's settle count to twelve (`runs/rtl_repair.rst`).
 Any later change to the RTL needs a reason from a report, a review or a
 failing test. Release 1.1's layouts were built from the RTL before these
 mends (`1b4b325`, the same as at `ffaba69`), build 3's from the RTL of
-`d382ae5`, before the power-up mend, and build 4's from the frozen RTL.
+`d382ae5`, before the power-up mend, and builds 4 and 5 from the frozen RTL.
 
 The outlines join the specification's limits at the freeze: the partition's
 die is 96.336 x 117.720 um (11,340.7 um²) and the top's is 821.718 x
@@ -274,11 +297,16 @@ and `eco-widen-cases` on the top ECO's build).
 
 Both levels end their back end with threshold swaps on the routed database,
 decided on its extracted wires (`make ccm_group-eco`, `make ccm-eco`). The
-partition takes them in each mode. The top's swaps also give an SLVT driver
-to every pin over 300 ps of slew and to every partition pin over 38 ps at the
-slow corner (the views allow 40 ps), and skip a hold swap that would push a
-load past 250 ps. A second session in shift mode, on the same extracted
-wires, moves the cells of every shift hold path under 2 ps to RVT. A repair
+partition takes them in each mode. The top's swaps move the cells of every
+hold path under 5 ps at either corner to RVT, skipping a swap that would push
+a load past 250 ps or take setup under 5 ps; endpoints still under 5 ps at FF
+then get an SLVT driver on their register's clock leaf (only registers
+clocked after the top's mean, with the setup and hold of the leaf's
+registers kept) and last an RVT capture register. They also give an SLVT
+driver to every pin over 300 ps of slew and to every partition pin over 38
+ps at the slow corner (the views allow 40 ps). A second session in shift
+mode, on the same extracted wires, moves the cells of every shift hold path
+under 2 ps to RVT. A repair
 stage with buffers on the routed top was tried and is not in the flow (`runs/route_4.rst`).
 
 `make handoff` collects, for the partition and the top, frozen and ECO, the
