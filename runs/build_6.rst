@@ -196,3 +196,45 @@ where the swap stage's own session read at least +5.0 ps. The swap stage of
 swap-6f97946-b6, ``flow/ccm/eco.tcl`` of ``6f97946`` in a scratch folder, 2
 threads; not signed off), moved 16 cells to RVT for hold and left +2.2 ps of
 hold at FF in its own session, with the same +5.8 ps of setup.
+
+Excerpts
+--------
+
+The swap stage's lines in the top's layout log (``make ccm-gds LEVEL=ccm``):
+
+.. code-block:: text
+
+   5_2_eco: 106 cells moved to SLVT for setup
+   5_2_eco: 25 cells moved to RVT for hold
+   5_2_eco: 5 capture clock buffers moved to SLVT for hold
+   5_2_eco: 3 capture registers moved to RVT for hold
+   5_2_eco: 0 endpoints under the hold target at FF
+
+The tool's own lines of b6-signoff-top-1 (``build/signoff/steps/top.log``):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 508 s
+   PASS  clocks       10 of 10 items passed, 1250 s
+   PASS  drc          3 of 3 items passed, 5637 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ccm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Of b6-signoff-top-eco-1, up to the stop:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 483 s
+   PASS  slack        30 of 30 items passed, 599 s
+
+The steps of the second call:
+
+.. code-block:: text
+
+   signoff: layout-top pass 07:17
+   signoff: top-eco pass 07:31
+   signoff: scan-shift pass 07:39: scan-shift: PASS, every chain of ccm_group and ccm shifts
+   signoff: handoff pass 07:39: handoff: build/handoff/ccm_eco, 15 files
+   signoff: formal fail 08:21
+   signoff: top pass 08:51: SIGNOFF PASS ccm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: ir-total pass 08:51: ir_total: PASS

@@ -82,7 +82,8 @@ generation has been run for the scan chains.
 
 Figures are from builds 5 and 6 (records `runs/build_5.rst` and
 `runs/build_6.rst`), whose runs `runs/index.rst` lists, all on the RTL of
-`e5fd435`. Build 6 is the current flow's layout (`a1bdeee`): its
+`e5fd435`. Build 6 is the current flow's layout (the layout, flow and
+constraints of `a1bdeee`; figures recorded at `2c10cd0`): its
 partition's figures equal build 5's, so partition rows name both builds'
 runs, and the top's rows give build 6's top (build6-top-1, run
 b6-signoff-top-1 of `make signoff`) where that run has reported. Rows that
