@@ -172,7 +172,7 @@ Top sign-off
      - figures
    * - b6-signoff-top-1 (``signoff/ccm.toml -j 8``, the step of the second call, from 07:17 UTC)
      - SIGNOFF PASS, 30 checks
-     - setup +5.8 ps at SS (``calendar_entry[1]`` to ``u_group7``), +205.9 ps at TT, +272.4 ps at FF; hold +4.1 ps at FF (``cfg_in_data[60]`` to ``beat_data[60]``), +8.9 ps at TT, +12.3 ps at SS, in both modes; shift setup +406.5 ps at SS; clock-pin slew 56.5 ps at TT; port skew 44.9 ps on core_clk; IR drop 1.31%; 294.2 mW; 29,078 placed cells, 185,741 logic cells over both levels; coverage 99.28% of lines and 99.61% of branches; mutants 30 of 30, 18 of 20 in control
+     - setup +5.8 ps at SS (``calendar_entry[1]`` to ``u_group7``), +205.9 ps at TT, +272.4 ps at FF; hold +4.1 ps at FF (``cfg_in_data[60]`` to ``beat_data[60]``), +8.9 ps at TT, +12.3 ps at SS, in both modes; shift setup +406.5 ps at SS; clock-pin slew 56.5 ps at TT; port skew 40.1 ps on core_clk at SS (44.9 ps in shift mode, whose limit is 500 ps); IR drop 1.31%; 294.2 mW; 29,078 placed cells, 185,741 logic cells over both levels; coverage 99.28% of lines and 99.61% of branches; mutants 30 of 30, 18 of 20 in control
 
 Its checks reported in this order (seconds from the start): slack,
 electrical and corners at 508 s, gatesim 618 s, power 1,023 s, lvs 1,122 s,
@@ -182,12 +182,11 @@ record check compared its figures with build 5's record in
 ``runs/signoff.csv`` and passed 17 of 17. The IR sum passed on it and
 b6-signoff-group-1 (08:51).
 
-The top ECO's sign-off run (b6-signoff-top-eco-1) started at 08:12, once
-the top's run had reported routing. By 08:57 lock, size, structure, design, equiv, placement, bench, frozen (6 of 6, 0 changes), crossings, rtl, parasitics, slack, electrical, corners, coverage, gatesim, power, grid, macros, mutants, clocks, exceptions, constrained, sdc, lvs and ir had passed
-(setup +7.6 ps at SS, +187.5 ps at TT, +266.2 ps at FF; hold +4.4 ps at
-FF, +12.6 ps at TT, +18.0 ps at SS, in both modes; shift setup +389.6 ps).
-Its routing and drc checks had not reported, and the flat run, which waits
-for it, had not started, when the session stopped.
+The top ECO's first sign-off run (b6-signoff-top-eco-1) started at 08:12,
+once the top's run had reported routing, and was cut short by the session's
+stop before its routing and drc checks had reported; every check that had
+reported by then passed. Its second run, in the third call below, is SIGNOFF
+PASS.
 
 On the configuration inputs, sign-off reads +4.1 to +4.8 ps at FF into the
 skid buffer and ``beat_data`` (``cfg_in_data[60]``, ``[54]`` and ``[63]``),
@@ -196,6 +195,44 @@ where the swap stage's own session read at least +5.0 ps. The swap stage of
 swap-6f97946-b6, ``flow/ccm/eco.tcl`` of ``6f97946`` in a scratch folder, 2
 threads; not signed off), moved 16 cells to RVT for hold and left +2.2 ps of
 hold at FF in its own session, with the same +5.8 ps of setup.
+
+Third call
+----------
+
+``make signoff SIGNOFF_KEEP_PASSED=1`` in the same checkout and build at
+``a1bdeee``, in the next session on the same machine, from 09:53 to 11:47
+UTC. The top's layout step redid no stage; every step that had passed kept
+its outcome, and the steps that had not passed ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - b6-signoff-top-eco-2 (``signoff/ccm_eco.toml -j 8``, 09:54 to 11:27 UTC)
+     - SIGNOFF PASS, 31 checks
+     - [frozen] 6 of 6 with 0 changes (0 cells added, moved or removed, 79 resized); setup +7.6 ps at SS (``u_group7/seg_data[122]`` to ``seg3_data[122]``), +187.5 ps at TT, +266.2 ps at FF; hold +4.4 ps at FF (``slot_index[6]`` to ``u_group3/slot_index[0]``), +12.6 ps at TT, +18.0 ps at SS, in both modes; shift setup +389.6 ps at SS; clock-pin slew 55.5 ps at TT; port skew 40.4 ps on core_clk at SS (46.8 ps in shift mode, whose limit is 500 ps); partition pin slew 32.8 ps at SS; IR drop 1.31% VDD, 1.23% VSS; 295.7 mW; 0 routing violations, 0 opens and shorts; record 17 of 17
+   * - flat-b6-1 (``make flat-timing``, 11:27 to 11:47 UTC)
+     - PASS at every corner and mode
+     - func slow: setup +12.4 ps, hold +12.3 ps, boundary hold +18.8 ps (703 s); shift slow: scan_en setup +2,097.3 ps and hold +4,422.8 ps, setup +165.7 ps, hold +18.8 ps (605 s); func fast: hold +2.9 ps, boundary hold +14.9 ps (504 s); shift fast: scan_en hold +4,631.6 ps, hold +4.1 ps, boundary hold +14.4 ps (467 s); core_clk pins of the copies 18.5 to 22.5 ps at FF and 29.6 to 37.8 ps at SS, mac_clk pins 24.2 to 32.8 ps at FF and 45.3 to 63.8 ps at SS, within the views' budgets of 15 to 30, 25 to 45, 20 to 45 and 45 to 90 ps
+   * - four-state-b6-3 (``make four-state``, 09:54 to 09:59 UTC)
+     - FAIL, as in four-state-b6-1
+     - power-up: the all-one start and the random starts 1, 2 and 4 differ from the all-zero start in ``scan_out[3]`` alone (``11xxx`` against ``10xxx``) from core cycle 1, in both reset scenarios; the run from unknown flops leaves 1,405 and 1,390 of 2,400 samples unknown
+   * - formal-16 (``make formal``, 09:53 to 10:59 UTC)
+     - FAIL, as in formal-14
+     - 7 of 12 proved; rtl_checks, prefetch_ready, flush_clears, no_overflow and no_underflow undecided at 1,801 to 1,802 s; all 12 broken copies fail
+
+The top ECO's checks reported in this order (seconds from the start): slack,
+electrical and corners at 390 s, power 676 s, gatesim 693 s, macros 988 s,
+clocks, constrained, exceptions and sdc by 1,303 s, lvs and mutants
+1,406 s, ir 2,039 s, routing 3,572 s and drc last at 5,572 s. Its record
+check compared its figures with build 5's record in ``runs/signoff.csv``
+and passed 17 of 17.
+
+With this call every step of build 6's ``make signoff`` has ended: all
+pass but the proofs and the four-state runs, the two rows of
+``signoff/pending``.
 
 Excerpts
 --------
@@ -220,12 +257,17 @@ The tool's own lines of b6-signoff-top-1 (``build/signoff/steps/top.log``):
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS ccm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Of b6-signoff-top-eco-1, up to the stop:
+The tool's own lines of b6-signoff-top-eco-2
+(``build/signoff/steps/top-eco-signoff.log``):
 
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed, 483 s
-   PASS  slack        30 of 30 items passed, 599 s
+   PASS  frozen       6 of 6 items passed, 379 s
+   PASS  slack        30 of 30 items passed, 390 s
+   PASS  routing      6 of 6 items passed, 3572 s
+   PASS  drc          3 of 3 items passed, 5572 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ccm_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The steps of the second call:
 
@@ -238,3 +280,15 @@ The steps of the second call:
    signoff: formal fail 08:21
    signoff: top pass 08:51: SIGNOFF PASS ccm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    signoff: ir-total pass 08:51: ir_total: PASS
+
+The steps of the third call (``make signoff SIGNOFF_KEEP_PASSED=1``; the
+kept steps' lines left out):
+
+.. code-block:: text
+
+   signoff: layout-top pass 09:54:
+   signoff: four-state fail 09:59: make[2]: *** [flow/checks.mk:44: four-state] Error 1
+   signoff: formal fail 10:59: make[2]: *** [Makefile:259: formal] Error 2
+   signoff: top-eco-signoff pass 11:27: SIGNOFF PASS ccm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: flat pass 11:47: flat: shift fast PASS scan_en hold 4631.6, hold WNS 4.1 TNS 0.0, boundary hold 14.4 ps, 467 s
+   signoff: failed: formal four-state (logs in build/signoff/steps)

@@ -33,33 +33,32 @@ twelve runs, its coverage and its mutants pass at both levels
 
 Build 6 is the layout of the current flow (record `runs/build_6.rst`):
 `make signoff` on a clean checkout of `6f97946` in an empty build on a new
-machine, with two mends taken into the same checkout before the stages that
-they change ran: stamp files written without a race between the makes that
-sign-off's steps start together (`f20f5b3`), and the top's swap stage with
-a hold target of 5 ps and mends on the capture side (`a1bdeee`). Its
-partition repeats build 5's figures at every stage and is **SIGNOFF PASS**,
-and so is its kit-update ECO, with no cell changed (b6-signoff-group-1, 29
-checks: setup +14.3 ps at SS, hold +2.9 ps at FF, 34.2 mW;
-b6-signoff-group-eco-1, 30 checks). The top is **SIGNOFF PASS**
-(b6-signoff-top-1, 30 checks: setup +5.8 ps at SS, hold +4.1 ps at FF and
-+12.3 ps at SS in both modes, clock-pin slew 56.5 ps, port skew 44.9 ps, IR
-drop 1.31%, 294.2 mW), and the IR sum passes on it. The top's kit-update ECO
-had passed every check that had reported when the session stopped
-(b6-signoff-top-eco-1: [frozen] 0 changes, setup +7.6 ps, hold +4.4 ps at
-FF; routing and drc still running), and the flat run had not started, so
-build 6's `make signoff` has not been seen to its end.
+machine, with two commits taken into the same checkout before the stages
+that they change ran: stamp files written without a race between the makes
+that sign-off's steps start together (`f20f5b3`), and the top's swap stage
+with a hold target of 5 ps and mends on the capture side (`a1bdeee`), then
+carried on in the same build with `SIGNOFF_KEEP_PASSED=1`. Its partition
+repeats build 5's figures at every stage and is **SIGNOFF PASS**, and so is
+its kit-update ECO, with no cell changed (b6-signoff-group-1, 29 checks:
+setup +14.3 ps at SS, hold +2.9 ps at FF, 34.2 mW; b6-signoff-group-eco-1,
+30 checks). The top is **SIGNOFF PASS** (b6-signoff-top-1, 30 checks:
+setup +5.8 ps at SS, hold +4.1 ps at FF and +12.3 ps at SS in both modes,
+clock-pin slew 56.5 ps, port skew 40.1 ps, IR drop 1.31%, 294.2 mW), and so
+is its kit-update ECO (b6-signoff-top-eco-2, 31 checks: [frozen] 0
+changes, setup +7.6 ps, hold +4.4 ps at FF). The IR sum and the flat run
+(flat-b6-1) pass on them. `make signoff` ends failed on the two steps that
+`signoff/pending` lists, the proofs and the four-state runs, and on no
+other.
 
-On two other machines, `make signoff` on a clean checkout of `6f97946`
-failed the top's hold at FF in both modes (`cfg_in_data[52]` to
-`u_cfg_skid.skid_beat_q[52]`, −0.88 ps, 5 of 6,225 endpoints), where build
-5's top had kept +0.97 ps. The top's layout has not repeated from one machine to
-another: build 6's global route already differs from build 5's (29,077
-against 29,054 cells). The swap stage held hold paths to 2 ps in its own
-session, which left sign-off's hold on the configuration inputs within about
-a picosecond of zero; it now holds them to 5 ps, and gives endpoints that
-the data side cannot reach an earlier capture clock or an RVT capture
-register. In build 6 its own session reads +5.0 ps at FF and sign-off
-+4.1 ps (`cfg_in_data[60]` to `beat_data[60]`).
+The top's layout does not repeat from one machine to another: build 6's
+global route differs from build 5's (29,077 against 29,054 cells), so the
+hold left at FF on the configuration inputs differs between machines too.
+The swap stage moves every hold path under 5 ps at FF or SS to RVT cells,
+gives endpoints still under 5 ps at FF an SLVT driver on their clock leaf,
+and last an RVT capture register. In build 6 its own session reads +5.0 ps
+of hold at FF and sign-off +4.1 ps (`cfg_in_data[60]` to `beat_data[60]`);
+the margin that it leaves on another machine's route is known only from a
+run there.
 
 Build 5 (record `runs/build_5.rst`, `make release` at `6c21b32` on another
 machine) passed at all four levels in its record runs and at three in its
@@ -69,11 +68,11 @@ replaced. Its flat run passed (flat-b5-1).
 The design is not signed off as a whole: two of the project's own checks
 fail, each on a row of `signoff/pending` with its figure and cause, so
 `make signoff` ends failed on those two steps. Seven of the twelve control
-proofs pass and five stay undecided at the time limit (formal-14). The
+proofs pass and five stay undecided at the time limit (formal-14 to formal-16). The
 netlist run from unknown flops fails on one flop's reset logic, and the run
 from known power-up states fails on the partition's netlist in
 `scan_out[3]` alone, whose chain ends on an unreset synchronizer flop (the
-RTL run passes, four-state-b6-1). A deletion can wait when three channels of
+RTL run passes, four-state-b6-1 to four-state-b6-3). A deletion can wait when three channels of
 a group take slots faster than their shares, and whether one can wait at a
 calendar that paces all four has not been checked (R55). No test pattern
 generation has been run for the scan chains.
@@ -108,10 +107,10 @@ estimate.
 | shift mode, top | 100 MHz | setup +406.5 ps at SS, hold as above | b6-signoff-top-1 |
 | clock-pin slew, top | 60 ps at TT | 56.5 ps | b6-signoff-top-1 |
 | slew, top | the kit's 320 ps, 40 ps at partition inputs | 0 pins over; partition pins 31.4 ps at worst (`u_group7/pcs_data[33]`, SS) | b5-signoff-top-1 |
-| port skew, top | 47.05 ps core_clk | 44.9 ps | b6-signoff-top-1 |
+| port skew, top | 47.05 ps core_clk | 40.1 ps at SS; 44.9 ps in shift mode, whose limit is 500 ps | b6-signoff-top-1 |
 | PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | b5-signoff-group-1, b5-signoff-top-1 |
 | port buffers, top | a buffer between each port and logic | 2,344 of 2,344 south ports buffered once below their partition; the electrical check passes | top-check step, b5-signoff-top-1 |
-| SLVT share | at most 35% of cells | 0.5% partition, 1.8% top; ECO top 1.88% | build5-group-1, build5-top-1, build5-top-eco-1 |
+| SLVT share | at most 35% of cells | 0.5% partition, 1.66% top; ECO top 1.93% | build6-group-1, build6-top-1, build6-top-eco-1 |
 | SLVT flip-flops, latches and clock gates | none, ahead of the kit update | 0 at both levels | banned step on the final netlists |
 | partition starting utilization | 53% | 53.0% at the floorplan, 59.7% routed (sign-off's utilisation) | build5-group-1, b5-signoff-group-1, build6-group-1, b6-signoff-group-1 |
 | plain channels | at most 10 um | 4.32 um, no cells | top-check step on build5-top-1 |
@@ -126,14 +125,14 @@ estimate.
 | bench, coverage | every run passes, 90% lines and branches | 12 runs: 98.96% and 99.40% (partition), 99.28% and 99.61% (top) | b5-signoff-group-1, b5-signoff-top-1 |
 | mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 17 of 20 in control (partition), 30 of 30 and 18 of 20 (top) | b5-signoff-group-1, b5-signoff-top-1 |
 | gate-level simulation, top | every run from random and all-one starts | passes | b5-signoff-top-1 |
-| scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +2,102.4 ps at SS, hold +4,408.1 ps at SS and +4,628.1 ps at FF | flat-b5-1 |
+| scan_en change | settles within the shift period (plan: changed half a period after an edge) | setup +2,097.3 ps at SS, hold +4,422.8 ps at SS and +4,631.6 ps at FF | flat-b6-1 |
 | scan shift | every chain shifts | 42 chains of the top and 5 of the partition | scan-shift step |
-| flat timing | the levels agree, every copy's clock pins within the views' budgets | passes at every corner and mode: func setup +14.3 ps, func hold +7.6 ps at SS and +1.0 ps at FF, shift hold +12.1 ps at SS and +4.1 ps at FF, boundary hold +12.1 ps; core_clk pins 18.3 to 22.4 ps and mac_clk pins 24.2 to 32.8 ps at FF, within 15 to 30 and 20 to 45 ps | flat-b5-1 |
+| flat timing | the levels agree, every copy's clock pins within the views' budgets | passes at every corner and mode: func setup +12.4 ps, func hold +12.3 ps at SS and +2.9 ps at FF, shift hold +18.8 ps at SS and +4.1 ps at FF, boundary hold +14.4 ps at FF; core_clk pins 18.5 to 22.5 ps and mac_clk pins 24.2 to 32.8 ps at FF, within 15 to 30 and 20 to 45 ps | flat-b6-1 |
 | partition cells | about 23,000 | 23,438 synthesized, 29,477 placed | b5-signoff-group-1, b6-signoff-group-1 |
 | top cells | about 17,000 | 11,447 synthesized, 29,055 placed, without the partitions; 185,741 logic cells over both levels | b5-signoff-top-1 |
 | kit update, banned instances | 0 after the ECO | 0 at both ECO levels | group-eco-banned and top-eco-banned steps |
 | kit update, partition | every target, outline, pins and macros unmoved | SIGNOFF PASS, 29 checks: placement, pins, pin order and outline 0 changes, 0 cells added, moved, removed or resized (none banned, none needed); setup +7.3 ps at SS, hold +3.9 ps at FF and +8.9 ps at SS, clock-pin slew 35.8 ps, port skew 32.4 ps core_clk and 56.3 ps mac_clk, IR drop 0.34% VDD | b5-signoff-group-eco-1, b5-release-group-eco-1, b6-signoff-group-eco-1 |
-| kit update, top | every target, ports, logic, placement, pins and outline unmoved | SIGNOFF PASS, 30 checks: [frozen] 6 of 6 with 0 changes; 9 cells to SLVT for setup and one register leaf driver widened from BUFx8 to BUFx10 into the fill beside it (72.6 to 64.6 ps), 0 banned; setup +5.3 ps at SS, +175.1 ps at TT; hold +3.1 ps at FF, +7.9 ps at TT, +12.5 ps at SS; clock-pin slew 54.0 ps; port skew 40.2 ps; partition pin slew 32.8 ps; IR drop 1.31% VDD and 1.23% VSS; 295.7 mW | build5-top-eco-1, b5-signoff-top-eco-1 |
+| kit update, top | every target, ports, logic, placement, pins and outline unmoved | SIGNOFF PASS, 31 checks: [frozen] 6 of 6 with 0 changes (79 cells resized, none added, moved or removed); 77 cells to SLVT for setup, 1 for slew and one register leaf driver widened from BUFx8 to BUFx10 (74.3 to 66.2 ps), 0 banned; setup +7.6 ps at SS, +187.5 ps at TT; hold +4.4 ps at FF, +12.6 ps at TT, +18.0 ps at SS; clock-pin slew 55.5 ps; port skew 40.4 ps at SS; partition pin slew 32.8 ps; IR drop 1.31% VDD and 1.23% VSS; 295.7 mW | build6-top-eco-1, b6-signoff-top-eco-2 |
 | hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, frozen and ECO | `make handoff`, 15 files at each of the four levels | handoff step |
 
 ## Release
@@ -179,21 +178,25 @@ no release runs; `runs/signoff.csv` holds build 5's record, and a release of
 build 6 needs `make release`. Its first call (02:29 to 05:37 UTC) laid out
 the partition and ran its steps; its top was laid out by hand in the same
 checkout after the first call's layout step had stopped on the stamp race
-(04:43 to 07:16 UTC), and a second call with `SIGNOFF_KEEP_PASSED=1` (from
-07:16 UTC) ran the rest.
+(04:43 to 07:16 UTC). A second call with `SIGNOFF_KEEP_PASSED=1` (07:16 UTC
+until the session's stop) ran the top's steps, and a third (09:53 to 11:47
+UTC, next session, same build) redid no layout stage and ran the steps that
+had not passed: the top ECO's sign-off run, whose first run the stop had cut
+short, the flat run, the proofs and the four-state runs.
 
 | level | sign-off run | setup (SS) | hold | clock-pin slew (TT) | IR drop |
 |---|---|---|---|---|---|
 | `ccm_group` | **PASS** (b6-signoff-group-1) | +14.3 ps | +2.9 ps FF, +11.6 ps SS | 34.4 ps | 0.34% |
 | `ccm_group_eco` | **PASS** (b6-signoff-group-eco-1) | +7.3 ps | +3.9 ps FF, +8.9 ps SS | 35.8 ps | 0.34% |
 | `ccm` | **PASS** (b6-signoff-top-1) | +5.8 ps | +4.1 ps FF, +12.3 ps SS | 56.5 ps | 1.31% |
-| `ccm_eco` | not ended at the session's stop (b6-signoff-top-eco-1); every check reported by then passed, routing and drc still running | +7.6 ps | +4.4 ps FF, +18.0 ps SS | | |
-| flat | not run at the session's stop (flat-b6-1) | | | | |
+| `ccm_eco` | **PASS** (b6-signoff-top-eco-2) | +7.6 ps | +4.4 ps FF, +18.0 ps SS | 55.5 ps | 1.31% |
+| flat | **PASS** (flat-b6-1): func setup +12.4 ps, hold +2.9 ps FF, shift hold +18.8 ps SS and +4.1 ps FF, clock pins within the views' budgets | | | | |
 
 In build 6's calls the top's layout checks, sub-x1, the banned counts (0),
-scan shift, views-early and the hand-off (15 files at each level) pass; the
-proofs (formal-14) and the four-state runs (four-state-b6-1) fail as listed
-in `signoff/pending`.
+the IR sum, scan shift, views-early and the hand-off (15 files at each
+level) pass; the proofs (formal-14 to formal-16) and the four-state runs
+(four-state-b6-1 to four-state-b6-3) fail as listed in `signoff/pending`,
+and no other step fails.
 
 Every ECO script of `eco/` runs in build 5's flow: the top's swaps and the
 clock leaf widening (`eco/widen.tcl`, `eco/apply_widened.tcl`) and the
