@@ -230,6 +230,14 @@ clocks, constrained, exceptions and sdc by 1,303 s, lvs and mutants
 check compared its figures with build 5's record in ``runs/signoff.csv``
 and passed 17 of 17.
 
+.. image:: ccm_eco_build_6.png
+   :alt: build 6's top after the kit update, from its GDS, M7 and above hidden
+
+The top after the kit update, from its GDS (build6-top-eco-1, the GDS that
+b6-signoff-top-eco-2 signed off; ``scripts/gds_picture.py``, M7 and above
+hidden): the ECO changes threshold flavours and one buffer's drive, so the
+picture is build6-top-1's.
+
 With this call every step of build 6's ``make signoff`` has ended: all
 pass but the proofs and the four-state runs, the two rows of
 ``signoff/pending``.

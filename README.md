@@ -82,10 +82,11 @@ generation has been run for the scan chains.
 Figures are from builds 5 and 6 (records `runs/build_5.rst` and
 `runs/build_6.rst`), whose runs `runs/index.rst` lists, all on the RTL of
 `e5fd435`. Build 6 is the current flow's layout (the layout, flow and
-constraints of `a1bdeee`; figures recorded at `2c10cd0`): its
-partition's figures equal build 5's, so partition rows name both builds'
-runs, and the top's rows give build 6's top (build6-top-1, run
-b6-signoff-top-1 of `make signoff`) where that run has reported. Rows that
+constraints of `a1bdeee`; figures recorded at `2c10cd0` and, for the top
+ECO and the flat run, at `ae4fa5f`): its partition's figures equal build
+5's, so partition rows name both builds' runs, and the top's rows give
+build 6's top (build6-top-1, runs b6-signoff-top-1 and b6-signoff-top-eco-2
+and flat-b6-1 of `make signoff`). Rows that
 name only build 5's runs (build5-*, b5-signoff-* record runs and
 b5-release-* release runs, from `make release` at `6c21b32`) have no build
 6 figure yet. The own checks (flat, IR sum, scan shift, banned counts,
@@ -106,7 +107,7 @@ estimate.
 | hold, top | 10 ps uncertainty, every corner | +4.1 ps at FF, +12.3 ps at SS, +8.9 ps at TT, in both modes | b6-signoff-top-1 |
 | shift mode, top | 100 MHz | setup +406.5 ps at SS, hold as above | b6-signoff-top-1 |
 | clock-pin slew, top | 60 ps at TT | 56.5 ps | b6-signoff-top-1 |
-| slew, top | the kit's 320 ps, 40 ps at partition inputs | 0 pins over; partition pins 31.4 ps at worst (`u_group7/pcs_data[33]`, SS) | b5-signoff-top-1 |
+| slew, top | the kit's 320 ps, 40 ps at partition inputs | 0 pins over; partition pins 31.4 ps at worst (`u_group7/pcs_data[33]`, SS) | b5-signoff-top-1, b6-signoff-top-1 |
 | port skew, top | 47.05 ps core_clk | 40.1 ps at SS; 44.9 ps in shift mode, whose limit is 500 ps | b6-signoff-top-1 |
 | PCS input delay | 1,000 ps | met in both modes inside the partition; one BUFx4 on each PCS bit and on mac_clk at the top | b5-signoff-group-1, b5-signoff-top-1 |
 | port buffers, top | a buffer between each port and logic | 2,344 of 2,344 south ports buffered once below their partition; the electrical check passes | top-check step, b5-signoff-top-1 |
